@@ -1,0 +1,19 @@
+# merc_slice settings that more than one stage reads
+
+# libraries
+set cell_vts {R L SL}
+set macro_cells {fakeregfile_64x64}
+set block_lefs {}
+set block_libs {}
+
+# signal routing layers; the supply grid and its pins are on M6
+set min_routing_layer M2
+set max_routing_layer M5
+set pdn_pin_layer M6
+
+# keep-out around the macros
+set macro_halo 2.0
+
+# scan
+set scan_domains {}
+set scan_en_port scan_en

@@ -1,0 +1,89 @@
+# Slices in a row along the south edge, the read-return buffer in the top column, keep-outs and taps
+source $::env(FLOW_DIR)/merc_top/settings.tcl
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/liberty.tcl
+
+set slice_grid 0.432
+set rrb_columns 3
+set rrb_orientations {MY R0 R0}
+set rrb_inset 4.0
+set rrb_south 50.0
+set rrb_gap 2.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+open_stage scan_swap
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set slice_width [um [[[ord::get_db] findMaster $slice_cell] getWidth]]
+set slice_height [um [[[ord::get_db] findMaster $slice_cell] getHeight]]
+
+# slices 0 and 1 from the west edge, 2 and 3 to the east edge, each pair with its channel; x on a common step of
+# the site and the M3 and M5 tracks, so that the slices' pins stay on the top's tracks
+set west [um [$core xMin]]
+set east [um [$core xMax]]
+set x0 [expr {ceil($west / $slice_grid) * $slice_grid}]
+set x1 [expr {floor(($x0 + $slice_width + $slice_channel) / $slice_grid) * $slice_grid}]
+set x3 [expr {floor(($east - $slice_width) / $slice_grid) * $slice_grid}]
+set x2 [expr {ceil(($x3 - $slice_channel - $slice_width) / $slice_grid) * $slice_grid}]
+set slice_x [list $x0 $x1 $x2 $x3]
+set slice_y [um [$core yMin]]
+foreach index {0 1 2 3} x $slice_x {
+  place_macro -macro_name [format $slice_pattern $index] -location [list $x $slice_y] -orientation R0 -exact
+  [$block findInst [format $slice_pattern $index]] setPlacementStatus FIRM
+}
+
+# read-return buffer: three columns of three between slices 1 and 2, pin edges facing the logic
+set column_west [expr {[lindex $slice_x 1] + $slice_width + $block_halo + $rrb_inset}]
+set column_east [expr {[lindex $slice_x 2] - $block_halo - $rrb_inset}]
+set rrb [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] in $macro_cells ? [$inst getName] : [continue]}
+}]]
+set macro_width [um [[[$block findInst [lindex $rrb 0]] getMaster] getWidth]]
+set macro_height [um [[[$block findInst [lindex $rrb 0]] getMaster] getHeight]]
+set per_column [expr {[llength $rrb] / $rrb_columns}]
+set column_step [expr {($column_east - $column_west - $macro_width) / ($rrb_columns - 1)}]
+foreach name $rrb {
+  set index [lsearch -exact $rrb $name]
+  set column [expr {$index / $per_column}]
+  set x [expr {$column_west + $column * $column_step}]
+  set y [expr {$rrb_south + ($index % $per_column) * ($macro_height + $rrb_gap)}]
+  place_macro -macro_name $name -location [list $x $y] -orientation [lindex $rrb_orientations $column]
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# keep-outs around the slices and macros
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [dbu $block_halo]
+  odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $block_halo -halo_width_y $block_halo
+
+# the channels between slices 0 and 1 and between 2 and 3 keep only wires: their row pieces and taps go
+foreach pair {{0 1} {2 3}} {
+  set left [[$block findInst [format $slice_pattern [lindex $pair 0]]] getBBox]
+  set right [[$block findInst [format $slice_pattern [lindex $pair 1]]] getBBox]
+  set channel [list [$left xMax] [$core yMin] [$right xMin] [expr {[$left yMax] + [dbu $block_halo]}]]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} &&
+        [$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 2] && [$box yMax] <= [lindex $channel 3]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 2] && [$box yMax] <= [lindex $channel 3]} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
+
+save_stage macros
