@@ -26,7 +26,6 @@ Module                        Function
 ``merc_top_axi``              AXI4-Lite slave and register map, on ``clk_axi``
 ``merc_top_bist``             BIST start, drain, hand-over of the macros, combined status
 ``merc_top_tap``              IEEE 1149.1 TAP, ``merc_top_tap_reg`` for its reset flops
-``merc_top_channel``          south-edge register stage of one channel port
 ``merc_top_clk_div``          clock-gate divider (instance ``u_clk_div``)
 ``merc_top_reset``            reset synchronizers, slice reset register, AXI reset stretch
 ============================  =====================================================================
@@ -69,7 +68,8 @@ Credits
 ``WR_ENTRIES`` (8) after the core reset, count down when a request leaves steering and up
 one cycle after a ``crd_rd`` or ``crd_wr`` pulse (the pulse is registered first). A credit is
 away from the top from steering until its return pulse has been registered. For a read that is
-about the channel latency plus 14 cycles and for a write about 8 cycles. The plan's budget shows
+about the channel latency plus 14 cycles and for a write about 8 cycles. The channel ports add no
+cycle in the top, so the slice sees the channel's own latency. The plan's budget shows
 that 12 to 14 read credits per slice hold full rate at 24 to 32 cycles of channel latency.
 
 Read-return buffer
@@ -110,6 +110,12 @@ posting order, and a snoop is handed to the BISnp skid at the earliest one cycle
 steering, again in posting order. The entry is marked as sent to the host when BISnp is taken
 at the port. The entry is freed when its slice pulses ``snp_done``.
 
+The slice of the snoop at the head of the queue is kept in a register of its own. When a snoop
+leaves, the register is loaded from the queue entry behind it, and when the queue is empty, from
+the post itself. The credit check in steering thus starts at a register instead of the 16-way
+queue read, which the synthesis estimate had missed by 4 ps. An assertion in the tracker checks
+that the register equals the queue's head entry whenever a snoop waits.
+
 A BIRsp must reach its slice after every RwD that was accepted before it. The top counts RwDs
 accepted at ``host_rwd`` and RwDs that left steering, modulo 8. Each BIRsp carries into its skid
 the accepted count including any RwD accepted in the same cycle, and it leaves the skid once
@@ -122,13 +128,22 @@ already had a BIRsp, is dropped and sets the sticky ``birsp_unexpected`` bit.
 Channel ports
 -------------
 
-``merc_top_channel`` places one register stage between each slice and its channel pins at the
-south edge. Commands and write beats go through skid buffers, so both the slice's and the pins'
-ready inputs are registered. Read beats have no ready and pass through one register, whose data
-is clocked through a clock gate enabled by ``chN_rd_valid``. The flush request and acknowledge
-pass through one register each. The request register resets to 1, because the slice drives the
-request high during its own reset. The channel counts as flushed when the request and the
-acknowledge are both low again after the core reset.
+The top adds no register on the channel ports. Each slice stands on the south edge and has no
+cell south of its channel registers, so its ``ch_`` port, the ``chN_`` pins and the port buffers
+line up with short wires, and the slice's channel registers are the port registers. The pins are
+wired straight to ``u_slice0`` to ``u_slice3``.
+
+The slice drives the command, the write valid and the flush request from registers and takes
+the read beat and the flush acknowledge into registers. Three paths at these ports do pass logic
+in the slice and must fit the channel port budget of 560 ps: ``chN_wr_data`` leaves through a
+select between the slice's two beat registers, ``chN_rd_valid`` passes an AND with the slice's
+open flag before its registers, its clock gate and the increment of its read queue pointer, and ``chN_cmd_ready`` and ``chN_wr_ready`` feed the
+slice's command and write-back control before any register.
+
+The top keeps one flag per channel that opens the host ports. It is cleared by the core reset and
+set once ``chN_flush_req`` and ``chN_flush_ack`` are both low. The request is a slice register
+that is 1 during the slice's reset, which lasts one cycle longer than the top's, so the flag
+cannot be set before the handshake has run.
 
 Latency of a buffer hit
 -----------------------
@@ -173,6 +188,21 @@ the last ``clk_axi`` edge before a core reset is frozen with the stopped clock a
 the reset. The snoop post is refused when the outstanding count plus a post still on its way to
 the core reaches 16. The AXI block reads core registers directly.
 
+The core takes these commands, and copies ``CTRL`` for the slices, only while the stretched AXI
+reset (see Resets) is released. At power-up the AXI registers hold unknown values until the
+first ``clk_axi`` edge after the core reset, because that is the first edge that resets them, and
+without this condition the core would take those values on that same edge. On silicon such a
+value could be a false BIST start, which closes the host ports until the next core reset. While
+the AXI reset is asserted the core sees no command, and ``CTRL`` at its reset value (both checks
+on).
+
+The AXI4-Lite outputs are known from the first ``axi_clk`` rising edge after the resets end,
+since that edge resets them. Before it ``axi_clk`` has not run since power-up, and the master
+samples the outputs only on ``axi_clk`` edges. A sample on that first edge still sees the
+power-up values, and every sample from the second edge on sees known values, as the interface
+specification states. A four-state check of these outputs therefore looks at them only after the
+first ``axi_clk`` edge, not from the release of the resets.
+
 The TAP runs on ``tck``. Its MBIST request is a level that is held until the core's acknowledge
 returns through ``merc_sync``, and the core starts BIST on the rising edge of the synchronized
 request. A ``trst_n`` can only lower the request, so a TAP reset never looks like a new start,
@@ -186,7 +216,9 @@ Resets
 ``rst_n`` and ``rst_axi_n`` each pass through a ``merc_reset_sync`` on ``clk`` (two plain
 flip-flops, synchronous at both edges, bypassed by the pin in test mode). The top's core logic
 uses the synchronized core reset directly. The slices get it through one more register as their
-``rst_n`` port.
+``rst_n`` port. The channel outputs come from slice registers, so they take their reset values on
+the fourth ``clk`` edge after ``rst_n`` falls (two synchronizer stages, the slice reset register,
+then the slice's own registers).
 
 The AXI domain is reset synchronously on ``clk_axi``, which stops during a core reset. The AXI
 reset is therefore stretched in the core domain: a 2-bit counter, cleared while the synchronized
@@ -194,7 +226,8 @@ reset is therefore stretched in the core domain: a 2-bit counter, cleared while 
 core cycle after the third edge. A 16-cycle ``rst_axi_n`` pulse during a core reset thus still
 resets the AXI domain on three ``clk_axi`` edges once the clock runs again. Because the counter
 runs on the free clock, a ``rst_axi_n`` that ends while the core clock is running resets the AXI
-domain on three edges too.
+domain on three edges too. The stretched reset is a core register, and its release also tells the
+core that the AXI domain has been reset and that its commands may be taken (see Clocks).
 
 ``trst_n`` acts asynchronously on the TAP controller, both instruction registers, the MBIST
 request and ``tdo``. These are ``DFFASRHQNx1_ASAP7_75t_R`` cells instantiated in
@@ -226,27 +259,31 @@ stitched in the layout, so their ``scan_out`` bits are tied low in the RTL.
 Size
 ----
 
-The top was synthesized alone with the slices as black boxes (RVT, SS corner, for speed). It
-has 40,833 cells, 15,385 of them registers. These figures are estimates from synthesis, since
-the read-return buffer macros have a typical-only model. The registers divide as follows.
+The top was synthesized alone with the project's synthesis script, at the SS corner, with the
+slices as black boxes. It has 34,358 cells, 11,591 of them registers, and a cell area of
+7,705 um2. These figures are estimates from synthesis, since the read-return buffer macros have a
+typical-only model. The registers divide as follows (from the synthesis register record, plus
+the 14 flip-flops that the TAP instantiates).
 
 ==============================================  ===========
 Part                                            Registers
 ==============================================  ===========
-channel register stages (4)                     3,856
 read and write lanes, two stages, two halves    2,864
-return bands, staging, buffer state             3,507
+return bands, staging, buffer state             3,553
 test bypass registers of the nine wrappers      576
 RwD skid                                        1,281
 DRS skid                                        1,061
-snoop tracker                                   about 1,020
-error counters                                  296
-AXI, TAP, BIST, other skids and control         about 920
+snoop tracker                                   1,021
+error counters                                  304
+AXI, TAP, BIST, other skids and control         931
 ==============================================  ===========
 
-This is about 2.4 times the plan's 17,000 cells. Every host and channel port is registered, and
-the two lane stages, the skids and the staging hold whole lines, so most of the difference lies
-in flip-flops that the plan's estimate did not count. The estimate also misses the clock by
-4 ps on the snoop send path (tracker head through the credit check into the counters). That is
-within the estimate's spread but still open. The fix is to keep the head snoop's slice in a
-register.
+This is about twice the plan's 17,000 cells. Every host port is registered, and the two lane
+stages, the skids and the staging hold whole lines, so most of the difference lies in
+flip-flops that the plan's estimate did not count. The channel ports add none, because the
+slices' channel registers serve as the port registers.
+
+The synthesis estimate meets the clock with 1 ps to spare. The latest path runs from the
+BISnp read pointer of the snoop tracker through the 16-way entry read into the BISnp skid. The
+snoop send path (tracker head through the credit check into the counters) starts at the head
+slice register and is not among the four latest paths of the estimate.

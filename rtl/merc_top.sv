@@ -169,6 +169,13 @@ module merc_top
 
   assign axi_clk = clk_axi;
 
+  // The core takes AXI commands and CTRL only after the AXI reset stretch has ended. At power-up
+  // the AXI registers are first reset on the first clk_axi edge after the core reset, which is the
+  // same edge on which the core would take their unknown power-up values.
+  logic axi_sample;
+
+  assign axi_sample = axi_tick & axi_rst_n;
+
   // slice ports
   logic [SLICES-1:0] slice_req_valid;
   logic [1:0] slice_req_opcode [SLICES];
@@ -206,19 +213,22 @@ module merc_top
   logic [SLICES-1:0] slice_bist_done;
   logic [SLICES-1:0] slice_bist_fail;
   logic [SLICE_MACROS-1:0] slice_bist_macro_fail [SLICES];
-  logic [SLICES-1:0] slice_ch_cmd_valid;
-  logic [SLICES-1:0] slice_ch_cmd_ready;
-  logic [SLICES-1:0] slice_ch_cmd_write;
-  logic [LINE_ADDR_W-1:0] slice_ch_cmd_addr [SLICES];
-  logic [SLICES-1:0] slice_ch_wr_valid;
-  logic [SLICES-1:0] slice_ch_wr_ready;
-  logic [BEAT_W-1:0] slice_ch_wr_data [SLICES];
-  logic [SLICES-1:0] slice_ch_rd_valid;
-  logic [BEAT_W-1:0] slice_ch_rd_data [SLICES];
-  logic [SLICES-1:0] slice_ch_flush_req;
-  logic [SLICES-1:0] slice_ch_flush_ack;
+  logic [SLICES-1:0] flush_req;
+  logic [SLICES-1:0] flush_ack;
   logic [SLICES-1:0] flush_done;
-  logic [SLICES-1:0] channel_empty;
+
+  // a channel is flushed once its request and acknowledge are both low after the core reset; the
+  // request comes from a slice register that is high during the slice's reset
+  assign flush_req = {ch3_flush_req, ch2_flush_req, ch1_flush_req, ch0_flush_req};
+  assign flush_ack = {ch3_flush_ack, ch2_flush_ack, ch1_flush_ack, ch0_flush_ack};
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      flush_done <= '0;
+    end else begin
+      flush_done <= flush_done | (~flush_req & ~flush_ack);
+    end
+  end
 
   // engine open once the slices are out of reset and every channel is flushed
   logic engine_open;
@@ -337,7 +347,7 @@ module merc_top
     .clk(clk),
     .rst_n(core_rst_n),
     .open(engine_open),
-    .post(axi_post & axi_tick),
+    .post(axi_post & axi_sample),
     .post_addr(axi_snoop_addr),
     .post_opcode(axi_post_opcode),
     .post_flush(axi_post_flush),
@@ -371,7 +381,7 @@ module merc_top
     .last_done_opcode(snoop_last_done_opcode),
     .last_post_id(snoop_last_post_id),
     .unexpected(birsp_unexpected),
-    .clear_unexpected(axi_clear_unexpected & axi_tick),
+    .clear_unexpected(axi_clear_unexpected & axi_sample),
     .empty(tracker_empty)
   );
 
@@ -704,13 +714,18 @@ module merc_top
     .bist_start(axi_bist_start)
   );
 
-  // slice configuration, registered in the core domain
+  // slice configuration, registered in the core domain; CTRL reset values until the AXI stretch ends
   logic ecc_check;
   logic crc_check;
 
   always_ff @(posedge clk) begin
-    ecc_check <= axi_ecc_check;
-    crc_check <= axi_crc_check;
+    if (!axi_rst_n) begin
+      ecc_check <= 1'b1;
+      crc_check <= 1'b1;
+    end else begin
+      ecc_check <= axi_ecc_check;
+      crc_check <= axi_crc_check;
+    end
   end
 
   // error counters
@@ -721,7 +736,7 @@ module merc_top
     .evt_ue(slice_evt_ue),
     .evt_crc(slice_evt_crc),
     .evt_poison(slice_evt_poison),
-    .clear(axi_clear_error & {(4*SLICES){axi_tick}}),
+    .clear(axi_clear_error & {(4*SLICES){axi_sample}}),
     .count(error_count)
   );
 
@@ -731,14 +746,14 @@ module merc_top
   logic engine_empty;
   logic slice_bist_start;
 
-  assign engine_empty = credits_home & return_empty & req_empty & rwd_empty & birsp_empty & drs_empty & merge_empty & ndr_empty & bisnp_empty & (&channel_empty);
+  assign engine_empty = credits_home & return_empty & req_empty & rwd_empty & birsp_empty & drs_empty & merge_empty & ndr_empty & bisnp_empty;
 
   merc_top_bist u_bist (
     .clk(clk),
     .rst_n(core_rst_n),
     .bist_mode(bist_mode),
     .bist_start(bist_start),
-    .axi_start(axi_bist_start & axi_tick),
+    .axi_start(axi_bist_start & axi_sample),
     .tap_request(tap_request),
     .tap_ack(tap_ack),
     .tracker_empty(tracker_empty),
@@ -818,17 +833,17 @@ module merc_top
     .csr_evt_crc(slice_evt_crc[0]),
     .csr_evt_poison(slice_evt_poison[0]),
     .idle(slice_idle[0]),
-    .ch_cmd_valid(slice_ch_cmd_valid[0]),
-    .ch_cmd_ready(slice_ch_cmd_ready[0]),
-    .ch_cmd_write(slice_ch_cmd_write[0]),
-    .ch_cmd_addr(slice_ch_cmd_addr[0]),
-    .ch_wr_valid(slice_ch_wr_valid[0]),
-    .ch_wr_ready(slice_ch_wr_ready[0]),
-    .ch_wr_data(slice_ch_wr_data[0]),
-    .ch_rd_valid(slice_ch_rd_valid[0]),
-    .ch_rd_data(slice_ch_rd_data[0]),
-    .ch_flush_req(slice_ch_flush_req[0]),
-    .ch_flush_ack(slice_ch_flush_ack[0]),
+    .ch_cmd_valid(ch0_cmd_valid),
+    .ch_cmd_ready(ch0_cmd_ready),
+    .ch_cmd_write(ch0_cmd_write),
+    .ch_cmd_addr(ch0_cmd_addr),
+    .ch_wr_valid(ch0_wr_valid),
+    .ch_wr_ready(ch0_wr_ready),
+    .ch_wr_data(ch0_wr_data),
+    .ch_rd_valid(ch0_rd_valid),
+    .ch_rd_data(ch0_rd_data),
+    .ch_flush_req(ch0_flush_req),
+    .ch_flush_ack(ch0_flush_ack),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
@@ -840,35 +855,6 @@ module merc_top
     .bist_macro_fail(slice_bist_macro_fail[0])
   );
 
-  merc_top_channel u_channel0 (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .scan_en(scan_en),
-    .slice_cmd_valid(slice_ch_cmd_valid[0]),
-    .slice_cmd_ready(slice_ch_cmd_ready[0]),
-    .slice_cmd_write(slice_ch_cmd_write[0]),
-    .slice_cmd_addr(slice_ch_cmd_addr[0]),
-    .slice_wr_valid(slice_ch_wr_valid[0]),
-    .slice_wr_ready(slice_ch_wr_ready[0]),
-    .slice_wr_data(slice_ch_wr_data[0]),
-    .slice_rd_valid(slice_ch_rd_valid[0]),
-    .slice_rd_data(slice_ch_rd_data[0]),
-    .slice_flush_req(slice_ch_flush_req[0]),
-    .slice_flush_ack(slice_ch_flush_ack[0]),
-    .cmd_valid(ch0_cmd_valid),
-    .cmd_ready(ch0_cmd_ready),
-    .cmd_write(ch0_cmd_write),
-    .cmd_addr(ch0_cmd_addr),
-    .wr_valid(ch0_wr_valid),
-    .wr_ready(ch0_wr_ready),
-    .wr_data(ch0_wr_data),
-    .rd_valid(ch0_rd_valid),
-    .rd_data(ch0_rd_data),
-    .flush_req(ch0_flush_req),
-    .flush_ack(ch0_flush_ack),
-    .flush_done(flush_done[0]),
-    .empty(channel_empty[0])
-  );
 
   // slice 1
   merc_slice u_slice1 (
@@ -909,17 +895,17 @@ module merc_top
     .csr_evt_crc(slice_evt_crc[1]),
     .csr_evt_poison(slice_evt_poison[1]),
     .idle(slice_idle[1]),
-    .ch_cmd_valid(slice_ch_cmd_valid[1]),
-    .ch_cmd_ready(slice_ch_cmd_ready[1]),
-    .ch_cmd_write(slice_ch_cmd_write[1]),
-    .ch_cmd_addr(slice_ch_cmd_addr[1]),
-    .ch_wr_valid(slice_ch_wr_valid[1]),
-    .ch_wr_ready(slice_ch_wr_ready[1]),
-    .ch_wr_data(slice_ch_wr_data[1]),
-    .ch_rd_valid(slice_ch_rd_valid[1]),
-    .ch_rd_data(slice_ch_rd_data[1]),
-    .ch_flush_req(slice_ch_flush_req[1]),
-    .ch_flush_ack(slice_ch_flush_ack[1]),
+    .ch_cmd_valid(ch1_cmd_valid),
+    .ch_cmd_ready(ch1_cmd_ready),
+    .ch_cmd_write(ch1_cmd_write),
+    .ch_cmd_addr(ch1_cmd_addr),
+    .ch_wr_valid(ch1_wr_valid),
+    .ch_wr_ready(ch1_wr_ready),
+    .ch_wr_data(ch1_wr_data),
+    .ch_rd_valid(ch1_rd_valid),
+    .ch_rd_data(ch1_rd_data),
+    .ch_flush_req(ch1_flush_req),
+    .ch_flush_ack(ch1_flush_ack),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
@@ -931,35 +917,6 @@ module merc_top
     .bist_macro_fail(slice_bist_macro_fail[1])
   );
 
-  merc_top_channel u_channel1 (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .scan_en(scan_en),
-    .slice_cmd_valid(slice_ch_cmd_valid[1]),
-    .slice_cmd_ready(slice_ch_cmd_ready[1]),
-    .slice_cmd_write(slice_ch_cmd_write[1]),
-    .slice_cmd_addr(slice_ch_cmd_addr[1]),
-    .slice_wr_valid(slice_ch_wr_valid[1]),
-    .slice_wr_ready(slice_ch_wr_ready[1]),
-    .slice_wr_data(slice_ch_wr_data[1]),
-    .slice_rd_valid(slice_ch_rd_valid[1]),
-    .slice_rd_data(slice_ch_rd_data[1]),
-    .slice_flush_req(slice_ch_flush_req[1]),
-    .slice_flush_ack(slice_ch_flush_ack[1]),
-    .cmd_valid(ch1_cmd_valid),
-    .cmd_ready(ch1_cmd_ready),
-    .cmd_write(ch1_cmd_write),
-    .cmd_addr(ch1_cmd_addr),
-    .wr_valid(ch1_wr_valid),
-    .wr_ready(ch1_wr_ready),
-    .wr_data(ch1_wr_data),
-    .rd_valid(ch1_rd_valid),
-    .rd_data(ch1_rd_data),
-    .flush_req(ch1_flush_req),
-    .flush_ack(ch1_flush_ack),
-    .flush_done(flush_done[1]),
-    .empty(channel_empty[1])
-  );
 
   // slice 2
   merc_slice u_slice2 (
@@ -1000,17 +957,17 @@ module merc_top
     .csr_evt_crc(slice_evt_crc[2]),
     .csr_evt_poison(slice_evt_poison[2]),
     .idle(slice_idle[2]),
-    .ch_cmd_valid(slice_ch_cmd_valid[2]),
-    .ch_cmd_ready(slice_ch_cmd_ready[2]),
-    .ch_cmd_write(slice_ch_cmd_write[2]),
-    .ch_cmd_addr(slice_ch_cmd_addr[2]),
-    .ch_wr_valid(slice_ch_wr_valid[2]),
-    .ch_wr_ready(slice_ch_wr_ready[2]),
-    .ch_wr_data(slice_ch_wr_data[2]),
-    .ch_rd_valid(slice_ch_rd_valid[2]),
-    .ch_rd_data(slice_ch_rd_data[2]),
-    .ch_flush_req(slice_ch_flush_req[2]),
-    .ch_flush_ack(slice_ch_flush_ack[2]),
+    .ch_cmd_valid(ch2_cmd_valid),
+    .ch_cmd_ready(ch2_cmd_ready),
+    .ch_cmd_write(ch2_cmd_write),
+    .ch_cmd_addr(ch2_cmd_addr),
+    .ch_wr_valid(ch2_wr_valid),
+    .ch_wr_ready(ch2_wr_ready),
+    .ch_wr_data(ch2_wr_data),
+    .ch_rd_valid(ch2_rd_valid),
+    .ch_rd_data(ch2_rd_data),
+    .ch_flush_req(ch2_flush_req),
+    .ch_flush_ack(ch2_flush_ack),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
@@ -1022,35 +979,6 @@ module merc_top
     .bist_macro_fail(slice_bist_macro_fail[2])
   );
 
-  merc_top_channel u_channel2 (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .scan_en(scan_en),
-    .slice_cmd_valid(slice_ch_cmd_valid[2]),
-    .slice_cmd_ready(slice_ch_cmd_ready[2]),
-    .slice_cmd_write(slice_ch_cmd_write[2]),
-    .slice_cmd_addr(slice_ch_cmd_addr[2]),
-    .slice_wr_valid(slice_ch_wr_valid[2]),
-    .slice_wr_ready(slice_ch_wr_ready[2]),
-    .slice_wr_data(slice_ch_wr_data[2]),
-    .slice_rd_valid(slice_ch_rd_valid[2]),
-    .slice_rd_data(slice_ch_rd_data[2]),
-    .slice_flush_req(slice_ch_flush_req[2]),
-    .slice_flush_ack(slice_ch_flush_ack[2]),
-    .cmd_valid(ch2_cmd_valid),
-    .cmd_ready(ch2_cmd_ready),
-    .cmd_write(ch2_cmd_write),
-    .cmd_addr(ch2_cmd_addr),
-    .wr_valid(ch2_wr_valid),
-    .wr_ready(ch2_wr_ready),
-    .wr_data(ch2_wr_data),
-    .rd_valid(ch2_rd_valid),
-    .rd_data(ch2_rd_data),
-    .flush_req(ch2_flush_req),
-    .flush_ack(ch2_flush_ack),
-    .flush_done(flush_done[2]),
-    .empty(channel_empty[2])
-  );
 
   // slice 3
   merc_slice u_slice3 (
@@ -1091,17 +1019,17 @@ module merc_top
     .csr_evt_crc(slice_evt_crc[3]),
     .csr_evt_poison(slice_evt_poison[3]),
     .idle(slice_idle[3]),
-    .ch_cmd_valid(slice_ch_cmd_valid[3]),
-    .ch_cmd_ready(slice_ch_cmd_ready[3]),
-    .ch_cmd_write(slice_ch_cmd_write[3]),
-    .ch_cmd_addr(slice_ch_cmd_addr[3]),
-    .ch_wr_valid(slice_ch_wr_valid[3]),
-    .ch_wr_ready(slice_ch_wr_ready[3]),
-    .ch_wr_data(slice_ch_wr_data[3]),
-    .ch_rd_valid(slice_ch_rd_valid[3]),
-    .ch_rd_data(slice_ch_rd_data[3]),
-    .ch_flush_req(slice_ch_flush_req[3]),
-    .ch_flush_ack(slice_ch_flush_ack[3]),
+    .ch_cmd_valid(ch3_cmd_valid),
+    .ch_cmd_ready(ch3_cmd_ready),
+    .ch_cmd_write(ch3_cmd_write),
+    .ch_cmd_addr(ch3_cmd_addr),
+    .ch_wr_valid(ch3_wr_valid),
+    .ch_wr_ready(ch3_wr_ready),
+    .ch_wr_data(ch3_wr_data),
+    .ch_rd_valid(ch3_rd_valid),
+    .ch_rd_data(ch3_rd_data),
+    .ch_flush_req(ch3_flush_req),
+    .ch_flush_ack(ch3_flush_ack),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
@@ -1113,34 +1041,5 @@ module merc_top
     .bist_macro_fail(slice_bist_macro_fail[3])
   );
 
-  merc_top_channel u_channel3 (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .scan_en(scan_en),
-    .slice_cmd_valid(slice_ch_cmd_valid[3]),
-    .slice_cmd_ready(slice_ch_cmd_ready[3]),
-    .slice_cmd_write(slice_ch_cmd_write[3]),
-    .slice_cmd_addr(slice_ch_cmd_addr[3]),
-    .slice_wr_valid(slice_ch_wr_valid[3]),
-    .slice_wr_ready(slice_ch_wr_ready[3]),
-    .slice_wr_data(slice_ch_wr_data[3]),
-    .slice_rd_valid(slice_ch_rd_valid[3]),
-    .slice_rd_data(slice_ch_rd_data[3]),
-    .slice_flush_req(slice_ch_flush_req[3]),
-    .slice_flush_ack(slice_ch_flush_ack[3]),
-    .cmd_valid(ch3_cmd_valid),
-    .cmd_ready(ch3_cmd_ready),
-    .cmd_write(ch3_cmd_write),
-    .cmd_addr(ch3_cmd_addr),
-    .wr_valid(ch3_wr_valid),
-    .wr_ready(ch3_wr_ready),
-    .wr_data(ch3_wr_data),
-    .rd_valid(ch3_rd_valid),
-    .rd_data(ch3_rd_data),
-    .flush_req(ch3_flush_req),
-    .flush_ack(ch3_flush_ack),
-    .flush_done(flush_done[3]),
-    .empty(channel_empty[3])
-  );
 
 endmodule

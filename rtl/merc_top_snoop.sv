@@ -75,6 +75,7 @@ module merc_top_snoop
   logic [1:0] order_slice [SNOOPS];
   logic [SNOOP_ID_W-1:0] tail;
   logic [SNOOP_ID_W-1:0] slice_head;
+  logic [1:0] head_slice;
   logic [SNOOP_ID_W-1:0] host_head;
   logic [SNOOP_ID_W:0] to_slice;
   logic [SNOOP_ID_W:0] to_host;
@@ -110,8 +111,8 @@ module merc_top_snoop
   // to the slice, then to the host
   assign snoop_valid = open & (to_slice != '0);
   assign snoop_id = order[slice_head];
-  // the slice bits also sit in the order queue, to keep the credit check off the entry mux
-  assign snoop_addr = {entry_addr[snoop_id][HOST_ADDR_W-1:2], order_slice[slice_head]};
+  // the head snoop's slice is held in a register, to keep the credit check off the queue mux
+  assign snoop_addr = {entry_addr[snoop_id][HOST_ADDR_W-1:2], head_slice};
   assign snoop_flush = entry_flush[snoop_id];
 
   assign bisnp_valid = (to_host != '0);
@@ -197,10 +198,16 @@ module merc_top_snoop
     if (!rst_n) begin
       tail <= '0;
       slice_head <= '0;
+      head_slice <= '0;
       host_head <= '0;
       to_slice <= '0;
       to_host <= '0;
     end else begin
+      if (snoop_take && (to_slice > (SNOOP_ID_W + 1)'(1))) begin
+        head_slice <= order_slice[slice_head + SNOOP_ID_W'(1)];
+      end else if (allocate && (to_slice == (SNOOP_ID_W + 1)'(snoop_take))) begin
+        head_slice <= post_addr[1:0];
+      end
       tail <= tail + SNOOP_ID_W'(allocate);
       slice_head <= slice_head + SNOOP_ID_W'(snoop_take);
       host_head <= host_head + SNOOP_ID_W'(bisnp_take);
@@ -208,6 +215,9 @@ module merc_top_snoop
       to_host <= to_host + (SNOOP_ID_W + 1)'(snoop_take) - (SNOOP_ID_W + 1)'(bisnp_take);
     end
   end
+
+  // the head register follows the queue whenever a snoop waits for steering
+  assert property (@(posedge clk) disable iff (!rst_n) (to_slice != '0) |-> (head_slice == order_slice[slice_head]));
 
   // status
   logic [SNOOP_ID_W:0] allocated_count;
