@@ -1,0 +1,617 @@
+// Slice bring-up testbench: a small channel model and directed cases
+`timescale 1ns/1ps
+module merc_slice_tb;
+  import merc_pkg::*;
+
+  localparam int LATENCY = 24;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #1 clk = ~clk;
+
+  // slice ports
+  logic req_valid = 0;
+  logic [1:0] req_opcode = 0;
+  logic [LINE_ADDR_W-1:0] req_addr = 0;
+  logic [TAG_W-1:0] req_tag = 0;
+  logic [RRB_INDEX_W-1:0] req_index = 0;
+  logic wrq_valid = 0;
+  logic [LINE_ADDR_W-1:0] wrq_addr = 0;
+  logic [TAG_W-1:0] wrq_tag = 0;
+  logic [LINE_W-1:0] wrq_data = 0;
+  logic [BE_W-1:0] wrq_be = 0;
+  logic wrq_poison = 0;
+  logic crd_rd;
+  logic crd_wr;
+  logic rsp_valid;
+  logic rsp_ready = 1;
+  logic rsp_last;
+  logic [HALF_W-1:0] rsp_data;
+  logic [RRB_INDEX_W-1:0] rsp_index;
+  logic [TAG_W-1:0] rsp_tag;
+  logic rsp_poison;
+  logic cpl_valid;
+  logic cpl_ready = 1;
+  logic [TAG_W-1:0] cpl_tag;
+  logic cpl_opcode;
+  logic snp_birsp_valid = 0;
+  logic [SNOOP_ID_W-1:0] snp_birsp_id = 0;
+  logic snp_done_valid;
+  logic [SNOOP_ID_W-1:0] snp_done_id;
+  logic [1:0] csr_evt_ce;
+  logic [1:0] csr_evt_ue;
+  logic csr_evt_crc;
+  logic csr_evt_poison;
+  logic idle;
+  logic ch_cmd_valid;
+  logic ch_cmd_ready = 1;
+  logic ch_cmd_write;
+  logic [LINE_ADDR_W-1:0] ch_cmd_addr;
+  logic ch_wr_valid;
+  logic ch_wr_ready = 1;
+  logic [BEAT_W-1:0] ch_wr_data;
+  logic ch_rd_valid = 0;
+  logic [BEAT_W-1:0] ch_rd_data = 0;
+  logic ch_flush_req;
+  logic ch_flush_ack = 0;
+  logic [SLICE_CHAINS-1:0] scan_out;
+  logic bist_mode = 0;
+  logic bist_start = 0;
+  bit stall = 0;
+  logic bist_done;
+  logic bist_fail;
+  logic [SLICE_MACROS-1:0] bist_macro_fail;
+
+  merc_slice dut (
+    .clk(clk), .rst_n(rst_n),
+    .req_valid(req_valid), .req_opcode(req_opcode), .req_addr(req_addr), .req_tag(req_tag), .req_index(req_index),
+    .wrq_valid(wrq_valid), .wrq_addr(wrq_addr), .wrq_tag(wrq_tag), .wrq_data(wrq_data), .wrq_be(wrq_be),
+    .wrq_poison(wrq_poison),
+    .crd_rd(crd_rd), .crd_wr(crd_wr),
+    .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_last(rsp_last), .rsp_data(rsp_data), .rsp_index(rsp_index),
+    .rsp_tag(rsp_tag), .rsp_poison(rsp_poison),
+    .cpl_valid(cpl_valid), .cpl_ready(cpl_ready), .cpl_tag(cpl_tag), .cpl_opcode(cpl_opcode),
+    .snp_birsp_valid(snp_birsp_valid), .snp_birsp_id(snp_birsp_id), .snp_done_valid(snp_done_valid),
+    .snp_done_id(snp_done_id),
+    .csr_ecc_check(1'b1), .csr_crc_check(1'b1), .csr_evt_ce(csr_evt_ce), .csr_evt_ue(csr_evt_ue),
+    .csr_evt_crc(csr_evt_crc), .csr_evt_poison(csr_evt_poison), .idle(idle),
+    .ch_cmd_valid(ch_cmd_valid), .ch_cmd_ready(ch_cmd_ready), .ch_cmd_write(ch_cmd_write), .ch_cmd_addr(ch_cmd_addr),
+    .ch_wr_valid(ch_wr_valid), .ch_wr_ready(ch_wr_ready), .ch_wr_data(ch_wr_data),
+    .ch_rd_valid(ch_rd_valid), .ch_rd_data(ch_rd_data), .ch_flush_req(ch_flush_req), .ch_flush_ack(ch_flush_ack),
+    .test_mode(1'b0), .scan_en(1'b0), .scan_in('0), .scan_out(scan_out),
+    .bist_mode(bist_mode), .bist_start(bist_start), .bist_done(bist_done), .bist_fail(bist_fail),
+    .bist_macro_fail(bist_macro_fail)
+  );
+
+  // bookkeeping
+  int cycle = 0;
+  int errors = 0;
+  int checks = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic check(bit ok, string what);
+    checks++;
+    if (!ok) begin
+      errors++;
+      $display("FAIL [%0d] %s", cycle, what);
+    end
+  endtask
+
+  // CRC-32C, reflected, bytes in order, each LSB first
+  function automatic logic [31:0] crc32c(logic [511:0] data);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 512; i++) begin
+      crc = ((crc[0] ^ data[i]) != 1'b0) ? ((crc >> 1) ^ 32'h82F6_3B78) : (crc >> 1);
+    end
+    return ~crc;
+  endfunction
+
+  // extended Hamming (288,278): payload bits at the non-power-of-two positions in order
+  function automatic logic [287:0] encode(logic [277:0] payload);
+    logic [8:0] c;
+    logic c9;
+    int index;
+    c = '0;
+    index = 0;
+    for (int position = 1; position < 288; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        if (payload[index]) c = c ^ position[8:0];
+        index++;
+      end
+    end
+    c9 = ^{payload, c};
+    return {c9, c, payload};
+  endfunction
+
+  function automatic logic [575:0] line_beats(logic [511:0] data, logic poison);
+    logic [43:0] meta;
+    meta = {11'd0, poison, crc32c(data)};
+    return {encode({meta[43:22], data[511:256]}), encode({meta[21:0], data[255:0]})};
+  endfunction
+
+  function automatic logic [511:0] initial_line(logic [43:0] addr);
+    logic [511:0] data;
+    for (int w = 0; w < 16; w++) data[32*w +: 32] = addr[31:0] * 32'h9E37_79B9 + 32'(w) * 32'h0101_0101;
+    return data;
+  endfunction
+
+  // channel model: memory, in-order reads after LATENCY cycles, writes stored when command and beats are in
+  logic [511:0] memory [logic [43:0]];
+  logic memory_poison [logic [43:0]];
+  int writes_done [logic [43:0]];
+  int last_write_cycle [logic [43:0]];
+  int channel_reads [logic [43:0]];
+  logic [43:0] read_queue [$];
+  int read_due [$];
+  logic [43:0] write_queue [$];
+  logic [287:0] beat_queue [$];
+  logic [287:0] flip0 [logic [43:0]];
+  event second_beat;
+  logic [43:0] second_beat_addr;
+
+  function automatic logic [511:0] line_of(logic [43:0] addr);
+    return memory.exists(addr) ? memory[addr] : initial_line(addr);
+  endfunction
+
+  initial begin
+    wait (ch_flush_req);
+    forever begin
+      @(posedge clk);
+      ch_flush_ack = ch_flush_req;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ch_cmd_valid && ch_cmd_ready) begin
+      check(!ch_flush_req, "no command during the flush handshake");
+      if (ch_cmd_write) begin
+        write_queue.push_back(ch_cmd_addr);
+      end else begin
+        read_queue.push_back(ch_cmd_addr);
+        read_due.push_back(cycle + LATENCY);
+        channel_reads[ch_cmd_addr] = channel_reads.exists(ch_cmd_addr) ? channel_reads[ch_cmd_addr] + 1 : 1;
+      end
+    end
+    if (ch_wr_valid && ch_wr_ready) begin
+      beat_queue.push_back(ch_wr_data);
+    end
+    if (write_queue.size() > 0 && beat_queue.size() >= 2) begin
+      logic [43:0] addr;
+      logic [287:0] b0;
+      logic [287:0] b1;
+      logic [43:0] meta;
+      addr = write_queue.pop_front();
+      b0 = beat_queue.pop_front();
+      b1 = beat_queue.pop_front();
+      check(encode(b0[277:0]) == b0, "write-back beat 0 check bits");
+      check(encode(b1[277:0]) == b1, "write-back beat 1 check bits");
+      meta = {b1[277:256], b0[277:256]};
+      check(meta[31:0] == crc32c({b1[255:0], b0[255:0]}), "write-back CRC");
+      check(meta[43:33] == 0, "write-back reserved meta bits");
+      memory[addr] = {b1[255:0], b0[255:0]};
+      memory_poison[addr] = meta[32];
+      writes_done[addr] = writes_done.exists(addr) ? writes_done[addr] + 1 : 1;
+      last_write_cycle[addr] = cycle;
+    end
+  end
+
+  // read beats: beat 0 when due, beat 1 in the next cycle
+  initial begin
+    forever begin
+      @(negedge clk);
+      ch_rd_valid = 0;
+      if (read_queue.size() > 0 && read_due[0] <= cycle) begin
+        logic [43:0] addr;
+        logic [575:0] beats;
+        addr = read_queue.pop_front();
+        void'(read_due.pop_front());
+        beats = line_beats(line_of(addr), memory_poison.exists(addr) ? memory_poison[addr] : 1'b0);
+        if (flip0.exists(addr)) beats[287:0] = beats[287:0] ^ flip0[addr];
+        ch_rd_valid = 1;
+        ch_rd_data = beats[287:0];
+        @(negedge clk);
+        ch_rd_data = beats[575:288];
+        second_beat_addr = addr;
+        -> second_beat;
+      end
+    end
+  end
+
+  // host-side monitors
+  logic [511:0] read_data [int];
+  logic read_poison [int];
+  int read_first [int];
+  int read_second [int];
+  int cpl_cycle [int];
+  int cpl_kind [int];
+  int snoop_done [int];
+  logic [255:0] low_half;
+  int rd_credits = RD_ENTRIES;
+  int wr_credits = WR_ENTRIES;
+  int ce_events = 0;
+  int ue_events = 0;
+
+  always @(posedge clk) begin
+    if (rsp_valid && rsp_ready) begin
+      if (!rsp_last) begin
+        low_half = rsp_data;
+        read_first[int'(rsp_tag)] = cycle;
+      end else begin
+        read_data[int'(rsp_tag)] = {rsp_data, low_half};
+        read_poison[int'(rsp_tag)] = rsp_poison;
+        read_second[int'(rsp_tag)] = cycle;
+      end
+    end
+    if (cpl_valid && cpl_ready) begin
+      cpl_cycle[int'(cpl_tag)] = cycle;
+      cpl_kind[int'(cpl_tag)] = int'(cpl_opcode);
+    end
+    if (snp_done_valid) snoop_done[int'(snp_done_id)] = cycle;
+    if (crd_rd) rd_credits++;
+    if (crd_wr) wr_credits++;
+    ce_events += int'(csr_evt_ce);
+    ue_events += int'(csr_evt_ue);
+  end
+
+  // trace
+  always @(posedge clk) begin
+    if ($test$plusargs("trace")) begin
+      if (req_valid) $display("[%0d] req op %0d addr %h tag %0d", cycle, req_opcode, req_addr, req_tag);
+      if (wrq_valid) $display("[%0d] wrq addr %h tag %0d be %h", cycle, wrq_addr, wrq_tag, wrq_be);
+      if (rsp_valid && rsp_ready) $display("[%0d] rsp tag %0d last %0b", cycle, rsp_tag, rsp_last);
+      if (cpl_valid && cpl_ready) $display("[%0d] cpl tag %0d op %0d", cycle, cpl_tag, cpl_opcode);
+      if (ch_cmd_valid && ch_cmd_ready) $display("[%0d] cmd write %0b addr %h", cycle, ch_cmd_write, ch_cmd_addr);
+      if (ch_wr_valid && ch_wr_ready) $display("[%0d] wr beat", cycle);
+      if (ch_rd_valid) $display("[%0d] rd beat", cycle);
+      if (snp_done_valid) $display("[%0d] snoop done %0d", cycle, snp_done_id);
+      if (crd_rd || crd_wr) $display("[%0d] credit rd %0b wr %0b", cycle, crd_rd, crd_wr);
+    end
+  end
+
+  // back-pressure on every output while stall is set
+  always @(negedge clk) begin
+    if (stall) begin
+      rsp_ready = 1'($urandom_range(0, 2) != 0);
+      cpl_ready = 1'($urandom_range(0, 2) != 0);
+      ch_cmd_ready = 1'($urandom_range(0, 2) != 0);
+      ch_wr_ready = 1'($urandom_range(0, 2) != 0);
+    end
+  end
+
+  // drivers: inputs change at the falling edge; a request is taken at the next rising edge
+  int req_cycle [int];
+
+  task automatic read_lane(logic [1:0] opcode, logic [43:0] addr, int tag);
+    while (rd_credits == 0) @(negedge clk);
+    rd_credits--;
+    req_valid = 1;
+    req_opcode = opcode;
+    req_addr = addr;
+    req_tag = 16'(tag);
+    req_index = 7'(tag);
+    req_cycle[tag] = cycle;
+    @(negedge clk);
+    req_valid = 0;
+  endtask
+
+  task automatic write_lane(logic [43:0] addr, int tag, logic [511:0] data, logic [63:0] be, logic poison);
+    while (wr_credits == 0) @(negedge clk);
+    wr_credits--;
+    wrq_valid = 1;
+    wrq_addr = addr;
+    wrq_tag = 16'(tag);
+    wrq_data = data;
+    wrq_be = be;
+    wrq_poison = poison;
+    @(negedge clk);
+    wrq_valid = 0;
+  endtask
+
+  task automatic birsp(int id);
+    snp_birsp_valid = 1;
+    snp_birsp_id = 4'(id);
+    @(negedge clk);
+    snp_birsp_valid = 0;
+  endtask
+
+  task automatic idle_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_read(int tag, int limit);
+    int start;
+    start = cycle;
+    while (!read_second.exists(tag) && cycle - start < limit) @(negedge clk);
+    check(read_second.exists(tag), $sformatf("read tag %0d returned", tag));
+  endtask
+
+  task automatic wait_cpl(int tag, int limit);
+    int start;
+    start = cycle;
+    while (!cpl_cycle.exists(tag) && cycle - start < limit) @(negedge clk);
+    check(cpl_cycle.exists(tag), $sformatf("completion tag %0d", tag));
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int start;
+    start = cycle;
+    while (!idle && cycle - start < limit) @(negedge clk);
+    check(idle, "slice idle");
+  endtask
+
+  function automatic logic [511:0] merge(logic [511:0] old, logic [511:0] data, logic [63:0] be);
+    logic [511:0] result;
+    for (int b = 0; b < 64; b++) result[8*b +: 8] = be[b] ? data[8*b +: 8] : old[8*b +: 8];
+    return result;
+  endfunction
+
+  function automatic logic [511:0] pattern(int seed);
+    logic [511:0] data;
+    for (int w = 0; w < 16; w++) data[32*w +: 32] = 32'(seed) * 32'h0100_0193 + 32'(w) * 32'h1234_5678;
+    return data;
+  endfunction
+
+  // expected host view of a line
+  logic [511:0] expect_line [logic [43:0]];
+
+  function automatic logic [511:0] expected(logic [43:0] addr);
+    return expect_line.exists(addr) ? expect_line[addr] : initial_line(addr);
+  endfunction
+
+  task automatic host_write(logic [43:0] addr, int tag, logic [511:0] data, logic [63:0] be);
+    expect_line[addr] = merge(expected(addr), data, be);
+    write_lane(addr, tag, data, be, 1'b0);
+  endtask
+
+  initial begin
+    int tag;
+    int refetched;
+    logic [43:0] a;
+
+    // reset, then the flush handshake
+    repeat (16) @(negedge clk);
+    rst_n = 1;
+    wait (!ch_flush_req);
+    idle_cycles(4);
+
+    // case 1: full write then read, read after the write's completion hits with latency 4 and 5
+    a = 44'h100;
+    host_write(a, 1, pattern(1), '1);
+    wait_cpl(1, 50);
+    idle_cycles(2);
+    read_lane(LANE_READ, a, 2);
+    wait_read(2, 50);
+    check(read_data[2] == expected(a), "case 1 read data");
+    check(read_first[2] - req_cycle[2] == 4, $sformatf("case 1 beat 0 latency %0d", read_first[2] - req_cycle[2]));
+    check(read_second[2] - req_cycle[2] == 5, "case 1 beat 1 latency");
+    check(!channel_reads.exists(a), "case 1 no channel read for a whole line");
+
+    // case 2: partial write gets one fill, the read sees merged bytes, the line is written back
+    a = 44'h204;
+    host_write(a, 3, pattern(3), 64'h0000_0000_0000_00FF);
+    read_lane(LANE_READ, a, 4);
+    wait_read(4, 200);
+    check(read_data[4] == expected(a), "case 2 read data");
+    check(read_poison[4] == 1'b0, "case 2 read poison");
+    wait_quiet(300);
+    check(channel_reads.exists(a) && channel_reads[a] == 1, "case 2 exactly one fill");
+    check(writes_done.exists(a) && writes_done[a] == 1, "case 2 one write-back");
+    check(line_of(a) == expected(a), "case 2 channel holds the merged line");
+
+    // case 3: two half-line writes in consecutive cycles, then a read in the next cycle: latency 4
+    a = 44'h308;
+    fork
+      begin
+        host_write(a, 5, pattern(5), 64'h0000_0000_FFFF_FFFF);
+        host_write(a, 6, pattern(6), 64'hFFFF_FFFF_0000_0000);
+        read_lane(LANE_READ, a, 7);
+      end
+    join
+    wait_read(7, 50);
+    check(read_data[7] == expected(a), "case 3 read data");
+    check(read_first[7] - req_cycle[7] == 4, $sformatf("case 3 beat 0 latency %0d", read_first[7] - req_cycle[7]));
+    check(read_second[7] - req_cycle[7] == 5, "case 3 beat 1 latency");
+    check(!channel_reads.exists(a) || channel_reads[a] == 1, "case 3 at most one fill");
+    wait_quiet(300);
+    check(line_of(a) == expected(a), "case 3 written back");
+
+    // case 3b: a full write one cycle before the read
+    a = 44'h30C;
+    fork
+      begin
+        host_write(a, 8, pattern(8), '1);
+        read_lane(LANE_READ, a, 9);
+      end
+    join
+    wait_read(9, 50);
+    check(read_data[9] == expected(a), "case 3b read data");
+    check(read_first[9] - req_cycle[9] == 4, $sformatf("case 3b beat 0 latency %0d", read_first[9] - req_cycle[9]));
+    wait_quiet(300);
+
+    // case 4: flush completes only after the write-back of the line is on the channel
+    a = 44'h410;
+    host_write(a, 10, pattern(10), 64'h00FF_0000_0000_FF00);
+    read_lane(LANE_FLUSH, a, 11);
+    wait_cpl(11, 300);
+    check(cpl_kind.exists(11) && cpl_kind[11] == 1, "case 4 flush completion opcode");
+    check(last_write_cycle.exists(a) && last_write_cycle[a] <= cpl_cycle[11], "case 4 write-back before the flush completion");
+    check(line_of(a) == expected(a), "case 4 channel holds the write");
+    wait_quiet(300);
+
+    // case 4b: flush of a line not in the buffer completes at once
+    read_lane(LANE_FLUSH, 44'h7777, 12);
+    wait_cpl(12, 20);
+    check(cpl_cycle[12] - req_cycle[12] <= 6, "case 4b flush of an absent line");
+
+    // case 5: snoop with flush, host write-back before BIRsp
+    a = 44'h514;
+    host_write(a, 13, pattern(13), 64'h0000_0000_0000_0F0F);
+    read_lane(LANE_SNOOP_FLUSH, a, 5);
+    idle_cycles(3);
+    host_write(a, 14, pattern(14), 64'hF000_0000_0000_0000);
+    idle_cycles(2);
+    birsp(5);
+    begin
+      int start;
+      start = cycle;
+      while (!snoop_done.exists(5) && cycle - start < 400) @(negedge clk);
+    end
+    check(snoop_done.exists(5), "case 5 snoop done");
+    check(line_of(a) == expected(a), "case 5 channel holds both writes at snoop done");
+    wait_quiet(300);
+
+    // case 5b: plain snoop, BIRsp held back; done only after the BIRsp
+    a = 44'h518;
+    read_lane(LANE_SNOOP, a, 6);
+    idle_cycles(20);
+    check(!snoop_done.exists(6), "case 5b no done before BIRsp");
+    birsp(6);
+    idle_cycles(6);
+    check(snoop_done.exists(6), "case 5b done after BIRsp");
+    wait_quiet(300);
+
+    // case 6: a new write to the line in each cycle around the retirement of an earlier one
+    for (int offset = 0; offset < 6; offset++) begin
+      a = 44'h620 + 44'(offset);
+      tag = 40 + 2 * offset;
+      cpl_ready = 0;
+      host_write(a, tag, pattern(tag), '1);
+      idle_cycles(6);
+      cpl_ready = 1;
+      idle_cycles(offset);
+      host_write(a, tag + 1, pattern(tag + 1), 64'h0000_FFFF_0000_0000);
+      wait_cpl(tag + 1, 50);
+      read_lane(LANE_READ, a, tag);
+      wait_read(tag, 50);
+      check(read_data[tag] == expected(a), $sformatf("case 6 offset %0d read data", offset));
+    end
+    wait_quiet(300);
+
+    // case 7: same-cycle read and write to one line, the write is ordered first
+    a = 44'h730;
+    fork
+      host_write(a, 70, pattern(70), '1);
+      read_lane(LANE_READ, a, 70);
+    join
+    wait_read(70, 100);
+    check(read_data[70] == expected(a), "case 7 read sees the same-cycle write");
+    wait_quiet(300);
+
+    // case 7b: the same-cycle write has to wait, because a fill lands when an earlier write is compared
+    a = 44'h734;
+    host_write(a, 71, pattern(71), '1);
+    wait_quiet(300);
+    fork
+      host_write(44'h738, 72, pattern(72), 64'h0F);
+      begin
+        @(second_beat);
+        while (second_beat_addr != 44'h738) @(second_beat);
+        @(negedge clk);
+        host_write(44'h73C, 73, pattern(73), 64'hFF);
+        fork
+          host_write(a, 74, pattern(74), 64'hFF00);
+          read_lane(LANE_READ, a, 74);
+        join
+      end
+    join
+    wait_read(74, 100);
+    check(read_data[74] == expected(a), "case 7b read sees the same-cycle write");
+    wait_quiet(300);
+
+    // case 8: a corrected single error and an uncorrectable error on fills
+    a = 44'h840;
+    flip0[a] = 288'd1 << 17;
+    read_lane(LANE_READ, a, 80);
+    wait_read(80, 200);
+    check(read_data[80] == expected(a), "case 8 corrected read data");
+    check(read_poison[80] == 1'b0, "case 8 corrected read not poisoned");
+    check(ce_events == 1, $sformatf("case 8 one corrected beat (%0d)", ce_events));
+    a = 44'h844;
+    flip0[a] = (288'd1 << 17) | (288'd1 << 100);
+    read_lane(LANE_READ, a, 81);
+    wait_read(81, 200);
+    check(read_poison[81] == 1'b1, "case 8 uncorrectable read poisoned");
+    check(ue_events == 1, "case 8 one uncorrectable beat");
+    wait_quiet(300);
+
+    // case 9: traffic on a few lines under back-pressure, then every line read back
+    stall = 1;
+    for (int i = 0; i < 40; i++) begin
+      a = 44'h900 + 44'(i % 5);
+      fork
+        host_write(a, 100 + i, pattern(100 + i), {$urandom(), $urandom()});
+        read_lane(LANE_READ, 44'h900 + 44'((i * 3) % 5), 100 + i);
+      join
+    end
+    stall = 0;
+    rsp_ready = 1;
+    cpl_ready = 1;
+    ch_cmd_ready = 1;
+    ch_wr_ready = 1;
+    wait_quiet(2000);
+    for (int i = 0; i < 5; i++) begin
+      a = 44'h900 + 44'(i);
+      read_lane(LANE_READ, a, 200 + i);
+      wait_read(200 + i, 200);
+      check(read_data[200 + i] == expected(a), $sformatf("case 9 line %0d final data", i));
+      read_lane(LANE_FLUSH, a, 210 + i);
+      wait_cpl(210 + i, 300);
+    end
+    wait_quiet(500);
+    for (int i = 0; i < 5; i++) begin
+      check(line_of(44'h900 + 44'(i)) == expected(44'h900 + 44'(i)), $sformatf("case 9 line %0d on the channel", i));
+    end
+
+    // case 10: more lines than the buffer holds, clean lines are evicted and read again from the channel
+    refetched = 0;
+    for (int i = 0; i < 80; i++) begin
+      a = 44'hA000 + 44'(4 * i);
+      if (i % 4 == 0) begin
+        host_write(a, 300 + i, pattern(300 + i), 64'h00F0_0000_0000_0F00);
+      end
+      read_lane(LANE_READ, a, 300 + i);
+    end
+    for (int i = 0; i < 80; i++) begin
+      wait_read(300 + i, 2000);
+      check(read_data[300 + i] == expected(44'hA000 + 44'(4 * i)), $sformatf("case 10 line %0d data", i));
+    end
+    wait_quiet(2000);
+    for (int i = 0; i < 8; i++) begin
+      a = 44'hA000 + 44'(4 * i);
+      read_lane(LANE_READ, a, 400 + i);
+      wait_read(400 + i, 200);
+      check(read_data[400 + i] == expected(a), $sformatf("case 10 line %0d again", i));
+      refetched += int'(channel_reads[a] == 2);
+    end
+    check(refetched > 0, "case 10 evicted lines are read again from the channel");
+    wait_quiet(500);
+    check(rd_credits == RD_ENTRIES && wr_credits == WR_ENTRIES, "all credits home");
+
+    // case 11: memory BIST over the nine macros once the slice is idle
+    bist_mode = 1;
+    @(negedge clk);
+    bist_start = 1;
+    @(negedge clk);
+    bist_start = 0;
+    begin
+      int start;
+      start = cycle;
+      while (!bist_done && cycle - start < 5000) @(negedge clk);
+    end
+    check(bist_done && !bist_fail && bist_macro_fail == '0, "case 11 BIST passes");
+
+    if (errors == 0) begin
+      $display("PASS merc_slice_tb (%0d checks)", checks);
+    end else begin
+      $fatal(1, "FAIL merc_slice_tb: %0d of %0d checks failed", errors, checks);
+    end
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $fatal(1, "FAIL merc_slice_tb: time-out, credits %0d %0d idle %0b", rd_credits, wr_credits, idle);
+  end
+
+endmodule
