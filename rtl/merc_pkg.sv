@@ -22,8 +22,8 @@ package merc_pkg;
   localparam int BUFFER_INDEX_W = 6;
 
   // dependency matrix depth and its split between the lanes
-  localparam int ENTRIES = 24;
-  localparam int WR_ENTRIES = 8;
+  localparam int ENTRIES = 20;
+  localparam int WR_ENTRIES = 6;
   localparam int RD_ENTRIES = ENTRIES - WR_ENTRIES;
 
   // scan chains
