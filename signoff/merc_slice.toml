@@ -1,6 +1,38 @@
 include = "signoff/merc_slice.limits.toml"
 design = "designs/merc_slice.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/merc_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/merc_slice/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/merc_slice/bist.sdc"]
+
+# port budgets from the top's floorplan (see the slice's constraints)
+[[timing.port]]
+name = "ch_*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_64x64"
+
 [files]
 synth = "build/merc_slice/synth/merc_slice.v"
 def = "build/merc_slice/final/merc_slice.def"

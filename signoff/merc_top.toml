@@ -1,6 +1,67 @@
 include = "signoff/merc_top.limits.toml"
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/merc_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/merc_top/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/merc_top/bist.sdc"]
+
+# scan ports, a share of the mode's period
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# BIST status
+[[timing.port]]
+name = "bist_*"
+output_pct = [0, 40]
+
+# TAP: the master drives tms and tdi on the falling edge of tck and samples tdo on the rising one
+[[timing.port]]
+name = "tms"
+input_ns = [10.0, 12.0]
+
+[[timing.port]]
+name = "tdi"
+input_ns = [10.0, 12.0]
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 2.0]
+
+# in shift, the functional ports keep their mission budgets
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "ch*_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[macro]]
+name = "fakeregfile_128x64"
+
+[[macro]]
+name = "merc_slice"
+
 [files]
 synth = "build/merc_top/synth/merc_top.v"
 def = "build/merc_top/final/merc_top.def"
