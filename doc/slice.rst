@@ -52,7 +52,7 @@ Tables
 Entries
 ~~~~~~~
 
-``ENTRIES`` (24) is split into ``RD_ENTRIES`` (16) read-lane entries and ``WR_ENTRIES`` (8) write-lane
+``ENTRIES`` (20) is split into ``RD_ENTRIES`` (14) read-lane entries and ``WR_ENTRIES`` (6) write-lane
 entries. A request takes the lowest free entry of its lane in its compare cycle. A write's slot is chosen
 one cycle earlier, at the port, because its data, byte enables, tag and poison are loaded into that slot
 of the store in the cycle the write arrives.
@@ -94,7 +94,7 @@ of the store in the cycle the write arrives.
 Dependency matrix
 ~~~~~~~~~~~~~~~~~
 
-Every dependency in the slice is on a write, so a row has one bit per write-lane entry (24 rows of 8
+Every dependency in the slice is on a write, so a row has one bit per write-lane entry (20 rows of 6
 bits). A row holds the writes to the same line that were waiting to merge when the request was compared,
 and a column clears in the cycle its write merges. Writes wait for earlier writes (writes merge in order),
 reads and flushes wait for earlier writes, and a snoop waits for earlier writes and also takes the column
@@ -151,11 +151,14 @@ Read-lane request
    * - Cycle
      - Work
    * - t
-     - request at the port, loaded into the input register
+     - request at the port, loaded into the input register; the address is compared with every line
+       address in four 11-bit parts, and with the addresses in both lanes' compare stages, and the results
+       are registered
    * - t+1
-     - compare: lookup in both lanes, allocation on a miss, compare with all 24 entries and with the
-       write lane, row written; the entry's whole, dirty and write-back bits are taken from the line's
-       next state, so a merge in this same cycle counts
+     - compare: the lookup is finished from the registered parts (a line allocated in cycle t takes the
+       result against the lane that allocated it), allocation on a miss, compare with all 20 entries and
+       with the write lane, row written; the entry's whole, dirty and write-back bits are taken from the
+       line's next state, so a merge in this same cycle counts
    * - t+2
      - the row is in place; a read whose row is clear and whose line is whole is selected (lowest entry
        first) into the issue register
@@ -220,10 +223,13 @@ at the port (beat 0 came one or more cycles earlier through the same stages).
        the line, and a merge writing the word in this cycle is forwarded
    * - c+3
      - landing: all eight data macros written under the not-valid mask, byte-valid word set to all ones;
-       CRC-32C of the corrected line compared with the stored CRC
+       CRC-32C of the corrected line computed and its difference from the stored CRC registered
    * - c+4
-     - verdict: a bad fill (uncorrectable beat, CRC mismatch or stored poison) sets line poison unless
-       every byte had already been written; fill busy clears; CRC and poison events
+     - verdict: the CRC compare is finished; a bad fill (uncorrectable beat, CRC mismatch or stored
+       poison) sets line poison unless every byte had already been written; fill busy clears; poison
+       event
+   * - c+5
+     - CRC event
 
 Write-back
 ~~~~~~~~~~
@@ -231,8 +237,9 @@ Write-back
 The snapshot is a read of the whole line on the data read port (cycle ``s``), with poison sampled and the
 dirty bit cleared. In ``s+1`` the macro outputs are loaded into the snapshot register and their CRC
 computed. In ``s+2`` both beats are encoded (meta ``m = {reserved, poison, crc}``, beat 0 carrying
-``m[21:0]``) into the two beat registers, which go out on ``ch_wr_`` in order. The next line moves into the
-beat registers in the cycle the second beat is taken. One write-back can start every three cycles, and up
+``m[21:0]``): beat 0 into the output register, which drives ``ch_wr_data`` with no logic after it, and
+beat 1 into its hold register. When beat 0 is taken, beat 1 moves from the hold into the output register.
+The next line moves in during the cycle the second beat is taken. One write-back can start every three cycles, and up
 to four can be waiting for their command.
 
 Flush and snoop
@@ -322,6 +329,17 @@ Hazards
      - The read shares the line that the write allocates and gets the write's bit.
    * - Eviction of a line hit in the same cycle
      - Lines hit by either lane are not evictable in that cycle.
+   * - Lookup begun in the port cycle
+     - A line allocated in that cycle gets the address of one lane's compare stage, so the arriving
+       addresses are also compared with both compare stages, and the compare cycle uses that result for
+       the allocated line. Both lanes' allocations of the cycle are registered for this.
+   * - Lines held by entries, for eviction
+     - Registered: the entries of the previous cycle and the lines its two requests took. An entry that
+       retired in the previous cycle still holds its line for one more cycle, which costs no line, because
+       its credit can't have come back as a request yet.
+   * - Rows and line state of an allocated line
+     - The entries compare with the hit vectors only, and the whole, dirty and write-back bits come from
+       the hit line only: a newly allocated line is never an entry's line and starts with all three clear.
    * - Channel read beats can't wait
      - A line is fill busy from the pick on and can't be evicted; the fill takes the byte-valid read and
        the write port before any merge.
@@ -336,8 +354,8 @@ A request never waits for a line. An entry holds at most one line, and when a re
 at most ``ENTRIES - 2`` entries exist, since each lane's request came with a credit. The remaining risk is
 lines that are dirty or in flight with no entry on them (partial writes whose entries have retired). The
 directory counts these lines and holds every retirement while the count, which is two cycles old, exceeds
-``64 - ENTRIES - 6`` (34). With at most two retirements a cycle the count then never exceeds
-``64 - ENTRIES`` (40), so at least two lines are available at every arrival. Such lines drain by
+``64 - ENTRIES - 6`` (38). With at most two retirements a cycle the count then never exceeds
+``64 - ENTRIES`` (44), so at least two lines are available at every arrival. Such lines drain by
 themselves through their fill and write-back, so the hold can't deadlock. At the power-virus rate about a
 dozen lines are in that state.
 
@@ -347,7 +365,7 @@ Channel port
 After reset the slice holds ``ch_flush_req`` high, waits for ``ch_flush_ack`` low and then high, and drops
 the request; until then it issues no command and ignores read beats. The command register is loaded when
 it is empty or its command is taken. A fill pick has priority over a write-back command. Up to 32 reads can
-be outstanding; their lines are kept in command order and each pair of read beats lands in the line at the
+be outstanding (the full flag is registered, so it stays out of the command address path); their lines are kept in command order and each pair of read beats lands in the line at the
 head. A write-back is complete when its command and both beats have been accepted, which is what a flush
 waits for.
 
@@ -356,7 +374,8 @@ Check bits and CRC
 
 Fills and read misses use ``merc_secded_syndrome`` and ``merc_secded_correct`` on each beat in consecutive
 stages, then ``merc_crc32c`` over the corrected data in the landing cycle. With ``ecc_check`` off the beat is
-taken as it is and no CE or UE is counted; with ``crc_check`` off no CRC mismatch is raised. Events are one
+taken as it is and no CE or UE is counted; with ``crc_check`` off no CRC mismatch is raised. The CRC event
+(``csr_evt_crc``) leaves one cycle after the poison event of the same fill. Events are one
 beat or one line a cycle, so ``csr_evt_ce`` and ``csr_evt_ue`` are 0 or 1. Write-backs use two
 ``merc_secded_enc`` instances and a second ``merc_crc32c``. Reserved meta bits are not registered.
 
@@ -372,56 +391,41 @@ read-lane entry payloads, the input registers and the fill, write-back and read-
 Size
 ----
 
-The figures come from synthesis of the RTL at the slow corner with the kit's RVT cells and the register-file
-macro's typical-only view, before layout. They are estimates.
+The figures come from synthesis of the RTL at the slow corner with the kit's three threshold voltages, RVT
+flops and the register-file macro's typical-only view, before layout. They are estimates. This run gave
+whole-slice figures only; the split by unit was not measured again after the change to 20 entries.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 50 50
 
-   * - Unit
-     - Cells
-     - Registers
-     - Largest part
-   * - directory
-     - 21,000
-     - 3,300
-     - two 64 x 44-bit lookups, address registers and their lane select, command address select
-   * - entries and matrix
-     - 9,500
-     - 1,050
-     - line decoders, event compares, completion select
-   * - store
-     - 7,800
-     - 4,744
-     - 8 slots of 593 bits and the merge select
-   * - write-back
-     - 6,100
-     - 1,115
-     - CRC, two encoders, snapshot and beat registers
-   * - fill
-     - 5,650
-     - 1,152
-     - syndrome, correction, CRC, beat holds
-   * - buffer
-     - 3,500
-     - 605
-     - wrapper test bypass registers, BIST
-   * - read, merge, channel, input
-     - 3,300
-     - 846
-     -
-   * - whole slice (one run)
-     - 63,300
-     - 12,814
-     -
+   * - Figure
+     - Value
+   * - cells (macros not counted)
+     - 54,670
+   * - registers
+     - 12,207
+   * - clock gates
+     - 184
+   * - inverters, buffers
+     - 8,851, 64
+   * - SLVT share
+     - 3.4%
+   * - slack of the layout estimate
+     - +0.8 ps
+   * - worst slack of the netlist without buffers
+     - -121 ps
 
-The whole-slice run estimates the worst path at 8 ps beyond the 1.111 ns period (the lookup of the read
-lane, the eviction pick of the write lane and the fast merge decision). The slice is about 2.3 times the
-planned 27,000 cells. Most of the difference is storage the architecture fixes (8 x 512-bit write slots,
-64 x 44-bit line addresses with two lookup ports, about 2,300 bits of fill and write-back pipeline) rather
-than control. One saving that keeps the architecture is a single CRC tree shared by the fill and the
-write-back (about 3,000 cells), which the present RTL does not do.
+Synthesis spends any slack on slower, less leaky cells, so the estimated slack stays near zero and the SLVT
+share shows the margin better: it fell from 18% to 3.4% when the lookup was begun in the port cycle, the
+fill's CRC compare was pipelined and the completion tag was taken out of the ``cpl_ready`` path. The worst
+paths are the write lane's allocation into the byte-valid macro's read address (the fast merge reads the
+byte-valid word at the looked-up line in the compare cycle), the CRC tree of the fill's landing cycle and of
+the write-back's snapshot, and the port addresses into the early lookup registers (each address bit reaches
+66 compare parts). The slice is about twice the planned 27,000 cells. Most of the difference is storage the
+architecture fixes (write slots of 512 bits, 64 x 44-bit line addresses with two lookup ports, about 2,300
+bits of fill and write-back pipeline) rather than control. One saving that keeps the architecture is a single
+CRC tree shared by the fill and the write-back (about 3,000 cells), which the present RTL does not do.
 
 Verification
 ------------
@@ -436,5 +440,7 @@ write in each cycle around an earlier write's retirement, same-cycle read and wr
 forced to wait behind a fill landing), corrected and uncorrectable fill errors, 40 cycles of mixed traffic
 under random back-pressure on every output, 80 lines through the 64-line buffer with eviction, and a BIST
 run. Deliberately broken copies of the RTL (read never whole at compare, rows not written, same-cycle write
-not ordered first) were seen to fail the assertions or the bench. The top-level testbench is separate and
+not ordered first) were seen to fail the assertions or the bench. The assertions start after the first
+reset: in four-state simulation of the engine the slice's reset input is known and high for a few cycles
+before the first reset reaches it, while its state is still unknown. The top-level testbench is separate and
 was not run here.

@@ -270,6 +270,8 @@ module merc_slice
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .req_addr(req_addr),
+    .wrq_addr(wrq_addr),
     .rd_valid(rd_valid),
     .rd_allocate(rd_opcode != LANE_FLUSH),
     .rd_addr(rd_addr),
@@ -579,6 +581,16 @@ module merc_slice
   // scan chains are stitched in the layout
   assign scan_out = '0;
 
+  // The checks start once the reset has been applied: before that the state is unknown, and in the engine
+  // the reset input can be known and high before the first reset reaches the slice
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // latency: a read that finds its line whole and nothing ahead of it returns beat 0 three cycles after
   // its compare cycle (four after req_valid), and beat 1 in the cycle after beat 0 is taken
   logic read_hit_start;
@@ -586,9 +598,9 @@ module merc_slice
   assign read_hit_start = rd_valid && rd_opcode == LANE_READ && rd_row_new == '0 && rd_whole && read_quiet &&
       read_port_quiet && !bist_mode;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
       $past(read_hit_start, 3) |-> rsp_valid && !rsp_last && rsp_tag == $past(rd_tag, 3));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
       $past(read_hit_start, 4) && $past(rsp_ready) |-> rsp_valid && rsp_last && rsp_tag == $past(rd_tag, 4));
 
 endmodule

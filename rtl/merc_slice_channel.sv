@@ -59,6 +59,8 @@ module merc_slice_channel
   logic [BUFFER_INDEX_W-1:0] read_line [READS];
   logic [READ_PTR_W-1:0] read_head;
   logic [READ_PTR_W-1:0] read_tail;
+  logic [READ_PTR_W-1:0] read_head_next;
+  logic [READ_PTR_W-1:0] read_tail_next;
   logic read_full;
 
   logic [BUFFER_INDEX_W-1:0] writeback_line [WRITEBACKS];
@@ -102,7 +104,6 @@ module merc_slice_channel
   assign open = flush_state == FLUSH_OPEN;
 
   // command register
-  assign read_full = (read_tail - read_head) == READ_PTR_W'(READS);
   assign load = open && (!ch_cmd_valid || ch_cmd_ready);
   assign select_read = fill_pick_valid && !read_full;
   assign select_write = !select_read && wb_command != wb_tail;
@@ -129,11 +130,16 @@ module merc_slice_channel
     if (!rst_n) begin
       read_head <= '0;
       read_tail <= '0;
+      read_full <= 1'b0;
     end else begin
-      read_tail <= read_tail + READ_PTR_W'(fill_pick_take);
-      read_head <= read_head + READ_PTR_W'(pop);
+      read_tail <= read_tail_next;
+      read_head <= read_head_next;
+      read_full <= (read_tail_next - read_head_next) == READ_PTR_W'(READS);
     end
   end
+
+  assign read_tail_next = read_tail + READ_PTR_W'(fill_pick_take);
+  assign read_head_next = read_head + READ_PTR_W'(pop);
 
   assign head_line = read_line[read_head[READ_IDX_W-1:0]];
 

@@ -1,7 +1,7 @@
 // Merge-buffer directory: line address lookup, per-line state, allocation and the channel work picks.
-// Each buffer line holds one line address, found by a fully associative lookup that both lanes make in
-// their compare cycle. A lane that misses takes a line that has never been used, or else evicts a clean
-// line that no entry refers to and that has no fill or write-back in flight. The lowest line that needs a
+// Each buffer line holds one line address, found by a fully associative lookup that both lanes begin at
+// the port and finish in their compare cycle. A lane that misses takes a line that has never been used, or
+// else evicts a clean line that no entry refers to and that has no fill or write-back in flight. The lowest line that needs a
 // fill and the lowest line that needs a write-back are held in two pick registers for the channel side.
 module merc_slice_directory
   import merc_pkg::*;
@@ -11,6 +11,10 @@ module merc_slice_directory
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+
+  // addresses at the ports, one cycle before the compare
+  input  logic [LINE_ADDR_W-1:0] req_addr,
+  input  logic [LINE_ADDR_W-1:0] wrq_addr,
 
   // lookup in the compare cycle
   input  logic rd_valid,
@@ -78,6 +82,10 @@ module merc_slice_directory
   localparam int IW = BUFFER_INDEX_W;
   localparam int COUNT_W = IW + 1;
 
+  // the port cycle compares the address in four parts and registers each part's result
+  localparam int PARTS = 4;
+  localparam int PART = LINE_ADDR_W / PARTS;
+
   // Retirement is held while more than this many lines are busy with no entry on them, so that a
   // request arriving on each lane always finds a line. The count is two cycles old when it is used, and
   // each lane may retire one entry a cycle meanwhile, hence the margin of six.
@@ -125,11 +133,23 @@ module merc_slice_directory
   logic [LINES-1:0] writeback_busy;
   logic [LINE_ADDR_W-1:0] line_addr [LINES];
 
+  logic [PARTS-1:0] rd_early [LINES];
+  logic [PARTS-1:0] wr_early [LINES];
+  logic [PARTS-1:0] rd_equals_last_rd;
+  logic [PARTS-1:0] rd_equals_last_wr;
+  logic [PARTS-1:0] wr_equals_last_rd;
+  logic [PARTS-1:0] wr_equals_last_wr;
+  logic [PARTS-1:0] same_parts;
+  logic [LINES-1:0] alloc_last;
+  logic [LINES-1:0] write_alloc_last;
+  logic [LINES-1:0] rd_equal;
+  logic [LINES-1:0] wr_equal;
   logic [LINES-1:0] rd_match;
   logic [LINES-1:0] wr_match;
   logic rd_hit;
   logic wr_hit;
   logic [LINES-1:0] never_used;
+  logic [LINES-1:0] held;
   logic [LINES-1:0] evictable;
   logic [LINES-1:0] write_free_pick;
   logic [LINES-1:0] read_free_pick;
@@ -152,6 +172,9 @@ module merc_slice_directory
   logic [LINES-1:0] snapshot_onehot;
   logic [LINES-1:0] writeback_done_onehot;
   logic [LINES-1:0] fill_pick_onehot;
+  logic [LINES-1:0] whole_kept;
+  logic [LINES-1:0] dirty_kept;
+  logic [LINES-1:0] writeback_kept;
   logic [LINES-1:0] whole_next;
   logic [LINES-1:0] dirty_next;
   logic [LINES-1:0] poison_next;
@@ -166,19 +189,58 @@ module merc_slice_directory
   logic [QUARTER_W-1:0] quarter_count_q [QUARTERS];
   logic [COUNT_W-1:0] unreferenced_count;
 
+  // The address compares are made in the port cycle, against the line addresses as they stand then, and
+  // registered. A line allocated in that same cycle takes the address of a lane's compare stage, so the
+  // port addresses are also compared with both of those, and the compare cycle picks the result by the
+  // allocation that was made.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LINES; l++) begin
+      for (int p = 0; p < PARTS; p++) begin
+        rd_early[l][p] <= line_addr[l][PART * p +: PART] == req_addr[PART * p +: PART];
+        wr_early[l][p] <= line_addr[l][PART * p +: PART] == wrq_addr[PART * p +: PART];
+      end
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      rd_equals_last_rd[p] <= req_addr[PART * p +: PART] == rd_addr[PART * p +: PART];
+      rd_equals_last_wr[p] <= req_addr[PART * p +: PART] == wr_addr[PART * p +: PART];
+      wr_equals_last_rd[p] <= wrq_addr[PART * p +: PART] == rd_addr[PART * p +: PART];
+      wr_equals_last_wr[p] <= wrq_addr[PART * p +: PART] == wr_addr[PART * p +: PART];
+      same_parts[p] <= req_addr[PART * p +: PART] == wrq_addr[PART * p +: PART];
+    end
+    alloc_last <= alloc;
+    write_alloc_last <= write_alloc;
+  end
+
   // lookup
   for (genvar l = 0; l < LINES; l++) begin : g_lookup
-    assign rd_match[l] = rd_valid && line_valid[l] && line_addr[l] == rd_addr;
-    assign wr_match[l] = wr_valid && line_valid[l] && line_addr[l] == wr_addr;
+    always_comb begin
+      if (alloc_last[l]) begin
+        rd_equal[l] = &(write_alloc_last[l] ? rd_equals_last_wr : rd_equals_last_rd);
+        wr_equal[l] = &(write_alloc_last[l] ? wr_equals_last_wr : wr_equals_last_rd);
+      end else begin
+        rd_equal[l] = &rd_early[l];
+        wr_equal[l] = &wr_early[l];
+      end
+    end
+
+    assign rd_match[l] = rd_valid && line_valid[l] && rd_equal[l];
+    assign wr_match[l] = wr_valid && line_valid[l] && wr_equal[l];
   end
 
   assign rd_hit = |rd_match;
   assign wr_hit = |wr_match;
-  assign same_addr = rd_addr == wr_addr;
+  assign same_addr = &same_parts;
+
+  // Lines held by entries, registered for the eviction pick: the entries of the last cycle and the lines
+  // that its two requests took. An entry retired in the last cycle still counts for one more cycle, which
+  // is safe because its credit can't have come back as a request in this cycle yet.
+  always_ff @(posedge clk) begin
+    held <= referenced | rd_onehot | wr_onehot;
+  end
 
   // allocation: never-used lines first, then clean lines that nothing holds or hits this cycle
   assign never_used = ~line_valid;
-  assign evictable = line_valid & ~dirty & ~fill_busy & ~writeback_busy & ~referenced & ~rd_match & ~wr_match;
+  assign evictable = line_valid & ~dirty & ~fill_busy & ~writeback_busy & ~held & ~rd_match & ~wr_match;
   assign write_free_pick = lowest(never_used);
   assign read_free_pick = reverse(lowest(reverse(never_used)));
   assign write_evict_pick = lowest(evictable);
@@ -197,10 +259,13 @@ module merc_slice_directory
   assign wr_onehot = wr_hit ? wr_match : write_alloc;
   assign rd_onehot = rd_hit ? rd_match : (read_shares ? write_alloc : read_alloc);
   assign wr_line = encode(wr_onehot);
-  assign wr_lines = wr_onehot;
-  assign rd_lines = rd_onehot;
+  // The entries compare their lines with the hits only. A line taken by allocation is never the line of
+  // an entry, since lines held by entries are not evictable, so the allocation stays out of the compare.
+  assign wr_lines = wr_match;
+  assign rd_lines = rd_match;
   assign rd_line = encode(rd_onehot);
-  assign rd_present = |rd_onehot;
+  // a lane that misses always finds a line (see the retirement limit), so presence needs no allocation result
+  assign rd_present = rd_valid && (rd_hit || read_shares || rd_allocate);
 
   // line addresses
   for (genvar l = 0; l < LINES; l++) begin : g_line
@@ -231,11 +296,14 @@ module merc_slice_directory
   assign fill_pick_onehot = fill_pick_valid ? '0 : lowest(fill_needed);
 
   // next line state; a fill's poison is applied before a merge of the same cycle
-  assign whole_next = ~alloc & (whole | (valid_write_whole ? valid_write_onehot : '0));
-  assign dirty_next = ~alloc & ((merge_any ? merge_onehot : '0) | (dirty & ~snapshot_onehot));
+  assign whole_kept = whole | (valid_write_whole ? valid_write_onehot : '0);
+  assign dirty_kept = (merge_any ? merge_onehot : '0) | (dirty & ~snapshot_onehot);
+  assign writeback_kept = (writeback_busy & ~writeback_done_onehot) | snapshot_onehot;
+  assign whole_next = ~alloc & whole_kept;
+  assign dirty_next = ~alloc & dirty_kept;
   assign poison_base = poison | (fill_done_poison ? fill_done_onehot : '0);
   assign fill_busy_next = ~alloc & ((fill_busy & ~fill_done_onehot) | fill_pick_onehot);
-  assign writeback_busy_next = ~alloc & ((writeback_busy & ~writeback_done_onehot) | snapshot_onehot);
+  assign writeback_busy_next = ~alloc & writeback_kept;
 
   for (genvar l = 0; l < LINES; l++) begin : g_poison
     always_comb begin
@@ -266,9 +334,10 @@ module merc_slice_directory
   end
 
   // state as the read-lane entry will find it from the next cycle on
-  assign rd_whole = |(rd_onehot & whole_next);
-  assign rd_dirty = |(rd_onehot & dirty_next);
-  assign rd_writeback = |(rd_onehot & writeback_busy_next);
+  // A newly allocated line starts with all three clear, so only a hit can set them
+  assign rd_whole = |(rd_match & whole_kept);
+  assign rd_dirty = |(rd_match & dirty_kept);
+  assign rd_writeback = |(rd_match & writeback_kept);
 
   // channel work
   assign fill_needed = line_valid & ~whole & ~fill_busy & (dirty | read_wait);

@@ -174,6 +174,7 @@ module merc_slice_entries
   logic [READ_ENTRIES-1:0] read_finish;
 
   logic [CPL_N-1:0] cpl_candidate;
+  logic [CPL_N-1:0] cpl_lowest;
   logic [CPL_N-1:0] cpl_pick;
   logic [CPL_N-1:0] cpl_held;
   logic cpl_load;
@@ -300,19 +301,22 @@ module merc_slice_entries
     assign cpl_candidate[WRITE_ENTRIES + k] = r_flush[k] && r_stage[k] == R_ACTIVE && r_phase[k] == P_COMPLETE;
   end
 
+  // The tag is selected from the lowest candidate whatever cpl_ready is, so that the late ready only
+  // loads the register
   assign cpl_load = !cpl_valid || cpl_ready;
   assign cpl_taken = cpl_valid && cpl_ready;
-  assign cpl_pick = cpl_load ? lowest_cpl(cpl_candidate) : '0;
+  assign cpl_lowest = lowest_cpl(cpl_candidate);
+  assign cpl_pick = cpl_load ? cpl_lowest : '0;
 
   always_comb begin
     cpl_pick_tag = '0;
     for (int j = 0; j < WRITE_ENTRIES; j++) begin
-      if (cpl_pick[j]) begin
+      if (cpl_lowest[j]) begin
         cpl_pick_tag = write_tags[j];
       end
     end
     for (int k = 0; k < READ_ENTRIES; k++) begin
-      if (cpl_pick[WRITE_ENTRIES + k]) begin
+      if (cpl_lowest[WRITE_ENTRIES + k]) begin
         cpl_pick_tag = r_tag[k];
       end
     end
@@ -321,7 +325,7 @@ module merc_slice_entries
   always_ff @(posedge clk) begin
     if (cpl_load) begin
       cpl_tag <= cpl_pick_tag;
-      cpl_opcode <= |cpl_pick[CPL_N-1:WRITE_ENTRIES];
+      cpl_opcode <= |cpl_lowest[CPL_N-1:WRITE_ENTRIES];
     end
     if (!rst_n) begin
       cpl_valid <= 1'b0;
@@ -557,10 +561,24 @@ module merc_slice_entries
   // no read entry at all, for the latency check
   assign read_quiet = r_read == '0;
 
+  // The checks start once the reset has been applied: before that the state is unknown, and in the engine
+  // the reset input can be known and high before the first reset reaches the slice
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // rule: a retiring slot is not reallocated in the same cycle
-  assert property (@(posedge clk) disable iff (!rst_n) (rd_alloc & r_retire) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (wr_alloc & w_retire) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (rd_alloc & r_valid) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (wr_alloc & w_valid) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
+      (rd_alloc & r_retire) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
+      (wr_alloc & w_retire) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
+      (rd_alloc & r_valid) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
+      (wr_alloc & w_valid) == '0);
 
 endmodule

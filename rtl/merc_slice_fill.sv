@@ -1,6 +1,6 @@
 // Channel read path: every read beat is registered, its syndrome computed, corrected, and held until the
 // line's second beat. The line then lands in its buffer line under the not-valid mask while its CRC is
-// checked; a bad fill poisons the line one cycle later unless every byte had already been written.
+// computed; a bad fill poisons the line one cycle later unless every byte had already been written.
 module merc_slice_fill
   import merc_pkg::*;
 (
@@ -74,6 +74,7 @@ module merc_slice_fill
 
   logic [31:0] crc;
   logic [31:0] stored_crc;
+  logic [31:0] crc_difference;
   logic stored_poison;
   logic crc_bad;
   logic done_was_whole;
@@ -195,11 +196,11 @@ module merc_slice_fill
     .crc(crc)
   );
 
-  assign crc_bad = crc_check && crc != stored_crc;
-
-  // the fill's verdict is formed in the cycle after the landing, from registered parts
+  // The CRC tree fills the landing cycle, so only the difference is registered there and the compare is
+  // finished in the verdict cycle. The CRC event therefore leaves one cycle after the poison event.
   always_ff @(posedge clk) begin
     if (landing) begin
+      crc_difference <= crc ^ stored_crc;
       done_line <= landing_line;
       done_was_whole <= was_whole;
     end
@@ -209,12 +210,14 @@ module merc_slice_fill
       event_poison <= 1'b0;
     end else begin
       done <= landing;
-      event_crc <= landing && crc_bad;
+      event_crc <= done && crc_bad;
       event_poison <= landing && stored_poison;
     end
   end
 
-  assign done_poison = (line_ue || event_crc || event_poison) && !done_was_whole;
+  // verdict, in the cycle after the landing
+  assign crc_bad = crc_check && crc_difference != '0;
+  assign done_poison = (line_ue || crc_bad || event_poison) && !done_was_whole;
 
   assign busy = in_valid || syn_valid || next_beat || landing || done;
 

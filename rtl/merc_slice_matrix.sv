@@ -63,12 +63,26 @@ module merc_slice_matrix #(
     assign wr_clear[j] = wr_rows[j] == '0;
   end
 
+  // The checks start once the reset has been applied: before that the state is unknown, and in the engine
+  // the reset input can be known and high before the first reset reaches the slice
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // rule: a new row holds no column that clears in the same cycle
-  assert property (@(posedge clk) disable iff (!rst_n) ((rd_write ? rd_row : '0) & clear) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) ((wr_write ? wr_row : '0) & clear) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
+      ((rd_write ? rd_row : '0) & clear) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
+      ((wr_write ? wr_row : '0) & clear) == '0);
 
   // rule: a row written in cycle t is in place from cycle t+1 on
-  assert property (@(posedge clk) disable iff (!rst_n) rd_write |=> rd_rows[$past(rd_slot)] == $past(rd_row));
-  assert property (@(posedge clk) disable iff (!rst_n) wr_write |=> wr_rows[$past(wr_slot)] == $past(wr_row));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
+      rd_write |=> rd_rows[$past(rd_slot)] == $past(rd_row));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
+      wr_write |=> wr_rows[$past(wr_slot)] == $past(wr_row));
 
 endmodule

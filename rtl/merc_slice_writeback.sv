@@ -1,6 +1,7 @@
 // Write-back path: the snapshot of a whole dirty line is read from the buffer, its CRC computed as it
 // arrives, and both beats are encoded with the CRC and poison in their meta bits. The two encoded beats are
-// sent on the channel write port in order; the next line moves in as the second beat is taken.
+// sent on the channel write port in order from one output register; the next line moves in as the second
+// beat is taken.
 module merc_slice_writeback
   import merc_pkg::*;
 (
@@ -41,11 +42,13 @@ module merc_slice_writeback
 
   logic out_valid;
   logic out_second;
-  logic [BEAT_W-1:0] out_beat0;
-  logic [CHECK_W-1:0] out_check1;
-  logic [HALF_W+10:0] out_payload1;
+  logic [BEAT_W-1:0] out_beat;
+  logic [CHECK_W-1:0] hold_check1;
+  logic [HALF_W+10:0] hold_payload1;
   logic out_gclk;
+  logic hold_gclk;
   logic out_last_taken;
+  logic out_first_taken;
   logic move;
 
   // snapshot data into the line register, CRC on the way
@@ -99,17 +102,35 @@ module merc_slice_writeback
     .check(check1)
   );
 
-  merc_clock_gate u_out_gate (
+  // The outgoing beat sits in one register that drives ch_wr_data directly: the encoded beat 0 moves in
+  // with the line, and beat 1 moves in from its hold when beat 0 is taken
+  assign out_first_taken = out_valid && !out_second && ch_wr_ready;
+
+  merc_clock_gate u_hold_gate (
     .clk(clk),
     .en(move),
+    .test_en(scan_en),
+    .gclk(hold_gclk)
+  );
+
+  always_ff @(posedge hold_gclk) begin
+    hold_check1 <= check1;
+    hold_payload1 <= payload1[HALF_W+10:0];
+  end
+
+  merc_clock_gate u_out_gate (
+    .clk(clk),
+    .en(move || out_first_taken),
     .test_en(scan_en),
     .gclk(out_gclk)
   );
 
   always_ff @(posedge out_gclk) begin
-    out_beat0 <= {check0, payload0};
-    out_check1 <= check1;
-    out_payload1 <= payload1[HALF_W+10:0];
+    if (out_valid && !out_second) begin
+      out_beat <= {hold_check1, 11'd0, hold_payload1};
+    end else begin
+      out_beat <= {check0, payload0};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -126,7 +147,7 @@ module merc_slice_writeback
   end
 
   assign ch_wr_valid = out_valid;
-  assign ch_wr_data = out_second ? {out_check1, 11'd0, out_payload1} : out_beat0;
+  assign ch_wr_data = out_beat;
   assign line_sent = out_last_taken;
   assign busy = pending || line_valid || out_valid;
 
