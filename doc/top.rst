@@ -27,7 +27,7 @@ Module                        Function
 ``merc_top_bist``             BIST start, drain, hand-over of the macros, combined status
 ``merc_top_tap``              IEEE 1149.1 TAP, ``merc_top_tap_reg`` for its reset flops
 ``merc_top_clk_div``          clock-gate divider (instance ``u_clk_div``)
-``merc_top_reset``            reset synchronizers, slice reset register, AXI reset stretch
+``merc_top_reset``            reset synchronizers, unit and slice reset registers, AXI reset stretch
 ============================  =====================================================================
 
 Host ports
@@ -64,8 +64,8 @@ a host read waits for one cycle. BIRsp has its own small lane of the same two st
 Credits
 -------
 
-``merc_top_steer`` keeps one counter per slice and lane. They start at ``RD_ENTRIES`` (16) and
-``WR_ENTRIES`` (8) after the core reset, count down when a request leaves steering and up
+``merc_top_steer`` keeps one counter per slice and lane. They start at ``RD_ENTRIES`` (14) and
+``WR_ENTRIES`` (6) after the core reset, count down when a request leaves steering and up
 one cycle after a ``crd_rd`` or ``crd_wr`` pulse (the pulse is registered first). A credit is
 away from the top from steering until its return pulse has been registered. For a read that is
 about the channel latency plus 14 cycles and for a write about 8 cycles. The channel ports add no
@@ -81,7 +81,11 @@ track it. ``reserved`` has a bit per line from steering until the line has been 
 bypassed, and ``written`` has a bit per line from its buffer write until its read starts.
 The next free line is kept in a register. Two free-line searches run in parallel every cycle,
 one over ``reserved`` and one over ``reserved`` with the current line taken, so the decision at
-steering only selects between two registered results.
+steering only selects between two results that start at registers. The drain works the same way:
+the next written line to read is kept in a register (``drain_index``), searched over ``written``
+and over ``written`` without the line whose read starts. The macro read address and the clears
+of ``written`` and ``reserved`` thus come from a register. A line written into an otherwise empty
+buffer is read one cycle after its write, since the drain register sees it one cycle later.
 
 Each slice returns a line as two 256-bit beats on ``rsp_``. ``merc_top_stage`` registers each
 beat in a band register and assembles the line in a staging register (low and high half). Beat
@@ -110,11 +114,12 @@ posting order, and a snoop is handed to the BISnp skid at the earliest one cycle
 steering, again in posting order. The entry is marked as sent to the host when BISnp is taken
 at the port. The entry is freed when its slice pulses ``snp_done``.
 
-The slice of the snoop at the head of the queue is kept in a register of its own. When a snoop
-leaves, the register is loaded from the queue entry behind it, and when the queue is empty, from
-the post itself. The credit check in steering thus starts at a register instead of the 16-way
-queue read, which the synthesis estimate had missed by 4 ps. An assertion in the tracker checks
-that the register equals the queue's head entry whenever a snoop waits.
+The ID and slice of the snoop at the head of the queue to steering, and the ID at the head of the
+queue to BISnp, are kept in registers of their own. When a snoop leaves, the register is loaded
+from the queue entry behind it, and when the queue is empty, from the post (towards steering) or
+from the snoop that leaves steering (towards BISnp). The credit check in steering and the BISnp
+register thus read one entry behind a register instead of the 16-way queue read. Assertions in
+the tracker check that each register equals its queue's head entry whenever a snoop waits.
 
 A BIRsp must reach its slice after every RwD that was accepted before it. The top counts RwDs
 accepted at ``host_rwd`` and RwDs that left steering, modulo 8. Each BIRsp carries into its skid
@@ -142,8 +147,9 @@ slice's command and write-back control before any register.
 
 The top keeps one flag per channel that opens the host ports. It is cleared by the core reset and
 set once ``chN_flush_req`` and ``chN_flush_ack`` are both low. The request is a slice register
-that is 1 during the slice's reset, which lasts one cycle longer than the top's, so the flag
-cannot be set before the handshake has run.
+that is 1 during the slice's reset and is still 1 in the first cycle after the top's flag leaves
+reset (both reset registers release on the same edge), so the flag cannot be set before the
+handshake has run.
 
 Latency of a buffer hit
 -----------------------
@@ -214,11 +220,15 @@ Resets
 ------
 
 ``rst_n`` and ``rst_axi_n`` each pass through a ``merc_reset_sync`` on ``clk`` (two plain
-flip-flops, synchronous at both edges, bypassed by the pin in test mode). The top's core logic
-uses the synchronized core reset directly. The slices get it through one more register as their
-``rst_n`` port. The channel outputs come from slice registers, so they take their reset values on
-the fourth ``clk`` edge after ``rst_n`` falls (two synchronizer stages, the slice reset register,
-then the slice's own registers).
+flip-flops, synchronous at both edges, bypassed by the pin in test mode). The synchronized core
+reset then goes through one register per unit of the top (eleven copies: control flags, host
+input skids, RwD skid, snoop tracker, steering, the lanes of each half, read return, host output
+skids, error counters, BIST) and one register per slice as the slice's ``rst_n`` port. The copies
+are equal by design and are kept apart, so that no single register drives the reset across the
+die. Only the clock divider takes the synchronizer output directly, so ``axi_clk`` stops and
+restarts on the same edges as before. The top's units and the slices leave reset on the same
+edge. The channel and host outputs take their reset values on the fourth ``clk`` edge after
+``rst_n`` falls (two synchronizer stages, the reset register, then the unit's own registers).
 
 The AXI domain is reset synchronously on ``clk_axi``, which stops during a core reset. The AXI
 reset is therefore stretched in the core domain: a 2-bit counter, cleared while the synchronized
@@ -260,22 +270,22 @@ Size
 ----
 
 The top was synthesized alone with the project's synthesis script, at the SS corner, with the
-slices as black boxes. It has 34,358 cells, 11,591 of them registers, and a cell area of
-7,705 um2. These figures are estimates from synthesis, since the read-return buffer macros have a
+slices as black boxes. It has 33,552 cells, 11,613 of them registers, and a cell area of
+7,681 um2. These figures are estimates from synthesis, since the read-return buffer macros have a
 typical-only model. The registers divide as follows (from the synthesis register record, plus
 the 14 flip-flops that the TAP instantiates).
 
 ==============================================  ===========
 Part                                            Registers
 ==============================================  ===========
-read and write lanes, two stages, two halves    2,864
-return bands, staging, buffer state             3,553
+read and write lanes, two stages, two halves    2,840
+return bands, staging, buffer state             3,561
 test bypass registers of the nine wrappers      576
 RwD skid                                        1,281
 DRS skid                                        1,061
-snoop tracker                                   1,021
+snoop tracker                                   1,029
 error counters                                  304
-AXI, TAP, BIST, other skids and control         931
+AXI, TAP, BIST, reset copies, other skids       961
 ==============================================  ===========
 
 This is about twice the plan's 17,000 cells. Every host port is registered, and the two lane
@@ -283,7 +293,20 @@ stages, the skids and the staging hold whole lines, so most of the difference li
 flip-flops that the plan's estimate did not count. The channel ports add none, because the
 slices' channel registers serve as the port registers.
 
-The synthesis estimate meets the clock with 1 ps to spare. The latest path runs from the
-BISnp read pointer of the snoop tracker through the 16-way entry read into the BISnp skid. The
-snoop send path (tracker head through the credit check into the counters) starts at the head
-slice register and is not among the four latest paths of the estimate.
+The synthesis estimate meets the clock with 9 ps to spare, short of the 80 ps that layout across
+a die of about 600 x 300 um needs. The four latest paths of the estimate are the two searches of
+the read-return buffer:
+
+==================================================  ==========
+Path                                                Slack (ps)
+==================================================  ==========
+``reserve_index[3]`` to ``reserve_index[2]``        8.8
+``reserve_index[4]`` to ``reserve_index[0]``        13.2
+``reserve_index[3]`` to ``reserve_index[1]``        13.5
+``drain_index[3]`` to ``drain_index[2]``            16.8
+==================================================  ==========
+
+Synthesis maps each search for area as a chain of about 15 gates, and paths that could be faster
+are mapped down towards the period in the same way. A search from a registered summary of the
+128 lines in groups of eight was also tried. It moved the latest path into steering (read credit
+counters through the snoop priority into the reservation, 0.3 ps), so it was not kept.

@@ -141,27 +141,44 @@ module merc_top
   input  logic trst_n
 );
 
-  // clocks and resets
-  logic core_rst_n;
-  logic slice_rst_n;
+  // clocks and resets; the core reset reaches the top's units through one register per unit
+  localparam int RESET_COPIES = 11;
+  localparam int RST_CONTROL = 0;
+  localparam int RST_HOST_IN = 1;
+  localparam int RST_RWD = 2;
+  localparam int RST_SNOOP = 3;
+  localparam int RST_STEER = 4;
+  localparam int RST_LANES = 5;
+  localparam int RST_RETURN = 7;
+  localparam int RST_HOST_OUT = 8;
+  localparam int RST_ERRORS = 9;
+  localparam int RST_BIST = 10;
+
+  logic core_sync_n;
+  logic [RESET_COPIES-1:0] core_rst_n;
+  logic [SLICES-1:0] slice_rst_n;
   logic axi_rst_n;
   logic axi_tick;
   logic clk_axi;
 
-  merc_top_reset u_reset (
+  merc_top_reset #(
+    .COPIES(RESET_COPIES)
+  ) u_reset (
     .clk(clk),
     .test_mode(test_mode),
     .rst_n(rst_n),
     .rst_axi_n(rst_axi_n),
     .axi_tick(axi_tick),
+    .core_sync_n(core_sync_n),
     .core_rst_n(core_rst_n),
     .slice_rst_n(slice_rst_n),
     .axi_rst_n(axi_rst_n)
   );
 
+  // the divider takes the synchronizer output itself, so axi_clk stops and restarts as before
   merc_top_clk_div u_clk_div (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_sync_n),
     .scan_en(scan_en),
     .axi_tick(axi_tick),
     .clk_axi(clk_axi)
@@ -223,7 +240,7 @@ module merc_top
   assign flush_ack = {ch3_flush_ack, ch2_flush_ack, ch1_flush_ack, ch0_flush_ack};
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n[RST_CONTROL]) begin
       flush_done <= '0;
     end else begin
       flush_done <= flush_done | (~flush_req & ~flush_ack);
@@ -236,10 +253,10 @@ module merc_top
   logic bist_closed;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n[RST_CONTROL]) begin
       engine_open <= 1'b0;
     end else begin
-      engine_open <= slice_rst_n & (&flush_done);
+      engine_open <= (&slice_rst_n) & (&flush_done);
     end
   end
 
@@ -255,7 +272,7 @@ module merc_top
     .WIDTH(1 + HOST_ADDR_W + TAG_W)
   ) u_req_skid (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RST_HOST_IN]),
     .test_en(scan_en),
     .open(engine_open & ~bist_requested),
     .in_valid(host_req_valid),
@@ -280,7 +297,7 @@ module merc_top
     .WIDTH(HOST_ADDR_W + TAG_W + LINE_W + BE_W + 1)
   ) u_rwd_skid (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RST_RWD]),
     .test_en(scan_en),
     .open(engine_open & ~bist_closed),
     .in_valid(host_rwd_valid),
@@ -305,7 +322,7 @@ module merc_top
     .GATED(1'b0)
   ) u_birsp_skid (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RST_HOST_IN]),
     .test_en(scan_en),
     .open(engine_open & ~bist_closed),
     .in_valid(host_birsp_valid),
@@ -345,7 +362,7 @@ module merc_top
 
   merc_top_snoop u_snoop (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RST_SNOOP]),
     .open(engine_open),
     .post(axi_post & axi_sample),
     .post_addr(axi_snoop_addr),
@@ -391,7 +408,7 @@ module merc_top
     .WIDTH(HOST_ADDR_W + SNOOP_ID_W + 1)
   ) u_bisnp_skid (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RST_HOST_IN]),
     .test_en(scan_en),
     .open(1'b1),
     .in_valid(tracker_bisnp_valid & tracker_bisnp_ready),
@@ -422,7 +439,7 @@ module merc_top
 
   merc_top_steer u_steer (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RST_STEER]),
     .req_valid(req_valid),
     .req_take(req_take),
     .req_opcode(req_opcode),
@@ -482,7 +499,7 @@ module merc_top
       .WIDTH(READ_LANE_W)
     ) u_read_first (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_rst_n[RST_LANES + h]),
       .test_en(scan_en),
       .in_valid(read_valid[2*h +: 2]),
       .in_data({read_opcode, read_addr, read_tag, read_index}),
@@ -494,7 +511,7 @@ module merc_top
       .WIDTH(READ_LANE_W)
     ) u_read_band (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_rst_n[RST_LANES + h]),
       .test_en(scan_en),
       .in_valid(read_first_valid),
       .in_data(read_first_data),
@@ -506,7 +523,7 @@ module merc_top
       .WIDTH(WRITE_LANE_W)
     ) u_write_first (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_rst_n[RST_LANES + h]),
       .test_en(scan_en),
       .in_valid(write_valid[2*h +: 2]),
       .in_data({write_addr, write_tag, write_data, write_be, write_poison}),
@@ -518,7 +535,7 @@ module merc_top
       .WIDTH(WRITE_LANE_W)
     ) u_write_band (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_rst_n[RST_LANES + h]),
       .test_en(scan_en),
       .in_valid(write_first_valid),
       .in_data(write_first_data),
@@ -531,7 +548,7 @@ module merc_top
       .GATED(1'b0)
     ) u_birsp_first (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_rst_n[RST_LANES + h]),
       .test_en(scan_en),
       .in_valid(birsp_slice_valid[2*h +: 2]),
       .in_data(birsp_slice_id),
@@ -544,7 +561,7 @@ module merc_top
       .GATED(1'b0)
     ) u_birsp_band (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_rst_n[RST_LANES + h]),
       .test_en(scan_en),
       .in_valid(birsp_first_valid),
       .in_data(birsp_first_id),
@@ -578,7 +595,7 @@ module merc_top
 
   merc_top_return u_return (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RST_RETURN]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .rsp_valid(slice_rsp_valid),
@@ -611,7 +628,7 @@ module merc_top
     .WIDTH(TAG_W + LINE_W + 1)
   ) u_drs_skid (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RST_HOST_OUT]),
     .test_en(scan_en),
     .open(1'b1),
     .in_valid(return_drs_valid),
@@ -633,7 +650,7 @@ module merc_top
 
   merc_top_ndr u_ndr (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RST_HOST_OUT]),
     .cpl_valid(slice_cpl_valid),
     .cpl_ready(slice_cpl_ready),
     .cpl_tag(slice_cpl_tag),
@@ -650,7 +667,7 @@ module merc_top
     .GATED(1'b0)
   ) u_ndr_skid (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RST_HOST_OUT]),
     .test_en(scan_en),
     .open(1'b1),
     .in_valid(merge_ndr_valid & merge_ndr_ready),
@@ -731,7 +748,7 @@ module merc_top
   // error counters
   merc_top_errors u_errors (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RST_ERRORS]),
     .evt_ce(slice_evt_ce),
     .evt_ue(slice_evt_ue),
     .evt_crc(slice_evt_crc),
@@ -750,7 +767,7 @@ module merc_top
 
   merc_top_bist u_bist (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RST_BIST]),
     .bist_mode(bist_mode),
     .bist_start(bist_start),
     .axi_start(axi_bist_start & axi_sample),
@@ -797,7 +814,7 @@ module merc_top
   // slice 0
   merc_slice u_slice0 (
     .clk(clk),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[0]),
     .req_valid(slice_req_valid[0]),
     .req_opcode(slice_req_opcode[0]),
     .req_addr(slice_req_addr[0]),
@@ -859,7 +876,7 @@ module merc_top
   // slice 1
   merc_slice u_slice1 (
     .clk(clk),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[1]),
     .req_valid(slice_req_valid[1]),
     .req_opcode(slice_req_opcode[1]),
     .req_addr(slice_req_addr[1]),
@@ -921,7 +938,7 @@ module merc_top
   // slice 2
   merc_slice u_slice2 (
     .clk(clk),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[2]),
     .req_valid(slice_req_valid[2]),
     .req_opcode(slice_req_opcode[2]),
     .req_addr(slice_req_addr[2]),
@@ -983,7 +1000,7 @@ module merc_top
   // slice 3
   merc_slice u_slice3 (
     .clk(clk),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[3]),
     .req_valid(slice_req_valid[3]),
     .req_opcode(slice_req_opcode[3]),
     .req_addr(slice_req_addr[3]),

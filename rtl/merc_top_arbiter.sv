@@ -13,20 +13,39 @@ module merc_top_arbiter #(
 
   logic [INDEX_W-1:0] last;
   logic [INDEX_W-1:0] winner;
+  logic [INDEX_W-1:0] lowest;
+  logic [INDEX_W-1:0] lowest_after;
   logic found;
+  logic found_after;
 
+  // lowest request above the last grant, else the lowest request; every index is a loop constant
   always_comb begin
     found = 1'b0;
-    winner = last;
-    grant = '0;
-    for (int step = 1; step <= WIDTH; step++) begin
-      if (!found && request[(int'(last) + step) % WIDTH]) begin
+    found_after = 1'b0;
+    lowest = '0;
+    lowest_after = '0;
+    for (int index = WIDTH - 1; index >= 0; index--) begin
+      if (request[index]) begin
         found = 1'b1;
-        winner = INDEX_W'((int'(last) + step) % WIDTH);
+        lowest = INDEX_W'(index);
+        if (index > int'(last)) begin
+          found_after = 1'b1;
+          lowest_after = INDEX_W'(index);
+        end
       end
     end
-    if (found) begin
-      grant[winner] = 1'b1;
+  end
+
+  always_comb begin
+    winner = last;
+    grant = '0;
+    if (found_after) begin
+      winner = lowest_after;
+    end else if (found) begin
+      winner = lowest;
+    end
+    for (int index = 0; index < WIDTH; index++) begin
+      grant[index] = found && (winner == INDEX_W'(index));
     end
   end
 

@@ -37,8 +37,20 @@ module merc_top_errors
 
   for (genvar k = 0; k < 4*SLICES; k++) begin : g_counter
     logic [16:0] sum;
+    logic [15:0] count_next;
 
-    assign sum = (clear_q[k] ? 17'd0 : {1'b0, count[k]}) + 17'(events_q[k]);
+    // the clear selects after the adder, so the counter's own path does not wait for it
+    assign sum = {1'b0, count[k]} + 17'(events_q[k]);
+
+    always_comb begin
+      if (clear_q[k]) begin
+        count_next = 16'(events_q[k]);
+      end else if (sum[16]) begin
+        count_next = 16'hFFFF;
+      end else begin
+        count_next = sum[15:0];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -46,7 +58,7 @@ module merc_top_errors
         count[k] <= 16'd0;
       end else begin
         events_q[k] <= events[k];
-        count[k] <= sum[16] ? 16'hFFFF : sum[15:0];
+        count[k] <= count_next;
       end
     end
   end

@@ -177,18 +177,39 @@ module merc_top_return
 
   assign bist_rdata = rdata;
 
-  // drain: a read leaves its data on the macro outputs until it is pushed
-  always_comb begin
-    read_index = '0;
-    for (int line = RRB_LINES - 1; line >= 0; line--) begin
-      if (written[line]) begin
-        read_index = RRB_INDEX_W'(line);
+  // lowest set line, searched in groups of eight
+  function automatic logic [RRB_INDEX_W:0] lowest_line(input logic [RRB_LINES-1:0] lines);
+    logic found;
+    logic [RRB_INDEX_W-1:0] index;
+    logic [2:0] offset;
+    found = 1'b0;
+    index = '0;
+    for (int group = RRB_LINES / 8 - 1; group >= 0; group--) begin
+      if (|lines[8*group +: 8]) begin
+        found = 1'b1;
+        offset = '0;
+        for (int member = 7; member >= 0; member--) begin
+          if (lines[8*group + member]) begin
+            offset = 3'(member);
+          end
+        end
+        index = {(RRB_INDEX_W - 3)'(group), offset};
       end
     end
-  end
+    return {found, index};
+  endfunction
+
+  // drain: the next written line is kept in a register, so the macro read address and the clears
+  // start at a flop; a read leaves its data on the macro outputs until it is pushed
+  logic drain_valid;
+  logic [RRB_INDEX_W-1:0] drain_index;
+  logic [RRB_INDEX_W:0] drain_first;
+  logic [RRB_INDEX_W:0] drain_second;
+
+  assign read_index = drain_index;
 
   assign read_push = read_pending & drs_ready;
-  assign read_start = (|written) & (~read_pending | read_push);
+  assign read_start = drain_valid & (~read_pending | read_push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -230,23 +251,12 @@ module merc_top_return
 
   assign reserved_after_take = reserved | (RRB_LINES'(1) << reserve_index);
 
-  // two free lines found in parallel, so the take only selects between them
-  always_comb begin
-    first_free = '0;
-    second_free = '0;
-    first_found = 1'b0;
-    second_found = 1'b0;
-    for (int line = RRB_LINES - 1; line >= 0; line--) begin
-      if (!reserved[line]) begin
-        first_free = RRB_INDEX_W'(line);
-        first_found = 1'b1;
-      end
-      if (!reserved_after_take[line]) begin
-        second_free = RRB_INDEX_W'(line);
-        second_found = 1'b1;
-      end
-    end
-  end
+  // The next free line and the next written line are searched from the registers alone, each twice:
+  // as they stand and without the line that is taken in this cycle. The take only selects.
+  assign {first_found, first_free} = lowest_line(~reserved);
+  assign {second_found, second_free} = lowest_line(~reserved_after_take);
+  assign drain_first = lowest_line(written);
+  assign drain_second = lowest_line(written & ~(RRB_LINES'(1) << drain_index));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,13 +264,19 @@ module merc_top_return
       reserved <= '0;
       reserve_valid <= 1'b0;
       reserve_index <= '0;
+      drain_valid <= 1'b0;
+      drain_index <= '0;
     end else begin
       written <= (written | written_set) & ~written_clear;
       reserved <= (reserved | reserve_set) & ~reserve_clear;
       reserve_valid <= reserve_take ? second_found : first_found;
       reserve_index <= reserve_take ? second_free : first_free;
+      {drain_valid, drain_index} <= read_start ? drain_second : drain_first;
     end
   end
+
+  // the drain register names a written line
+  assert property (@(posedge clk) disable iff (!rst_n) drain_valid |-> written[drain_index]);
 
   assign empty = ~(|reserved) & ~read_pending;
 

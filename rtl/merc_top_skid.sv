@@ -27,7 +27,6 @@ module merc_top_skid #(
   logic take;
   logic out_free;
   logic out_load;
-  logic out_from_skid;
   logic skid_load;
   logic out_valid_next;
   logic skid_valid_next;
@@ -40,12 +39,10 @@ module merc_top_skid #(
     out_valid_next = out_valid;
     skid_valid_next = skid_valid;
     out_load = 1'b0;
-    out_from_skid = 1'b0;
     skid_load = 1'b0;
     if (out_free) begin
       if (skid_valid) begin
         out_load = 1'b1;
-        out_from_skid = 1'b1;
         out_valid_next = 1'b1;
         skid_valid_next = 1'b0;
       end else begin
@@ -72,7 +69,8 @@ module merc_top_skid #(
 
   assign empty = ~out_valid & ~skid_valid;
 
-  // data registers
+  // data registers; a held skid word always goes first, so the select is the skid's valid register
+  // and out_ready, which comes from the port, reaches only the load enable
   if (GATED) begin : g_gated
     logic out_clk;
     logic skid_clk;
@@ -92,7 +90,7 @@ module merc_top_skid #(
     );
 
     always_ff @(posedge out_clk) begin
-      out_data <= out_from_skid ? skid_data : in_data;
+      out_data <= skid_valid ? skid_data : in_data;
     end
 
     always_ff @(posedge skid_clk) begin
@@ -101,7 +99,7 @@ module merc_top_skid #(
   end else begin : g_plain
     always_ff @(posedge clk) begin
       if (out_load) begin
-        out_data <= out_from_skid ? skid_data : in_data;
+        out_data <= skid_valid ? skid_data : in_data;
       end
       if (skid_load) begin
         skid_data <= in_data;

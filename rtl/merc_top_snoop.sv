@@ -75,8 +75,10 @@ module merc_top_snoop
   logic [1:0] order_slice [SNOOPS];
   logic [SNOOP_ID_W-1:0] tail;
   logic [SNOOP_ID_W-1:0] slice_head;
+  logic [SNOOP_ID_W-1:0] slice_head_id;
   logic [1:0] head_slice;
   logic [SNOOP_ID_W-1:0] host_head;
+  logic [SNOOP_ID_W-1:0] host_head_id;
   logic [SNOOP_ID_W:0] to_slice;
   logic [SNOOP_ID_W:0] to_host;
 
@@ -110,13 +112,14 @@ module merc_top_snoop
 
   // to the slice, then to the host
   assign snoop_valid = open & (to_slice != '0);
-  assign snoop_id = order[slice_head];
-  // the head snoop's slice is held in a register, to keep the credit check off the queue mux
+  // The ID and slice of the snoop at the head of each queue are held in registers, so steering and
+  // the BISnp register read one entry behind a flop instead of the 16-way queue read
+  assign snoop_id = slice_head_id;
   assign snoop_addr = {entry_addr[snoop_id][HOST_ADDR_W-1:2], head_slice};
   assign snoop_flush = entry_flush[snoop_id];
 
   assign bisnp_valid = (to_host != '0);
-  assign bisnp_id = order[host_head];
+  assign bisnp_id = host_head_id;
   assign bisnp_addr = entry_addr[bisnp_id];
   assign bisnp_opcode = entry_opcode[bisnp_id];
   assign bisnp_take = bisnp_valid & bisnp_ready;
@@ -193,20 +196,29 @@ module merc_top_snoop
     end
   end
 
-  // order pointers
+  // order pointers and head registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= '0;
       slice_head <= '0;
+      slice_head_id <= '0;
       head_slice <= '0;
       host_head <= '0;
+      host_head_id <= '0;
       to_slice <= '0;
       to_host <= '0;
     end else begin
       if (snoop_take && (to_slice > (SNOOP_ID_W + 1)'(1))) begin
+        slice_head_id <= order[slice_head + SNOOP_ID_W'(1)];
         head_slice <= order_slice[slice_head + SNOOP_ID_W'(1)];
       end else if (allocate && (to_slice == (SNOOP_ID_W + 1)'(snoop_take))) begin
+        slice_head_id <= free_id;
         head_slice <= post_addr[1:0];
+      end
+      if (bisnp_take && (to_host > (SNOOP_ID_W + 1)'(1))) begin
+        host_head_id <= order[host_head + SNOOP_ID_W'(1)];
+      end else if (snoop_take && (to_host == (SNOOP_ID_W + 1)'(bisnp_take))) begin
+        host_head_id <= slice_head_id;
       end
       tail <= tail + SNOOP_ID_W'(allocate);
       slice_head <= slice_head + SNOOP_ID_W'(snoop_take);
@@ -216,8 +228,10 @@ module merc_top_snoop
     end
   end
 
-  // the head register follows the queue whenever a snoop waits for steering
+  // the head registers follow the queue whenever a snoop waits
   assert property (@(posedge clk) disable iff (!rst_n) (to_slice != '0) |-> (head_slice == order_slice[slice_head]));
+  assert property (@(posedge clk) disable iff (!rst_n) (to_slice != '0) |-> (slice_head_id == order[slice_head]));
+  assert property (@(posedge clk) disable iff (!rst_n) (to_host != '0) |-> (host_head_id == order[host_head]));
 
   // status
   logic [SNOOP_ID_W:0] allocated_count;
