@@ -63,8 +63,10 @@ set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
 
-# Paths between registers get 5% more derate than the layout's, which layout loses in wires and repair
-set_layout_estimate -figures {derate 0.05}
+# Paths between registers get 5% more derate than the layout's, which layout loses in wires and repair.
+# Synthesis aims at 92% of the period, so that about 90 ps are left for the wires of a die some 500 um
+# wide; at the full period every path settled within a few ps of the clock and placement missed it.
+set_layout_estimate -figures {aim 0.92 derate 0.05}
 
 # registers keep their names, polarity and number, for the equivalence and sign-off checks
 set_register_policy keep
