@@ -268,7 +268,7 @@ Test and TAP
      - scan shift enable, 0 in mission mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24, 24
+     - 41, 41
      - scan chains (see Scan)
    * - ``bist_mode``
      - in
@@ -817,8 +817,8 @@ Scan
 ----
 
 With ``test_mode`` = 1 and ``scan_en`` = 1 every chain shifts one bit per ``clk`` at up to 100 MHz,
-from ``scan_in[i]`` to ``scan_out[i]``. Chains 4s to 4s+3 are slice s's, 16 to 22 the top's core
-chains and 23 the top's AXI4-Lite chain. With ``scan_en`` = 0 and ``test_mode`` = 1 the design
+from ``scan_in[i]`` to ``scan_out[i]``. Chains 8s to 8s+7 are slice s's, 32 to 39 the top's core
+chains and 40 the top's AXI4-Lite chain. Each chain holds about 1,500 flops at most. With ``scan_en`` = 0 and ``test_mode`` = 1 the design
 captures on ``clk`` at speed.
 
 In ``test_mode`` the reset pins bypass their synchronizers, each macro's read data is its registered

@@ -294,21 +294,23 @@ the scan report. The chains are stitched by location after the first global plac
      - Level
      - Clock
      - Top pins
-   * - 4 per slice
-     - ``merc_slice`` (``scan_in[3:0]``, ``scan_out[3:0]``)
+   * - 8 per slice
+     - ``merc_slice`` (``scan_in[7:0]``, ``scan_out[7:0]``)
      - ``clk_core``
-     - ``scan_in[4s+3:4s]``, ``scan_out[4s+3:4s]`` for slice s
-   * - 7
+     - ``scan_in[8s+7:8s]``, ``scan_out[8s+7:8s]`` for slice s
+   * - 8
      - top, core
      - ``clk_core``
-     - ``scan_in[22:16]``, ``scan_out[22:16]``
+     - ``scan_in[39:32]``, ``scan_out[39:32]``
    * - 1
      - top, AXI4-Lite registers
      - ``clk_axi``
-     - ``scan_in[23]``, ``scan_out[23]``
+     - ``scan_in[40]``, ``scan_out[40]``
 
-Each chain holds one clock, and the chains of a level are balanced. The plan's estimate is about
-1,500 flops a chain, and synthesis gives the count. The shift time of a pattern is the longest
+Each chain holds one clock, and the chains of a level are balanced. A chain holds about 1,500 flops at
+most. The first plan had four chains a slice and seven in the top's core, sized for its estimate
+of the flops. The first synthesis gave about 12,200 flops a slice and 11,400 in the top's core
+(see the run record on setting ENTRIES), so each level got eight core chains. The shift time of a pattern is the longest
 chain at 10 ns a flop. Clock gates are ASAP7 ``ICG*`` cells with ``SE`` on ``scan_en``, so every
 gated register shifts. In ``test_mode`` each macro's read data is replaced by its registered
 write data, and its enables are held off while ``scan_en`` is 1, so the macros are bypassed in
@@ -365,41 +367,51 @@ slice's west and east edges, five and four, mirrored so that both pin edges face
 them. The top's nine macros (8.36 x 33.6 um) stand in three columns of three in the centre column,
 with their pin edges facing the logic.
 
-.. list-table:: First estimate, replaced at the first synthesis
+The outline is solved from the synthesized slice rather than estimated. The layout's floorplan
+stage reads the cell and macro area of the slice netlist and the number of its north-face pins,
+sizes the north band from those pins, and then picks the slice height for which the die comes out
+at 2:1. With slice width w, height h and area A at 53%, channel c, centre column C, band B and the
+top's 1.08 um east margin e, the die is 4w + 2c + C + e wide and h + B tall, so w = A / h gives
+h\ :sup:`2` + (B - (2c + C + e) / 2) h - 2A = 0. A taller, narrower slice shortens the die, and
+the solution is well above the 160 um that the macro column needs. The figures below are from the
+run on the 55,000-cell slice netlist (ENTRIES = 20) and the 33,500-cell top netlist.
+
+.. list-table:: Derived floorplan
    :header-rows: 1
 
    * - Item
      - Derivation
      - Figure
    * - slice area
-     - (3,800 um2 of cells + 9 x 8.36 x 28 = 2,107 um2 of macros) / 0.53
-     - 11,150 um2, 70 x 160 um
+     - (8,242 um2 of cells + 9 x 8.36 x 28 = 2,107 um2 of macros) / 0.53
+     - 19,530 um2
+   * - north band
+     - 1,056 north-face wires of the nearer slice (both lanes of its half, its return bus, completions
+       and control) over 30.9 usable tracks a um: M2 at 25%, M4 at 70%, M6 at 60% after the top's
+       straps
+     - 34.2 um
+   * - wires over the nearer slice
+     - both lanes and the farther slice's return bus, about 990 wires, on M6 between the slice's
+       straps at 60% of 206 um
+     - 1,930 tracks offered
+   * - centre column
+     - 1,317 host pins on every second M5 and M7 track (18.2 a um) plus 2 um at each side
+     - 76 um
+   * - slice outline
+     - the quadratic above, rounded to rows and sites
+     - 95.1 x 206.8 um
    * - slice macro column
-     - 5 x 28 um
-     - 140 um of the 160 um height
-   * - top area of its own
-     - 2,000 um2 of cells + 9 x 8.36 x 33.6 = 2,528 um2 of macros
-     - 4,530 um2
-   * - top macro block
-     - 3 x 33.6 um tall, 3 x 8.36 um wide plus gaps
-     - 101 um tall, about 30 um wide
-   * - die width
-     - 4 x 70 + 2 x 12 + centre column 100
-     - about 400 um
-   * - die height
-     - slice 160 + north band 30 + south strip 10
-     - 200 um
-   * - south-edge pins
-     - 1,316 host + 4 x 628 channel
-     - 3,828 pins
-   * - south-edge pin density
-     - every second track of M5 (48 nm pitch, 10.4 a um) and M7 (64 nm, 7.8 a um)
-     - 18 a um, so 213 um of the 400
-   * - slice north face
-     - about 1,060 pins on 70 um, on M3 and M5 (24 a um at every second track)
-     - 15 a um
+     - 5 x 28 um plus at least 4 um a macro
+     - 160 um of the 206.8 um
+   * - die
+     - 4 x 95.1 + 2 x 12 + 76 + 1.08 wide, slice plus band tall
+     - 481.5 x 240.8 um, band 34.0 um
+   * - slice faces
+     - 1,056 north-face pins on M3 and M5 over the whole 95 um width; 628 channel pins on M5 alone
+       between the macro columns, which the top's channel pins meet at the die edge
+     - 11 and 9 a um
    * - east-edge pins
-     - 177 (clock, resets, AXI4-Lite, test, TAP)
+     - 177 (clock, resets, AXI4-Lite, test, TAP) above slice 3
      - about 10 um of the 200
 
 Pin order on the south edge, west to east, is ``ch0_``, ``ch1_``, host, ``ch2_``, ``ch3_``, which
@@ -409,12 +421,12 @@ the host group 1,316 (73 um), so each group fits under its own logic. ``ch0_`` s
 ``ch1_`` under slice 1, host under the centre column, ``ch2_`` and ``ch3_`` under slices 2 and 3.
 Pins are on M5 and M7. Control and test pins are on the east edge on M4 and M6.
 
-The band needs a derivation of its own. West of the centre column, slice 0's share of the lanes and
-its return bus pass over slice 1, about 1,050 wires. The 30 um band offers 625 horizontal tracks on
-M4 and 469 on M6, about 1,090 in all, which is far too few at a usable 60%. We therefore run the
-long buses on M6 over the slices, between the slices' straps (about 2,500 tracks over a 160 um
-slice, of which the straps take about a fifth), and keep the band for the pipeline registers, the
-taps into each lane and the drops onto the north-face pins.
+The band is sized for the wires that turn onto the nearer slice's north face, since each of those
+needs a horizontal track in the band. The lanes and the farther slice's return bus pass over the
+nearer slice on M6 between its straps, where about 1,930 tracks are offered for about 990 wires.
+The band also keeps a 4 um strip free of cells above each slice's north face, so that the wires
+can turn down onto the pins. The first placement of this floorplan put the routing demand's peak
+exactly there, in a line along the slices' north faces, and not at the host pins.
 
 .. list-table:: Routing layers
    :header-rows: 1

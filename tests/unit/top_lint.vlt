@@ -2,7 +2,7 @@
 // kit cell models and the common package are not linted here
 lint_off -file "*/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 lint_off -rule UNUSEDPARAM -file "*/rtl/merc_pkg.sv"
-// top chains 16 to 23 are stitched in the layout
+// the top's own chains are stitched in the layout
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/merc_top.sv" -match "*scan_in*"
 // registers are word addressed
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/merc_top_axi.sv" -match "*addr*"
