@@ -14,7 +14,7 @@ ORIENT_FLIP_X = {"N": False, "FN": True, "S": True, "FS": False}
 
 def read_settings(folder):
     settings = {}
-    for path in sorted(glob.glob(os.path.join(folder, "*.tcl"))):
+    for path in [os.path.join(folder, "..", "common", "die_plan.tcl")] + sorted(glob.glob(os.path.join(folder, "*.tcl"))):
         for line in open(path):
             match = re.match(r"set (\w+) (.+)$", line.rstrip())
             if match:
@@ -220,12 +220,25 @@ def trace_chains(check, design, macros, settings):
     for net, terms in nets.items():
         loads[net] = [(c, p) for c, p in terms if c != "PIN"]
     scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
-    plan = settings["scan_chains"].replace("{", " ").replace("}", " ").split()
-    chains = []
-    domain = None
-    for word in plan:
-        if word.isdigit():
-            chains.append(int(word))
+    total = sum(1 for name in design["pins"] if name.startswith("scan_in["))
+    chains = list(range(total))
+    if check.level == "merc_top":
+        # the low chains pass through the slices, a block of the slice's own chain count each
+        per_slice = sum(1 for pin in macros["merc_slice"]["pins"] if pin.startswith("scan_in["))
+        slices = sorted(n for n, c in components.items() if c["master"] == "merc_slice")
+        chains = list(range(len(slices) * per_slice, total))
+        wrong = 0
+        for number, name in enumerate(slices):
+            for bit in range(per_slice):
+                index = number * per_slice + bit
+                net = pin_net.get(("PIN", f"scan_in[{index}]"))
+                if net is None or (name, f"scan_in[{bit}]") not in nets.get(net, []):
+                    wrong += 1
+        if wrong or total - len(slices) * per_slice < 2:
+            check.miss(f"{wrong} of the slices' {len(slices) * per_slice} chains do not start at their scan_in bits")
+        else:
+            check.ok(f"chains 0 to {len(slices) * per_slice - 1} enter the {len(slices)} slices, {per_slice} each; "
+                     f"core chains {chains[0]} to {chains[-2]}, AXI chain {chains[-1]}")
     limit = int(settings["scan_max_length"])
     sync = settings["scan_sync_first_stage"].split()
     on_chain = set()
@@ -270,7 +283,10 @@ def trace_chains(check, design, macros, settings):
         elif any(fnmatch.fnmatchcase(order[-1], pattern) for pattern in sync):
             check.miss(f"chain {index}: ends on a synchronizer's first stage, {order[-1]}")
         else:
-            check.ok(f"chain {index}: scan_in[{index}] to scan_out[{index}] through {len(order)} flops, ends at {order[-1]}")
+            hops = [abs(components[a]["x"] - components[b]["x"]) + abs(components[a]["y"] - components[b]["y"])
+                    for a, b in zip(order, order[1:])]
+            check.ok(f"chain {index}: scan_in[{index}] to scan_out[{index}] through {len(order)} flops, ends at {order[-1]}, "
+                     f"longest hop {max(hops, default=0):.1f} um")
     stray = scan_flops - on_chain
     if stray:
         check.miss(f"{len(stray)} scan flops are on no chain, such as {sorted(stray)[0]}")
@@ -345,7 +361,7 @@ def main():
                     for n, c in components.items() if n not in blocks)
     floorplan = os.path.join(args.build, level, "floorplan.def")
     if level == "merc_slice":
-        target = float(settings["core_utilization"])
+        target = float(settings["slice_utilization"])
         start = read_def(floorplan)
         start_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1]
                          for c in start["components"].values())
@@ -464,21 +480,37 @@ def main():
             if component is None or not rects:
                 check.miss(f"{name}: no matching slice pin")
                 continue
-            box = rects[0][1]
+            layer, box = rects[0]
             x = component["x"] + (box[0] + box[2]) / 2
             worst = max(worst, abs(x - pins[name]["x"]))
+            if layer != pins[name]["layer"]:
+                worst = max(worst, 1e9)
         if worst > 0.2:
-            check.miss(f"channel pins stand up to {worst:.3f} um off the slices' channel pins")
+            check.miss(f"channel pins stand up to {worst:.3f} um off the slices' channel pins, or on another layer")
         else:
-            check.ok(f"channel pins within {worst:.3f} um of the slices' channel pins")
+            check.ok(f"channel pins within {worst:.3f} um of the slices' channel pins, on their layer")
 
         # slices in a row along the south edge, with the channels
         slices = sorted((components[f"u_slice{i}"]["x"], i) for i in range(4) if f"u_slice{i}" in components)
         if [i for _, i in slices] != [0, 1, 2, 3]:
             check.miss("slices are not in order 0 to 3 from west to east")
         boxes = {i: box_of(components[f"u_slice{i}"], macros) for i in range(4)}
-        if max(boxes[i][1] for i in range(4)) - die[1] > 5.0:
-            check.miss("slices do not stand along the south edge")
+        if max(abs(boxes[i][1] - die[1]) for i in range(4)) > 1e-3:
+            check.miss("slices do not stand on the south die edge")
+        else:
+            check.ok("slices stand on the south die edge")
+        band = die[3] - max(boxes[i][3] for i in range(4))
+        plan = os.path.join(args.build, "merc_slice", "floorplan.log")
+        derived = None
+        if os.path.exists(plan):
+            match = re.search(r"^floorplan: band ([\d.]+) um", open(plan).read(), re.M)
+            derived = float(match.group(1)) if match else None
+        if derived is None:
+            check.miss(f"no derived band height in {plan}")
+        elif abs(band - derived) > 1.0:
+            check.miss(f"north band {band:.2f} um, the slice outline was solved for {derived:.2f} um")
+        else:
+            check.ok(f"north band {band:.2f} um (derived {derived:.2f} um)")
         for left, right in ((0, 1), (2, 3)):
             channel = boxes[right][0] - boxes[left][2]
             if channel > float(settings["slice_channel"]) + 1e-6 or channel > 12.0 + 1e-6:

@@ -1,7 +1,8 @@
-# Picture of a placed level from its DEF
+# Pictures of a placed level from its DEF: cells and pins, then the same with the routing-demand map
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
+set pictures [expr {[info exists ::env(PICTURE_DIR)] ? $::env(PICTURE_DIR) : $build}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -14,6 +15,12 @@ if {$level eq "merc_top"} {
 }
 read_def [file join $build scan_stitch.def]
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/Pins" visible true
-save_image -resolution 0.1 [file join $build place.png]
+# display options go with each picture, since the controls are not usable without a window
+set plain {{Nets/*} false {Layers/*} false {Layers/M1} true {Layers/M5} true {Layers/M7} true}
+set options {}
+foreach {name value} $plain {
+  lappend options -display_option [list $name $value]
+}
+save_image -resolution 0.1 {*}$options [file join $pictures ${level}_place.png]
+save_image -resolution 0.1 {*}$options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+  [file join $pictures ${level}_rudy.png]

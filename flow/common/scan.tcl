@@ -131,50 +131,99 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Items {inst x y} walked row by row, alternating direction; south to north when northward is set
-proc walk_rows {items row northward} {
-  set rows {}
-  foreach item $items {
-    set key [expr {[lindex $item 2] / $row}]
-    dict lappend rows [expr {$northward ? $key : -$key}] $item
-  }
-  set order {}
-  set flip 0
-  foreach key [lsort -integer [dict keys $rows]] {
-    set line [lsort -integer -index 1 [dict get $rows $key]]
-    if {$flip} {
-      set line [lreverse $line]
+# Position of a point along a Hilbert curve over a square grid of the given size (a power of two)
+proc hilbert_index {size x y} {
+  set index 0
+  for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set rx [expr {($x & $step) > 0}]
+    set ry [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$size - 1 - $x}]
+        set y [expr {$size - 1 - $y}]
+      }
+      lassign [list $y $x] x y
     }
-    foreach item $line {
-      lappend order [lindex $item 0]
-    }
-    set flip [expr {!$flip}]
   }
-  return $order
+  return $index
 }
 
-# Chain order by location: the domain's flops split into vertical stripes of equal count, one a chain; each chain runs
-# south through the west half of its stripe and back north through the east half, so that both ends lie at the
-# north face, where the scan ports are
-proc order_chains {flops chain_count row_height} {
+# Chain order by location: the domain's flops in the order of a Hilbert curve over their bounding square, cut into
+# pieces of equal count, one a chain. Neighbours on the curve are neighbours on the die, so hops stay short and
+# each chain keeps to a compact patch; each chain starts at the end nearer its scan input.
+proc order_chains {flops chain_count inputs} {
   set located {}
   foreach flop $flops {
     lappend located [concat [list $flop] [inst_center $flop]]
   }
-  set located [lsort -integer -index 1 $located]
-  set total [llength $located]
-  set row [dbu $row_height]
+  set xs [lmap item $located {lindex $item 1}]
+  set ys [lmap item $located {lindex $item 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - $x0, [tcl::mathfunc::max {*}$ys] - $y0, 1)}]
+  set size 4096
+  set keyed {}
+  foreach item $located {
+    set x [expr {min($size - 1, int(double([lindex $item 1] - $x0) / $span * $size))}]
+    set y [expr {min($size - 1, int(double([lindex $item 2] - $y0) / $span * $size))}]
+    lappend keyed [list [hilbert_index $size $x $y] {*}$item]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set total [llength $keyed]
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set stripe [lrange $located $first $last]
-    set middle [expr {[llength $stripe] / 2}]
-    set down [walk_rows [lrange $stripe 0 [expr {$middle - 1}]] $row 0]
-    set up [walk_rows [lrange $stripe $middle end] $row 1]
-    lappend chains [concat $down $up]
+    set piece [lrange $keyed $first $last]
+    lassign [lindex $inputs $chain] px py
+    set head [lindex $piece 0]
+    set tail [lindex $piece end]
+    if {hypot([lindex $tail 2] - $px, [lindex $tail 3] - $py) < hypot([lindex $head 2] - $px, [lindex $head 3] - $py)} {
+      set piece [lreverse $piece]
+    }
+    lappend chains [lmap item $piece {lindex $item 1}]
   }
   return $chains
+}
+
+# Hop lengths of a chain in um: the longest, and the sum
+proc chain_hops {order} {
+  set longest 0.0
+  set sum 0.0
+  lassign [inst_center [lindex $order 0]] px py
+  foreach flop [lrange $order 1 end] {
+    lassign [inst_center $flop] x y
+    set hop [um [expr {abs($x - $px) + abs($y - $py)}]]
+    set longest [expr {max($longest, $hop)}]
+    set sum [expr {$sum + $hop}]
+    lassign [list $x $y] px py
+  }
+  return [list $longest $sum]
+}
+
+# Number of bits of a bus port of the design, or of a pin bus of a block master
+proc port_width {name {master ""}} {
+  set count 0
+  if {$master eq ""} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match "$name\\\[*" [$bterm getName]]} {
+        incr count
+      }
+    }
+  } else {
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+      if {[string match "$name\\\[*" [$mterm getName]]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc bterm_center {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # A chain must not end on a synchronizer's first stage: move such a flop back until a plain register ends the chain
@@ -243,7 +292,8 @@ proc centroid {insts} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-proc stitch_scan_chains {plan domains max_length sync_patterns row_height out_buffer report} {
+# Chains of each domain by location; the new scan-out buffers are returned for legalisation
+proc stitch_scan_chains {plan domains max_length sync_patterns out_buffer report} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -253,11 +303,13 @@ proc stitch_scan_chains {plan domains max_length sync_patterns row_height out_bu
   }
   set file [open $report w]
   set failed 0
+  set added {}
   foreach {domain indices} $plan {
     if {![dict exists $flops $domain]} {
       error "no scan flops on $domain"
     }
-    set chains [order_chains [dict get $flops $domain] [llength $indices] $row_height]
+    set inputs [lmap index $indices {bterm_center scan_in\[$index\]}]
+    set chains [order_chains [dict get $flops $domain] [llength $indices] $inputs]
     foreach index $indices order $chains {
       set order [fix_chain_end $order $sync_patterns]
       set length [llength $order]
@@ -278,7 +330,10 @@ proc stitch_scan_chains {plan domains max_length sync_patterns row_height out_bu
       set buffer [drive_scan_out scan_out\[$index\] $previous $out_buffer]
       lassign [inst_center [lindex $order end]] x y
       place_at $buffer $x $y
-      puts "scan stitch: chain $index ($domain) $length flops, ends at [[lindex $order end] getName]"
+      lappend added $buffer
+      lassign [chain_hops $order] longest sum
+      puts [format "scan stitch: chain %d (%s) %d flops, hops %.1f um in all, longest %.1f um, ends at %s" \
+        $index $domain $length $sum $longest [[lindex $order end] getName]]
     }
   }
   close $file
@@ -291,9 +346,26 @@ proc stitch_scan_chains {plan domains max_length sync_patterns row_height out_bu
   if {$failed} {
     error "scan stitch failed"
   }
+  return $added
 }
 
-# Scan enable tree by location: leaf buffers over bins of nearby SE pins, trunk buffers over larger squares, one root at the port
+# Legalises the given new cells alone: every other cell is held where global placement left it
+proc legalize_new_cells {cells max_displacement} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement $max_displacement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Scan enable tree by location: leaf buffers over bins of nearby SE pins, trunk buffers over larger squares, one root at
+# the trunks' centroid, so that no buffer drives a net that spans the die; returns the new buffers
 proc buffer_scan_enable {port leaf_fanout leaf_buffer trunk_buffer root_buffer trunk_size} {
   set block [ord::get_db_block]
   set enable [net_of_port $port]
@@ -319,9 +391,13 @@ proc buffer_scan_enable {port leaf_fanout leaf_buffer trunk_buffer root_buffer t
     }
   }
 
-  # leaves: bins about the size that holds leaf_fanout flops, split further where a bin holds more
+  # leaves: bins about the size that holds leaf_fanout flops over the flops' own spread, split further where a bin
+  # holds more
   set die [$block getDieArea]
-  set area [expr {double([$die dx]) * [$die dy]}]
+  set xs [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 0}]
+  set ys [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 1}]
+  set area [expr {max(1.0, double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]))}]
   set bin [expr {max(1, int(sqrt($area * $leaf_fanout / max(1, [llength $loads]))))}]
   set bins {}
   foreach iterm $loads {
@@ -374,15 +450,11 @@ proc buffer_scan_enable {port leaf_fanout leaf_buffer trunk_buffer root_buffer t
     incr index
   }
 
-  # root beside the port
+  # root amid the trunks; the port's own net then has one load
   set root [odb::dbInst_create $block [find_master $root_buffer] u_scan_en_root]
   [$root findITerm A] connect $enable
   [$root findITerm Y] connect $root_net
-  set bterm [$block findBTerm $port]
-  set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + $square / 8), [$die xMax] - $square / 8)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + $square / 8), [$die yMax] - $square / 8)}]
-  place_at $root $x $y
+  place_at $root {*}[centroid $trunks]
 
   set removed 0
   foreach buffer [lreverse $old_buffers] {
@@ -395,4 +467,5 @@ proc buffer_scan_enable {port leaf_fanout leaf_buffer trunk_buffer root_buffer t
   }
   puts "scan enable: $removed buffers of the placement's repair removed"
   puts "scan enable: [llength $loads] SE pins under $count leaf buffers, [llength $trunks] trunk buffers and one root"
+  return [concat $leaves $trunks [list $root]]
 }

@@ -1,31 +1,42 @@
-# Slice outline from the synthesized cell area
+# Slice outline from the synthesized area, solved so that the top's die comes out at its aspect ratio
 source $::env(FLOW_DIR)/merc_slice/settings.tcl
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/lef.tcl
 source $::env(FLOW_DIR)/common/liberty.tcl
 
-set core_utilization 53.0
-set core_height 160.0
-set site asap7sc7p5t
+set channel_ports {ch_*}
 
 read_verilog $::env(NETLIST)
 link_design merc_slice
 
 # cell and macro area at the start utilization
+set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
+set macro_height 0.0
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    set macro_height [expr {max($macro_height, [um [$master getHeight]])}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
+set core_area [expr {($cell_area + $macro_area) / ($slice_utilization / 100.0)}]
 
-# fixed height for the macro columns, width from the area; the core fills the die so that macros stand flush with its edges
+# the band carries every north-face wire of the nearer slice; those of the farther one pass over the nearer on M6
+set north_wires 0
+foreach bterm [$block getBTerms] {
+  if {![string match $channel_ports [$bterm getName]]} {
+    incr north_wires
+  }
+}
+lassign [band_height $north_wires] band band_density
+
+# height on the row grid, width on the site grid; the core fills the die so that macros stand flush with its edges
+lassign [slice_outline $core_area $band] width height
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set site_master [$lib findSite $site]
@@ -33,13 +44,23 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [um [$site_master getHeight]]
 set site_width [um [$site_master getWidth]]
-set rows [expr {int(round($core_height / $row_height))}]
+set column_height [expr {$macro_column_count * ($macro_height + $macro_column_gap)}]
+if {$height < $column_height} {
+  puts "floorplan: slice height [format %.1f $height] um is below the macro column's [format %.1f $column_height] um"
+  set height $column_height
+}
+set rows [expr {int(ceil($height / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space 0
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.1f%%" \
-  $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $core_utilization]
+# the top reads the band it was sized for from these lines
+set far_tracks [expr {$rows * $row_height * $band_far_layer_use * [[[ord::get_db] getTech] getDbUnitsPerMicron] \
+  / double([[[[ord::get_db] getTech] findLayer M6] getPitchY])}]
+puts [format "floorplan: band %.1f um for %d north-face wires at %.1f tracks a um; %.0f M6 tracks over the slice" \
+  $band $north_wires $band_density $far_tracks]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.1f%%, macro column %.1f um" \
+  $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $slice_utilization $column_height]
 
 save_stage floorplan

@@ -1,11 +1,12 @@
-# Host-side pins on the north face, channel pins on the south face, both over the logic between the macro columns
+# Host-side pins on the north face, channel pins on the south face on M5 alone, where the top's pins meet them, both
+# over the logic between the macro columns
 source $::env(FLOW_DIR)/merc_slice/settings.tcl
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/pins.tcl
 source $::env(FLOW_DIR)/common/liberty.tcl
 
 set pin_north_layers {M3 M5}
-set pin_south_layers {M3 M5}
+set pin_south_layers {M5}
 set pin_south_ports {ch_*}
 set pin_edge_margin 1.0
 
@@ -30,6 +31,8 @@ set end [expr {$east_edge - $macro_halo - $pin_edge_margin}]
 
 set order [netlist_port_order $::env(NETLIST) merc_slice]
 place_pin_row [ordered_ports $order $pin_south_ports] south $start $end $pin_south_layers
-place_pin_row [ordered_ports $order {*} $pin_south_ports] north $start $end $pin_north_layers
+# the north face takes the slice's whole width, which halves the pin density where the top's band wires turn down
+place_pin_row [ordered_ports $order {*} $pin_south_ports] north [expr {[um [$core xMin]] + $pin_edge_margin}] \
+  [expr {[um [$core xMax]] - $pin_edge_margin}] $pin_north_layers
 
 save_stage pins

@@ -17,3 +17,6 @@ set macro_halo 2.0
 # scan
 set scan_domains {}
 set scan_en_port scan_en
+
+# die plan shared with the top
+source $::env(FLOW_DIR)/common/die_plan.tcl

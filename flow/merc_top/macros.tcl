@@ -7,7 +7,8 @@ set slice_grid 0.432
 set rrb_columns 3
 set rrb_orientations {MY R0 R0}
 set rrb_inset 4.0
-set rrb_south 50.0
+set rrb_centre 0.5
+set north_face_keepout 4.0
 set rrb_gap 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
@@ -19,7 +20,7 @@ set core [$block getCoreArea]
 set slice_width [um [[[ord::get_db] findMaster $slice_cell] getWidth]]
 set slice_height [um [[[ord::get_db] findMaster $slice_cell] getHeight]]
 
-# slices 0 and 1 from the west edge, 2 and 3 to the east edge, each pair with its channel; x on a common step of
+# slices stand on the south die edge, so that their channel pins meet the top's; slices 0 and 1 from the west edge, 2 and 3 to the east edge, each pair with its channel; x on a common step of
 # the site and the M3 and M5 tracks, so that the slices' pins stay on the top's tracks
 set west [um [$core xMin]]
 set east [um [$core xMax]]
@@ -28,13 +29,17 @@ set x1 [expr {floor(($x0 + $slice_width + $slice_channel) / $slice_grid) * $slic
 set x3 [expr {floor(($east - $slice_width) / $slice_grid) * $slice_grid}]
 set x2 [expr {ceil(($x3 - $slice_channel - $slice_width) / $slice_grid) * $slice_grid}]
 set slice_x [list $x0 $x1 $x2 $x3]
-set slice_y [um [$core yMin]]
+set slice_y [um [[$block getDieArea] yMin]]
+# the slices stand below the core's south edge, where the macro placer refuses them, so they are set on the database
 foreach index {0 1 2 3} x $slice_x {
-  place_macro -macro_name [format $slice_pattern $index] -location [list $x $slice_y] -orientation R0 -exact
-  [$block findInst [format $slice_pattern $index]] setPlacementStatus FIRM
+  set inst [$block findInst [format $slice_pattern $index]]
+  $inst setOrient R0
+  $inst setLocation [dbu $x] [dbu $slice_y]
+  $inst setPlacementStatus FIRM
 }
 
-# read-return buffer: three columns of three between slices 1 and 2, pin edges facing the logic
+# read-return buffer: three columns of three between slices 1 and 2, pin edges facing the logic, centred at this
+# share of the slice height so that the host registers have the column's south end and the return buses its north end
 set column_west [expr {[lindex $slice_x 1] + $slice_width + $block_halo + $rrb_inset}]
 set column_east [expr {[lindex $slice_x 2] - $block_halo - $rrb_inset}]
 set rrb [lsort -dictionary [lmap inst [$block getInsts] {
@@ -43,6 +48,7 @@ set rrb [lsort -dictionary [lmap inst [$block getInsts] {
 set macro_width [um [[[$block findInst [lindex $rrb 0]] getMaster] getWidth]]
 set macro_height [um [[[$block findInst [lindex $rrb 0]] getMaster] getHeight]]
 set per_column [expr {[llength $rrb] / $rrb_columns}]
+set rrb_south [expr {$slice_y + $rrb_centre * $slice_height - ($per_column * $macro_height + ($per_column - 1) * $rrb_gap) / 2}]
 set column_step [expr {($column_east - $column_west - $macro_width) / ($rrb_columns - 1)}]
 foreach name $rrb {
   set index [lsearch -exact $rrb $name]
@@ -62,6 +68,11 @@ foreach inst [$block getInsts] {
   set halo [dbu $block_halo]
   odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
     [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
+# a strip above each slice's north face holds no cells, so that the band's wires can turn down onto the pins there
+foreach index {0 1 2 3} {
+  set box [[$block findInst [format $slice_pattern $index]] getBBox]
+  odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [dbu $north_face_keepout]}]
 }
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $block_halo -halo_width_y $block_halo

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/pins.tcl
 source $::env(FLOW_DIR)/common/liberty.tcl
 
 set pin_channel_ports {ch0_* ch1_* ch2_* ch3_*}
-set pin_below_slice {M3 M7 M5 M5}
+set pin_below_slice {M5 M5}
 set pin_host_ports {host_*}
 set pin_host_layers {M5 M7}
 set pin_east_layers {M4 M6}
@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set order [netlist_port_order $::env(NETLIST) merc_top]
 
-# each top channel port takes the x of the slice pin that it feeds, on the layer paired with that pin's
+# each top channel port takes the x and the layer of the slice pin that it feeds, which stands on the die edge
 foreach name [ordered_ports $order $pin_channel_ports] {
   regexp {^ch(\d)_(.*)$} $name -> index rest
   set iterm [[$block findInst [format $slice_pattern $index]] findITerm ch_$rest]

@@ -4,29 +4,40 @@ source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/liberty.tcl
 
-set scan_chains {clk {16 17 18 19 20 21 22} axi {23}}
 set scan_max_length 1500
 set scan_sync_first_stage {*meta_q*}
-set scan_row_height 6.0
 set scan_en_leaf_fanout 24
 set scan_en_leaf_buffer BUFx4_ASAP7_75t_R
 set scan_en_trunk_buffer BUFx8_ASAP7_75t_R
 set scan_en_root_buffer BUFx12f_ASAP7_75t_R
 set scan_en_trunk_size 50.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
+set legalize_max_displacement 20
 
 open_stage place
 
-stitch_scan_chains $scan_chains $scan_domains $scan_max_length $scan_sync_first_stage $scan_row_height \
-  $scan_out_buffer [file join $::env(BUILD_DIR) scan_chains.txt]
-buffer_scan_enable $scan_en_port $scan_en_leaf_fanout $scan_en_leaf_buffer $scan_en_trunk_buffer \
-  $scan_en_root_buffer $scan_en_trunk_size
+# the scan ports' low bits pass through the slices, a block of the slice's own chain count each; the top's core chains
+# follow, and the last bit is the AXI chain
+set slice_chains [port_width scan_in $slice_cell]
+set slice_count [llength [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] getName] eq $slice_cell ? $inst : [continue]}
+}]]
+set total [port_width scan_in]
+set core {}
+for {set index [expr {$slice_count * $slice_chains}]} {$index < $total - 1} {incr index} {
+  lappend core $index
+}
+set scan_chains [list clk $core axi [list [expr {$total - 1}]]]
+puts "scan stitch: $total chains, [expr {$slice_count * $slice_chains}] through the slices, core chains $core, AXI chain [expr {$total - 1}]"
+
+set added [stitch_scan_chains $scan_chains $scan_domains $scan_max_length $scan_sync_first_stage \
+  $scan_out_buffer [file join $::env(BUILD_DIR) scan_chains.txt]]
+lappend added {*}[buffer_scan_enable $scan_en_port $scan_en_leaf_fanout $scan_en_leaf_buffer $scan_en_trunk_buffer \
+  $scan_en_root_buffer $scan_en_trunk_size]
 global_connect
 
-# new buffers and the flops stand where global placement left them; legalize them into the rows, which the keep-outs
-# have cut
-detailed_placement
-check_placement
+# only the new buffers are legalised; the flops stay where global placement put them
+legalize_new_cells $added $legalize_max_displacement
 
 read_sdc $::env(SDC)
 source $platform/setRC.tcl

@@ -7,7 +7,6 @@ set block_lefs [list $::env(SLICE_LEF)]
 set block_libs [list $::env(SLICE_LIB)]
 set slice_cell merc_slice
 set slice_pattern {u_slice%d}
-set slice_channel 12.0
 
 # signal routing layers; M8 and M9 carry the supply only
 set min_routing_layer M2
@@ -19,3 +18,6 @@ set block_halo 2.0
 # scan: registers clocked through the divider's gate form the AXI domain
 set scan_domains {axi u_clk_div*}
 set scan_en_port scan_en
+
+# die plan shared with the slice
+source $::env(FLOW_DIR)/common/die_plan.tcl
