@@ -32,6 +32,16 @@ load_ff = 4.0
 
 [[macro]]
 name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# the workload's steady window for power
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
 
 [files]
 synth = "build/merc_slice/synth/merc_slice.v"

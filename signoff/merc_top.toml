@@ -58,9 +58,19 @@ output_ns = [0.0, 1.0]
 
 [[macro]]
 name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "merc_slice"
+
+# the workload's steady window for power
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
 
 [files]
 synth = "build/merc_top/synth/merc_top.v"

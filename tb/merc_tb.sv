@@ -1,0 +1,2353 @@
+// Self-checking testbench of merc_top; +test=NAME selects the run
+
+module merc_tb;
+  import merc_pkg::*;
+  import merc_model::*;
+
+  // clocks
+  real period_ns;
+  logic clk;
+  logic tck;
+  bit tck_run;
+  longint cycle;
+
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    tck = 1'b0;
+    forever begin
+      #10.0;
+      if (tck_run || tck) begin
+        tck = ~tck;
+      end
+    end
+  end
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // pins
+  logic rst_n;
+  logic rst_axi_n;
+  logic trst_n;
+
+  logic host_req_valid;
+  logic host_req_ready;
+  logic host_req_opcode;
+  logic [HOST_ADDR_W-1:0] host_req_addr;
+  logic [TAG_W-1:0] host_req_tag;
+  logic host_rwd_valid;
+  logic host_rwd_ready;
+  logic [HOST_ADDR_W-1:0] host_rwd_addr;
+  logic [TAG_W-1:0] host_rwd_tag;
+  logic [LINE_W-1:0] host_rwd_data;
+  logic [BE_W-1:0] host_rwd_be;
+  logic host_rwd_poison;
+  logic host_drs_valid;
+  logic host_drs_ready;
+  logic [TAG_W-1:0] host_drs_tag;
+  logic [LINE_W-1:0] host_drs_data;
+  logic host_drs_poison;
+  logic host_ndr_valid;
+  logic host_ndr_ready;
+  logic [TAG_W-1:0] host_ndr_tag;
+  logic host_ndr_opcode;
+  logic host_bisnp_valid;
+  logic host_bisnp_ready;
+  logic [HOST_ADDR_W-1:0] host_bisnp_addr;
+  logic [SNOOP_ID_W-1:0] host_bisnp_id;
+  logic host_bisnp_opcode;
+  logic host_birsp_valid;
+  logic host_birsp_ready;
+  logic [SNOOP_ID_W-1:0] host_birsp_id;
+  logic [1:0] host_birsp_opcode;
+
+  logic ch_cmd_valid[4];
+  logic ch_cmd_ready[4];
+  logic ch_cmd_write[4];
+  logic [LINE_ADDR_W-1:0] ch_cmd_addr[4];
+  logic ch_wr_valid[4];
+  logic ch_wr_ready[4];
+  logic [BEAT_W-1:0] ch_wr_data[4];
+  logic ch_rd_valid[4];
+  logic [BEAT_W-1:0] ch_rd_data[4];
+  logic ch_flush_req[4];
+  logic ch_flush_ack[4];
+  logic ch_flush_done[4];
+
+  logic axi_clk;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [15:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [15:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+
+  logic test_mode;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic bist_mode;
+  logic bist_start;
+  logic bist_done;
+  logic bist_fail;
+  logic tms;
+  logic tdi;
+  logic tdo;
+
+  // bench controls
+  logic drs_stall;
+  logic ndr_stall;
+  logic bisnp_stall;
+  logic host_abort;
+  logic cmd_stall[4];
+  logic wr_stall[4];
+  logic beat_gaps;
+  logic reset_quiet;
+
+  merc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst_axi_n(rst_axi_n),
+    .host_req_valid(host_req_valid),
+    .host_req_ready(host_req_ready),
+    .host_req_opcode(host_req_opcode),
+    .host_req_addr(host_req_addr),
+    .host_req_tag(host_req_tag),
+    .host_rwd_valid(host_rwd_valid),
+    .host_rwd_ready(host_rwd_ready),
+    .host_rwd_addr(host_rwd_addr),
+    .host_rwd_tag(host_rwd_tag),
+    .host_rwd_data(host_rwd_data),
+    .host_rwd_be(host_rwd_be),
+    .host_rwd_poison(host_rwd_poison),
+    .host_drs_valid(host_drs_valid),
+    .host_drs_ready(host_drs_ready),
+    .host_drs_tag(host_drs_tag),
+    .host_drs_data(host_drs_data),
+    .host_drs_poison(host_drs_poison),
+    .host_ndr_valid(host_ndr_valid),
+    .host_ndr_ready(host_ndr_ready),
+    .host_ndr_tag(host_ndr_tag),
+    .host_ndr_opcode(host_ndr_opcode),
+    .host_bisnp_valid(host_bisnp_valid),
+    .host_bisnp_ready(host_bisnp_ready),
+    .host_bisnp_addr(host_bisnp_addr),
+    .host_bisnp_id(host_bisnp_id),
+    .host_bisnp_opcode(host_bisnp_opcode),
+    .host_birsp_valid(host_birsp_valid),
+    .host_birsp_ready(host_birsp_ready),
+    .host_birsp_id(host_birsp_id),
+    .host_birsp_opcode(host_birsp_opcode),
+    .ch0_cmd_valid(ch_cmd_valid[0]),
+    .ch0_cmd_ready(ch_cmd_ready[0]),
+    .ch0_cmd_write(ch_cmd_write[0]),
+    .ch0_cmd_addr(ch_cmd_addr[0]),
+    .ch0_wr_valid(ch_wr_valid[0]),
+    .ch0_wr_ready(ch_wr_ready[0]),
+    .ch0_wr_data(ch_wr_data[0]),
+    .ch0_rd_valid(ch_rd_valid[0]),
+    .ch0_rd_data(ch_rd_data[0]),
+    .ch0_flush_req(ch_flush_req[0]),
+    .ch0_flush_ack(ch_flush_ack[0]),
+    .ch1_cmd_valid(ch_cmd_valid[1]),
+    .ch1_cmd_ready(ch_cmd_ready[1]),
+    .ch1_cmd_write(ch_cmd_write[1]),
+    .ch1_cmd_addr(ch_cmd_addr[1]),
+    .ch1_wr_valid(ch_wr_valid[1]),
+    .ch1_wr_ready(ch_wr_ready[1]),
+    .ch1_wr_data(ch_wr_data[1]),
+    .ch1_rd_valid(ch_rd_valid[1]),
+    .ch1_rd_data(ch_rd_data[1]),
+    .ch1_flush_req(ch_flush_req[1]),
+    .ch1_flush_ack(ch_flush_ack[1]),
+    .ch2_cmd_valid(ch_cmd_valid[2]),
+    .ch2_cmd_ready(ch_cmd_ready[2]),
+    .ch2_cmd_write(ch_cmd_write[2]),
+    .ch2_cmd_addr(ch_cmd_addr[2]),
+    .ch2_wr_valid(ch_wr_valid[2]),
+    .ch2_wr_ready(ch_wr_ready[2]),
+    .ch2_wr_data(ch_wr_data[2]),
+    .ch2_rd_valid(ch_rd_valid[2]),
+    .ch2_rd_data(ch_rd_data[2]),
+    .ch2_flush_req(ch_flush_req[2]),
+    .ch2_flush_ack(ch_flush_ack[2]),
+    .ch3_cmd_valid(ch_cmd_valid[3]),
+    .ch3_cmd_ready(ch_cmd_ready[3]),
+    .ch3_cmd_write(ch_cmd_write[3]),
+    .ch3_cmd_addr(ch_cmd_addr[3]),
+    .ch3_wr_valid(ch_wr_valid[3]),
+    .ch3_wr_ready(ch_wr_ready[3]),
+    .ch3_wr_data(ch_wr_data[3]),
+    .ch3_rd_valid(ch_rd_valid[3]),
+    .ch3_rd_data(ch_rd_data[3]),
+    .ch3_flush_req(ch_flush_req[3]),
+    .ch3_flush_ack(ch_flush_ack[3]),
+    .axi_clk(axi_clk),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .bist_mode(bist_mode),
+    .bist_start(bist_start),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n)
+  );
+
+  merc_host_driver u_host (
+    .clk(clk),
+    .cycle(cycle),
+    .drs_stall(drs_stall),
+    .ndr_stall(ndr_stall),
+    .bisnp_stall(bisnp_stall),
+    .abort(host_abort),
+    .host_req_valid(host_req_valid),
+    .host_req_ready(host_req_ready),
+    .host_req_opcode(host_req_opcode),
+    .host_req_addr(host_req_addr),
+    .host_req_tag(host_req_tag),
+    .host_rwd_valid(host_rwd_valid),
+    .host_rwd_ready(host_rwd_ready),
+    .host_rwd_addr(host_rwd_addr),
+    .host_rwd_tag(host_rwd_tag),
+    .host_rwd_data(host_rwd_data),
+    .host_rwd_be(host_rwd_be),
+    .host_rwd_poison(host_rwd_poison),
+    .host_drs_valid(host_drs_valid),
+    .host_drs_ready(host_drs_ready),
+    .host_drs_tag(host_drs_tag),
+    .host_drs_data(host_drs_data),
+    .host_drs_poison(host_drs_poison),
+    .host_ndr_valid(host_ndr_valid),
+    .host_ndr_ready(host_ndr_ready),
+    .host_ndr_tag(host_ndr_tag),
+    .host_ndr_opcode(host_ndr_opcode),
+    .host_bisnp_valid(host_bisnp_valid),
+    .host_bisnp_ready(host_bisnp_ready),
+    .host_bisnp_addr(host_bisnp_addr),
+    .host_bisnp_id(host_bisnp_id),
+    .host_bisnp_opcode(host_bisnp_opcode),
+    .host_birsp_valid(host_birsp_valid),
+    .host_birsp_ready(host_birsp_ready),
+    .host_birsp_id(host_birsp_id),
+    .host_birsp_opcode(host_birsp_opcode)
+  );
+
+  for (genvar n = 0; n < 4; n++) begin : g_channel
+    merc_channel_model u_channel (
+      .clk(clk),
+      .channel(2'(n)),
+      .cycle(cycle),
+      .cmd_stall(cmd_stall[n]),
+      .wr_stall(wr_stall[n]),
+      .beat_gaps(beat_gaps),
+      .check_reset_quiet(reset_quiet),
+      .cmd_valid(ch_cmd_valid[n]),
+      .cmd_ready(ch_cmd_ready[n]),
+      .cmd_write(ch_cmd_write[n]),
+      .cmd_addr(ch_cmd_addr[n]),
+      .wr_valid(ch_wr_valid[n]),
+      .wr_ready(ch_wr_ready[n]),
+      .wr_data(ch_wr_data[n]),
+      .rd_valid(ch_rd_valid[n]),
+      .rd_data(ch_rd_data[n]),
+      .flush_req(ch_flush_req[n]),
+      .flush_ack(ch_flush_ack[n]),
+      .flush_done(ch_flush_done[n])
+    );
+  end
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h000;
+  localparam logic [15:0] REG_CTRL = 16'h004;
+  localparam logic [15:0] REG_STATUS = 16'h008;
+  localparam logic [15:0] REG_ERRCNT = 16'h100;
+  localparam logic [15:0] REG_SNP_ADDR_LO = 16'h200;
+  localparam logic [15:0] REG_SNP_ADDR_HI = 16'h204;
+  localparam logic [15:0] REG_SNP_POST = 16'h208;
+  localparam logic [15:0] REG_SNP_DONE = 16'h20C;
+  localparam logic [15:0] REG_BIST_CTRL = 16'h300;
+  localparam logic [15:0] REG_BIST_STATUS = 16'h304;
+  localparam logic [15:0] REG_BIST_FAIL_LO = 16'h308;
+  localparam logic [15:0] REG_BIST_FAIL_HI = 16'h30C;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST = 4'b1000;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] EXPECTED_IDCODE = 32'h1000_0001;
+
+  string test_name;
+  int seed;
+  random_source random;
+  engine_model m;
+  logic [15:0] read_tag;
+  logic [15:0] update_tag;
+  longint watchdog_limit;
+  bit axi_abort;
+  bit tap_abort;
+  bit auto_birsp;
+  int auto_writeback_percent;
+  int birsp_delay_max;
+
+  // reset and flush bookkeeping seen at the ports
+  int rst_low_cycles;
+  int axi_rst_low_cycles;
+  bit [3:0] flush_pending;
+  bit [3:0] flush_acked;
+  bit x_check_core;
+  bit x_check_axi;
+  bit x_check_tap;
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // request helpers
+
+  function automatic host_request push_read(logic [45:0] address, longint not_before = 0);
+    host_request request;
+    request = new();
+    request.write = 0;
+    request.opcode = OP_MEM_RD;
+    request.address = address;
+    request.tag = read_tag;
+    request.not_before = not_before;
+    read_tag++;
+    m.req_queue.push_back(request);
+    return request;
+  endfunction
+
+  function automatic host_request push_flush(logic [45:0] address, longint not_before = 0);
+    host_request request;
+    request = new();
+    request.write = 0;
+    request.opcode = OP_MEM_FLUSH;
+    request.address = address;
+    request.tag = update_tag;
+    request.not_before = not_before;
+    update_tag++;
+    m.req_queue.push_back(request);
+    return request;
+  endfunction
+
+  function automatic host_request push_write(logic [45:0] address, logic [511:0] data, logic [63:0] enables,
+                                             bit poison = 0, longint not_before = 0);
+    host_request request;
+    request = new();
+    request.write = 1;
+    request.opcode = 0;
+    request.address = address;
+    request.tag = update_tag;
+    request.data = data;
+    request.enables = enables;
+    request.poison = poison;
+    request.not_before = not_before;
+    update_tag++;
+    m.rwd_queue.push_back(request);
+    return request;
+  endfunction
+
+  function automatic logic [63:0] partial_enables();
+    logic [63:0] enables;
+    do begin
+      enables = random.next();
+    end while (enables == 0 || enables == ALL_BYTES);
+    return enables;
+  endfunction
+
+  function automatic logic [45:0] pool_address(int slice, int pool, int base = 0);
+    logic [43:0] upper;
+    upper = 44'(base) + 44'(random.below(pool));
+    return {upper, 2'(slice)};
+  endfunction
+
+  // fresh lines for directed cases, never used by random traffic
+  int fresh_count = 0;
+
+  function automatic logic [45:0] fresh_address(int slice);
+    fresh_count++;
+    return {44'h8_0000_0000 + 44'(fresh_count), 2'(slice)};
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(host_request request, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (request.accepted < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (request.accepted < 0) begin
+      fail($sformatf("cycle %0d: %s tag %h to line %h not accepted within %0d cycles", cycle,
+                     request.write ? "MemWr" : "Req", request.tag, request.address, limit));
+    end
+  endtask
+
+  task automatic wait_done(host_request request, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (request.done_cycle < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (request.done_cycle < 0) begin
+      fail($sformatf("cycle %0d: tag %h to line %h (accepted %0d) not answered within %0d cycles", cycle,
+                     request.tag, request.address, request.accepted, limit));
+    end
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((m.req_queue.size() != 0 || m.rwd_queue.size() != 0 || m.outstanding() != 0 || host_req_valid ||
+            host_rwd_valid) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("cycle %0d: engine not quiet after %0d cycles: %0d reads and %0d writes or flushes outstanding, %0d+%0d queued",
+                     cycle, limit, m.reads.size(), m.updates.size(), m.req_queue.size(), m.rwd_queue.size()));
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_host_ready(int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!(host_req_ready === 1'b1 && host_rwd_ready === 1'b1) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("cycle %0d: host ports still not ready %0d cycles after reset (req %b rwd %b)", cycle, limit,
+                     host_req_ready, host_rwd_ready));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // AXI4-Lite master on the forwarded clock
+
+  // The master works half a clk period before each rising edge of axi_clk: outputs of either clock domain are
+  // settled there, and what it drives is what the engine samples at that edge.
+  task automatic axi_tick();
+    @(posedge axi_clk);
+    #(period_ns * 1.5);
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    bit aw_done;
+    bit w_done;
+    bit aw_now;
+    bit w_now;
+    int waited;
+    int order;
+    response = 2'bxx;
+    order = random.below(3);
+    axi_tick();
+    if (axi_abort) begin
+      return;
+    end
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_awvalid = (order != 2);
+    axi_wvalid = (order != 1);
+    axi_bready = random.chance(50);
+    aw_done = 0;
+    w_done = 0;
+    waited = 0;
+    while (!(aw_done && w_done)) begin
+      aw_now = axi_awvalid && axi_awready === 1'b1;
+      w_now = axi_wvalid && axi_wready === 1'b1;
+      if (axi_bvalid === 1'b1) begin
+        fail($sformatf("cycle %0d axi_bvalid before both AW and W were taken (addr %h)", cycle, address));
+      end
+      axi_tick();
+      if (axi_abort) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_bready = 1'b0;
+        return;
+      end
+      if (aw_now) begin
+        aw_done = 1;
+        axi_awvalid = 1'b0;
+      end
+      if (w_now) begin
+        w_done = 1;
+        axi_wvalid = 1'b0;
+      end
+      if (order == 1 && aw_done && !w_done) begin
+        axi_wvalid = 1'b1;
+      end
+      if (order == 2 && w_done && !aw_done) begin
+        axi_awvalid = 1'b1;
+      end
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("cycle %0d AXI write to %h: AW/W not taken in 300 cycles", cycle, address));
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        return;
+      end
+    end
+    axi_bready = 1'b1;
+    waited = 0;
+    while (axi_bvalid !== 1'b1) begin
+      axi_tick();
+      if (axi_abort) begin
+        axi_bready = 1'b0;
+        return;
+      end
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("cycle %0d AXI write to %h: no write response", cycle, address));
+        axi_bready = 1'b0;
+        return;
+      end
+    end
+    response = axi_bresp;
+    axi_tick();
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    bit ar_now;
+    data = 'x;
+    response = 2'bxx;
+    axi_tick();
+    if (axi_abort) begin
+      return;
+    end
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    axi_rready = random.chance(50);
+    waited = 0;
+    forever begin
+      ar_now = axi_arready === 1'b1;
+      if (axi_rvalid === 1'b1) begin
+        fail($sformatf("cycle %0d axi_rvalid before the read address was taken (addr %h)", cycle, address));
+      end
+      axi_tick();
+      if (axi_abort) begin
+        axi_arvalid = 1'b0;
+        axi_rready = 1'b0;
+        return;
+      end
+      if (ar_now) begin
+        axi_arvalid = 1'b0;
+        break;
+      end
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("cycle %0d AXI read of %h: AR not taken in 300 cycles", cycle, address));
+        axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    axi_rready = 1'b1;
+    waited = 0;
+    while (axi_rvalid !== 1'b1) begin
+      axi_tick();
+      if (axi_abort) begin
+        axi_rready = 1'b0;
+        return;
+      end
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("cycle %0d AXI read of %h: no read data", cycle, address));
+        axi_rready = 1'b0;
+        return;
+      end
+    end
+    data = axi_rdata;
+    response = axi_rresp;
+    axi_tick();
+    axi_rready = 1'b0;
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data, logic [1:0] expected = OKAY,
+                           logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response !== expected) begin
+      fail($sformatf("cycle %0d AXI write %h <= %h strobe %h: bresp %b, expected %b", cycle, address, data, strobe,
+                     response, expected));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== expected) begin
+      fail($sformatf("cycle %0d AXI read %h: rresp %b, expected %b", cycle, address, response, expected));
+    end
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("cycle %0d AXI read %h (%s): %h under mask %h, expected %h", cycle, address, what, data, mask,
+                     expected & mask));
+    end
+  endtask
+
+  task automatic set_ctrl(bit ecc_on, bit crc_on);
+    reg_write(REG_CTRL, {30'd0, crc_on, ecc_on});
+    m.ecc_on = ecc_on;
+    m.crc_on = crc_on;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // TAP master: TMS and TDI change on the falling edge, TDO is taken on the rising edge
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    logic ignored;
+    repeat (5) tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+  endtask
+
+  task automatic tap_shift(bit instruction, int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic ignored;
+    logic bit_out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, ignored);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, ignored);
+    end
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    for (int i = 0; i < length; i++) begin
+      if (tap_abort) begin
+        return;
+      end
+      tap_step(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+  endtask
+
+  task automatic tap_expect_idcode(string when);
+    logic [63:0] data_out;
+    tap_shift(0, 32, 64'd0, data_out);
+    if (data_out[31:0] !== EXPECTED_IDCODE) begin
+      fail($sformatf("cycle %0d TAP %s: IDCODE DR read %h, expected %h", cycle, when, data_out[31:0],
+                     EXPECTED_IDCODE));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // resets
+
+  task automatic core_reset(int length = 16, int release_phase = -1);
+    longint asserted;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    asserted = cycle;
+    wait_cycles(RESET_LAG);
+    m.core_reset(cycle);
+    wait_cycles(length - RESET_LAG - 1);
+    if (release_phase >= 0) begin
+      while (cycle % 2 != release_phase) begin
+        @(posedge clk);
+      end
+    end
+    @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic axi_reset(int length = 16);
+    axi_abort = 1;
+    @(posedge clk);
+    rst_axi_n <= 1'b0;
+    #(period_ns / 2.0);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    wait_cycles(length);
+    rst_axi_n <= 1'b1;
+    axi_abort = 0;
+    m.ecc_on = 1;
+    m.crc_on = 1;
+  endtask
+
+  task automatic tap_hard_reset(int tck_cycles = 2);
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (tck_cycles) @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      rst_low_cycles <= rst_low_cycles + 1;
+    end else begin
+      rst_low_cycles <= 0;
+    end
+    if (rst_axi_n !== 1'b1) begin
+      axi_rst_low_cycles <= axi_rst_low_cycles + 1;
+    end else begin
+      axi_rst_low_cycles <= 0;
+    end
+  end
+
+  // outputs must be quiet from the fifth clk edge after rst_n falls
+  localparam int QUIET_FROM = 4;
+
+  assign reset_quiet = (rst_low_cycles >= QUIET_FROM);
+
+  // host ports closed in core reset and until every channel reached step 3 of its flush handshake
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && rst_low_cycles > 0) begin
+      flush_pending = 4'b1111;
+      flush_acked = 4'b0000;
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (ch_flush_ack[n] === 1'b1) begin
+        flush_acked[n] = 1'b1;
+      end
+      if (flush_acked[n] && ch_flush_req[n] === 1'b0) begin
+        flush_pending[n] = 1'b0;
+      end
+    end
+    if (rst_low_cycles >= QUIET_FROM) begin
+      for (int n = 0; n < 4; n++) begin
+        if (ch_flush_req[n] !== 1'b1) begin
+          fail($sformatf("cycle %0d: ch%0d_flush_req %b while rst_n has been low %0d cycles", cycle, n, ch_flush_req[n],
+                         rst_low_cycles), "flush_req in reset");
+        end
+      end
+      if (host_req_ready === 1'b1 || host_rwd_ready === 1'b1 || host_birsp_ready === 1'b1) begin
+        fail($sformatf("cycle %0d: host ready (req %b rwd %b birsp %b) while rst_n has been low %0d cycles", cycle,
+                       host_req_ready, host_rwd_ready, host_birsp_ready, rst_low_cycles), "ready in reset");
+      end
+      if (host_drs_valid === 1'b1 || host_ndr_valid === 1'b1 || host_bisnp_valid === 1'b1) begin
+        fail($sformatf("cycle %0d: S2M valid (drs %b ndr %b bisnp %b) while rst_n has been low %0d cycles", cycle,
+                       host_drs_valid, host_ndr_valid, host_bisnp_valid, rst_low_cycles), "valid in reset");
+      end
+    end
+    if (rst_n === 1'b1 && rst_low_cycles == 0 && flush_pending != 0) begin
+      if (host_req_ready === 1'b1 || host_rwd_ready === 1'b1) begin
+        fail($sformatf("cycle %0d: host ready (req %b rwd %b) before the flush handshake finished on channels %b",
+                       cycle, host_req_ready, host_rwd_ready, flush_pending), "ready before flush");
+      end
+    end
+  end
+
+  // AXI ports closed while the AXI domain is in reset, seen where the master samples them
+  always @(posedge axi_clk) begin
+    #(period_ns * 1.5);
+    if (axi_rst_low_cycles >= QUIET_FROM + 2) begin
+      if (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1 || axi_bvalid === 1'b1 ||
+          axi_rvalid === 1'b1) begin
+        fail($sformatf("cycle %0d: AXI ready/valid (aw %b w %b ar %b b %b r %b) while rst_axi_n has been low %0d cycles",
+                       cycle, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_rst_low_cycles), "axi ready in reset");
+      end
+    end
+  end
+
+  // no unknown control output once its reset has acted
+  always @(posedge clk) begin
+    if (x_check_core) begin
+      if ($isunknown({host_req_ready, host_rwd_ready, host_drs_valid, host_ndr_valid, host_bisnp_valid,
+                      host_birsp_ready, bist_done, bist_fail, axi_clk})) begin
+        fail($sformatf("cycle %0d: unknown host control output (req_ready %b rwd_ready %b drs %b ndr %b bisnp %b birsp_ready %b bist %b%b axi_clk %b)",
+                       cycle, host_req_ready, host_rwd_ready, host_drs_valid, host_ndr_valid, host_bisnp_valid,
+                       host_birsp_ready, bist_done, bist_fail, axi_clk), "x host");
+      end
+      for (int n = 0; n < 4; n++) begin
+        if ($isunknown({ch_cmd_valid[n], ch_wr_valid[n], ch_flush_req[n]})) begin
+          fail($sformatf("cycle %0d: unknown ch%0d control output (cmd_valid %b wr_valid %b flush_req %b)", cycle, n,
+                         ch_cmd_valid[n], ch_wr_valid[n], ch_flush_req[n]), "x channel");
+        end
+      end
+    end
+    if (x_check_axi && $isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid})) begin
+      fail($sformatf("cycle %0d: unknown AXI control output (aw %b w %b b %b ar %b r %b)", cycle, axi_awready,
+                     axi_wready, axi_bvalid, axi_arready, axi_rvalid), "x axi");
+    end
+    if (x_check_tap && $isunknown(tdo)) begin
+      fail($sformatf("cycle %0d: tdo unknown after the TAP reset", cycle), "x tdo");
+    end
+  end
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run %s still going at cycle %0d", test_name, cycle));
+      finish_run();
+    end
+    if (m != null && m.outstanding() > 0 && cycle - m.last_progress > 5000 && rst_n === 1'b1) begin
+      fail($sformatf("watchdog: no answer for 5000 cycles at cycle %0d with %0d requests outstanding", cycle,
+                     m.outstanding()));
+      finish_run();
+    end
+  end
+
+  // BIRsp for every BISnp, when the run asks for it, sometimes behind a write-back of the line
+  always @(posedge clk) begin
+    if (m != null && auto_birsp && m.bisnp_seen.size() > 0) begin
+      bisnp_event event_record;
+      event_record = m.bisnp_seen.pop_front();
+      fork
+        begin
+          automatic bisnp_event snoop = event_record;
+          automatic birsp_request response;
+          automatic host_request writeback;
+          if (random.chance(auto_writeback_percent)) begin
+            writeback = push_write(snoop.address, random.line(), random.chance(50) ? ALL_BYTES : partial_enables());
+            wait_accepted(writeback);
+          end
+          wait_cycles(1 + random.below(birsp_delay_max));
+          response = new();
+          response.id = snoop.id;
+          response.opcode = 2'(random.below(4));
+          m.birsp_queue.push_back(response);
+        end
+      join_none
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // traffic generators
+
+  int read_order[4];
+  int write_order[4];
+  int read_count;
+  int write_count;
+  bit traffic_on;
+  int traffic_kind;
+  int traffic_pool;
+  int read_percent;
+  int write_percent;
+  int flush_percent;
+  int full_write_percent;
+  int poison_percent;
+  int hot_percent;
+  logic [45:0] hot_lines[16];
+
+  localparam int TRAFFIC_ROTATE = 0;
+  localparam int TRAFFIC_GROUPS = 1;
+  localparam int TRAFFIC_RANDOM_BITS = 2;
+  localparam int TRAFFIC_MIXED = 3;
+
+  function automatic int next_slice(bit write);
+    int index;
+    index = write ? write_count : read_count;
+    if (traffic_kind == TRAFFIC_RANDOM_BITS) begin
+      return random.below(4);
+    end
+    if (traffic_kind == TRAFFIC_GROUPS && index % 4 == 0) begin
+      for (int i = 0; i < 4; i++) begin
+        if (write) begin
+          write_order[i] = i;
+        end else begin
+          read_order[i] = i;
+        end
+      end
+      for (int i = 3; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random.below(i + 1);
+        if (write) begin
+          swap = write_order[i];
+          write_order[i] = write_order[j];
+          write_order[j] = swap;
+        end else begin
+          swap = read_order[i];
+          read_order[i] = read_order[j];
+          read_order[j] = swap;
+        end
+      end
+    end
+    return write ? write_order[index % 4] : read_order[index % 4];
+  endfunction
+
+  function automatic logic [45:0] traffic_address(int slice);
+    if (hot_percent > 0 && random.chance(hot_percent)) begin
+      return hot_lines[random.below(16)];
+    end
+    return pool_address(slice, traffic_pool);
+  endfunction
+
+  always @(posedge clk) begin
+    if (traffic_on && m != null) begin
+      if (traffic_kind == TRAFFIC_MIXED) begin
+        if (m.req_queue.size() < 2 && random.chance(read_percent + flush_percent)) begin
+          if (random.below(read_percent + flush_percent) < flush_percent) begin
+            void'(push_flush(traffic_address(random.below(4))));
+          end else begin
+            void'(push_read(traffic_address(random.below(4))));
+          end
+        end
+        if (m.rwd_queue.size() < 2 && random.chance(write_percent)) begin
+          void'(push_write(traffic_address(random.below(4)), random.line(),
+                           random.chance(full_write_percent) ? ALL_BYTES : partial_enables(),
+                           random.chance(poison_percent)));
+        end
+      end else begin
+        while (m.req_queue.size() < 2) begin
+          void'(push_read(pool_address(next_slice(0), traffic_pool)));
+          read_count++;
+        end
+        while (m.rwd_queue.size() < 2) begin
+          void'(push_write(pool_address(next_slice(1), traffic_pool), random.line(), partial_enables()));
+          write_count++;
+        end
+      end
+    end
+  end
+
+  task automatic set_rotation(int r0, int r1, int r2, int r3, int w0, int w1, int w2, int w3);
+    read_order[0] = r0;
+    read_order[1] = r1;
+    read_order[2] = r2;
+    read_order[3] = r3;
+    write_order[0] = w0;
+    write_order[1] = w1;
+    write_order[2] = w2;
+    write_order[3] = w3;
+    read_count = 0;
+    write_count = 0;
+  endtask
+
+  // cycles in a measured window in which a waiting request was not taken, with the slice it was for
+  bit measuring;
+  int req_stalls;
+  int rwd_stalls;
+  int req_stalls_by_slice[4];
+  int rwd_stalls_by_slice[4];
+  int most_reads_out[4];
+  int most_updates_out[4];
+
+  always @(posedge clk) begin
+    if (measuring) begin
+      int reads_out[4];
+      int updates_out[4];
+      for (int n = 0; n < 4; n++) begin
+        reads_out[n] = 0;
+        updates_out[n] = 0;
+      end
+      foreach (m.reads[tag]) begin
+        reads_out[m.reads[tag].address[1:0]]++;
+      end
+      foreach (m.updates[tag]) begin
+        updates_out[m.updates[tag].address[1:0]]++;
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (reads_out[n] > most_reads_out[n]) most_reads_out[n] = reads_out[n];
+        if (updates_out[n] > most_updates_out[n]) most_updates_out[n] = updates_out[n];
+      end
+      if (host_req_valid && host_req_ready !== 1'b1) begin
+        req_stalls++;
+        req_stalls_by_slice[host_req_addr[1:0]]++;
+      end
+      if (host_rwd_valid && host_rwd_ready !== 1'b1) begin
+        rwd_stalls++;
+        rwd_stalls_by_slice[host_rwd_addr[1:0]]++;
+      end
+    end
+  end
+
+  // AXI4-Lite port trace for diagnosis (+trace_axi)
+  always @(posedge axi_clk) begin
+    #(period_ns * 1.5);
+    if ($test$plusargs("trace_axi")) begin
+      $display("AXI cycle %0d rst_axi_n %b aw %b/%b %h w %b/%b %h b %b/%b %b ar %b/%b %h r %b/%b %h %b", cycle, rst_axi_n,
+               axi_awvalid, axi_awready, axi_awaddr, axi_wvalid, axi_wready, axi_wdata, axi_bvalid, axi_bready, axi_bresp,
+               axi_arvalid, axi_arready, axi_araddr, axi_rvalid, axi_rready, axi_rdata, axi_rresp);
+    end
+  end
+
+  // full-rate window: lines accepted per 1,000 cycles in the weaker direction
+  task automatic measure_rate(string figure, int warmup, int window, output int rate);
+    int reads_start;
+    int writes_start;
+    int reads_window;
+    int writes_window;
+    wait_cycles(warmup);
+    reads_start = m.reads_accepted;
+    writes_start = m.writes_accepted;
+    req_stalls = 0;
+    rwd_stalls = 0;
+    for (int n = 0; n < 4; n++) begin
+      req_stalls_by_slice[n] = 0;
+      rwd_stalls_by_slice[n] = 0;
+      most_reads_out[n] = 0;
+      most_updates_out[n] = 0;
+    end
+    measuring = 1;
+    $display("FIGURE %s_window_start_ns %0d", figure, longint'($realtime));
+    wait_cycles(window);
+    reads_window = m.reads_accepted - reads_start;
+    writes_window = m.writes_accepted - writes_start;
+    measuring = 0;
+    $display("NOTE %s: host_req_ready low in %0d cycles with a request waiting (slices %0d %0d %0d %0d), host_rwd_ready in %0d (slices %0d %0d %0d %0d)",
+             figure, req_stalls, req_stalls_by_slice[0], req_stalls_by_slice[1], req_stalls_by_slice[2],
+             req_stalls_by_slice[3], rwd_stalls, rwd_stalls_by_slice[0], rwd_stalls_by_slice[1],
+             rwd_stalls_by_slice[2], rwd_stalls_by_slice[3]);
+    $display("NOTE %s: most MemRd outstanding per slice %0d %0d %0d %0d, most MemWr %0d %0d %0d %0d", figure,
+             most_reads_out[0], most_reads_out[1], most_reads_out[2], most_reads_out[3], most_updates_out[0],
+             most_updates_out[1], most_updates_out[2], most_updates_out[3]);
+    $display("FIGURE %s_window_end_ns %0d", figure, longint'($realtime));
+    rate = ((reads_window < writes_window) ? reads_window : writes_window) * 1000 / window;
+    $display("NOTE %s: %0d reads and %0d writes accepted in %0d cycles", figure, reads_window, writes_window,
+             window);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // end of a run
+
+  // once traffic stops the channel holds the last version of every line
+  function automatic void check_channel_holds_last(string when);
+    line_view_t view;
+    int missing;
+    int count;
+    bit [1:0] allowed;
+    missing = 0;
+    foreach (m.lines[address]) begin
+      line_record record;
+      record = m.lines[address];
+      count = record.writes.size();
+      if (count != 0) begin
+        view = view_line(m.channel_line(address), 1, 1);
+        allowed = record.poison_after(count);
+        if (((view.data ^ record.data_after(count)) & record.known_bits(count)) != 0 || !allowed[view.poison]) begin
+          missing++;
+          if (missing <= 5) begin
+            fail($sformatf("cycle %0d %s: line %h in the channel is not the line after its %0d writes (poison %b, allowed %b)",
+                           cycle, when, address, count, view.poison, allowed));
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void end_checks();
+    for (int n = 0; n < 4; n++) begin
+      if (m.memory[n].pending_commands != 0 || m.memory[n].pending_beats != 0) begin
+        fail($sformatf("end of run: ch%0d has %0d write commands and %0d write beats without their partners", n,
+                       m.memory[n].pending_commands, m.memory[n].pending_beats));
+      end
+    end
+    if (m.outstanding() != 0) begin
+      fail($sformatf("end of run: %0d reads and %0d writes or flushes never answered", m.reads.size(),
+                     m.updates.size()));
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("NOTE run %s: %0d reads, %0d writes, %0d flushes answered; %0d checks; %0d cycles", test_name,
+             m.reads_done, m.writes_done, m.flushes_done, checks, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failures in run %s", failures, test_name);
+      $error("run %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // model self-test at time 0: CRC-32C check value, SEC-DED on every position
+
+  function automatic void model_self_test();
+    logic [575:0] line;
+    logic [287:0] beat;
+    logic [277:0] payload;
+    line_view_t view;
+    bit ce;
+    bit ue;
+    bit [31:0] value;
+    int bad;
+    value = crc32c_string("123456789");
+    if (value != 32'hE306_9283) begin
+      fail($sformatf("model: crc32c(\"123456789\") = %h, expected e3069283", value));
+    end
+    bad = 0;
+    line = encode_line(initial_data(46'h123), 1'b0);
+    view = view_line(line, 1, 1);
+    if (view.bad || view.ce != 0 || view.data != initial_data(46'h123)) begin
+      fail("model: a clean encoded line does not decode clean");
+    end
+    for (int position = 0; position < 288; position++) begin
+      beat = line[287:0];
+      beat[position] = ~beat[position];
+      decode_beat(beat, 1, payload, ce, ue);
+      if (!ce || ue || payload != line[277:0]) begin
+        bad++;
+      end
+      beat[(position + 1 + (position * 7) % 286) % 288] = ~beat[(position + 1 + (position * 7) % 286) % 288];
+      decode_beat(beat, 1, payload, ce, ue);
+      if (ce || !ue) begin
+        bad++;
+      end
+    end
+    if (bad != 0) begin
+      fail($sformatf("model: SEC-DED self-test failed at %0d positions", bad));
+    end
+    line = encode_line_crc(initial_data(46'h55), 1'b0, crc32c_line(initial_data(46'h55)) ^ 32'd1);
+    view = view_line(line, 1, 1);
+    if (!view.crc_bad || !view.bad) begin
+      fail("model: a CRC mismatch is not seen");
+    end
+    $display("NOTE model self-test: crc32c(\"123456789\") = %h, SEC-DED over 288 single and 288 double flips",
+             value);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // runs
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    rst_axi_n = 1'b0;
+    trst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    bist_mode = 1'b0;
+    bist_start = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    axi_awaddr = '0;
+    axi_araddr = '0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    drs_stall = 1'b0;
+    ndr_stall = 1'b0;
+    bisnp_stall = 1'b0;
+    host_abort = 1'b0;
+    beat_gaps = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      cmd_stall[n] = 1'b0;
+      wr_stall[n] = 1'b0;
+    end
+    tck_run = 1;
+    wait_cycles(5);
+    x_check_tap = 1;
+    wait_cycles(35);
+    trst_n = 1'b1;
+    rst_axi_n = 1'b1;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_host_ready();
+    x_check_core = 1;
+    wait_cycles(20);
+    x_check_axi = 1;
+    tap_reset();
+  endtask
+
+  task automatic run_workload();
+    int rate;
+    traffic_pool = 4096;
+    traffic_kind = TRAFFIC_ROTATE;
+    set_rotation(0, 1, 2, 3, 0, 1, 2, 3);
+    traffic_on = 1;
+    measure_rate("workload", 400, 2000, rate);
+    traffic_on = 0;
+    $display("FIGURE host_lines_per_kcycle %0d", rate);
+    if (rate < 1000) begin
+      fail($sformatf("workload: %0d lines per 1,000 cycles in the weaker direction, the specification's figure is 1,000",
+                     rate));
+    end
+    wait_quiet();
+  endtask
+
+  task automatic run_rotation();
+    int rate;
+    traffic_pool = 2048;
+    traffic_kind = TRAFFIC_ROTATE;
+    set_rotation(0, 2, 3, 1, 0, 2, 1, 3);
+    traffic_on = 1;
+    measure_rate("rotation", 300, 1200, rate);
+    $display("FIGURE rotation_lines_per_kcycle %0d", rate);
+    if (rate < 1000) begin
+      fail($sformatf("rotation reads 0,2,3,1 writes 0,2,1,3: %0d lines per 1,000 cycles, expected 1,000", rate));
+    end
+    traffic_kind = TRAFFIC_GROUPS;
+    read_count = 0;
+    write_count = 0;
+    measure_rate("groups", 300, 1200, rate);
+    $display("FIGURE random_order_lines_per_kcycle %0d", rate);
+    if (rate < 1000) begin
+      fail($sformatf("random slice order in each group of four: %0d lines per 1,000 cycles, expected 1,000", rate));
+    end
+    traffic_kind = TRAFFIC_RANDOM_BITS;
+    measure_rate("random_bits", 300, 1000, rate);
+    $display("FIGURE random_slice_lines_per_kcycle %0d", rate);
+    traffic_on = 0;
+    wait_quiet();
+  endtask
+
+  task automatic run_stalls();
+    for (int i = 0; i < 16; i++) begin
+      hot_lines[i] = {44'h100 + 44'(i / 4), 2'(i % 4)};
+    end
+    traffic_kind = TRAFFIC_MIXED;
+    traffic_pool = 512;
+    read_percent = 70;
+    write_percent = 70;
+    flush_percent = 8;
+    full_write_percent = 25;
+    poison_percent = 10;
+    hot_percent = 30;
+    beat_gaps = 1;
+    auto_birsp = 1;
+    auto_writeback_percent = 50;
+    birsp_delay_max = 60;
+    traffic_on = 1;
+    fork
+      begin
+        for (int i = 0; i < 12; i++) begin
+          logic [45:0] address;
+          wait_cycles(150 + random.below(100));
+          address = random.chance(50) ? hot_lines[random.below(16)] : pool_address(random.below(4), 512);
+          reg_write(REG_SNP_ADDR_LO, address[31:0]);
+          reg_write(REG_SNP_ADDR_HI, {18'd0, address[45:32]});
+          reg_write(REG_SNP_POST, {30'd0, random.chance(50) ? 1'b1 : 1'b0, random.chance(50) ? 1'b1 : 1'b0});
+        end
+      end
+      begin
+        for (int step = 0; step < 3600; step++) begin
+          bit window;
+          @(posedge clk);
+          window = (step % 500) >= 400 && (step % 500) < 448;
+          for (int n = 0; n < 4; n++) begin
+            cmd_stall[n] <= window || random.chance(15);
+            wr_stall[n] <= window || random.chance(25);
+          end
+          drs_stall <= (step % 700 >= 600) || random.chance(30);
+          ndr_stall <= (step % 900 >= 820) || random.chance(30);
+          bisnp_stall <= random.chance(40);
+        end
+      end
+    join
+    traffic_on = 0;
+    for (int n = 0; n < 4; n++) begin
+      cmd_stall[n] <= 1'b0;
+      wr_stall[n] <= 1'b0;
+    end
+    drs_stall <= 1'b0;
+    ndr_stall <= 1'b0;
+    bisnp_stall <= 1'b0;
+    wait_quiet();
+    wait_cycles(300);
+    wait_quiet();
+    reg_expect(REG_STATUS, 32'h0000_01F0, 32'h0, "no snoop outstanding after the stall run");
+  endtask
+
+  // channel line with the given bits of one beat flipped
+  function automatic logic [575:0] flipped_line(logic [45:0] address, int beat, int first, int second = -1);
+    logic [575:0] line;
+    line = m.channel_line(address);
+    line[288*beat+first] = ~line[288*beat+first];
+    if (second >= 0) begin
+      line[288*beat+second] = ~line[288*beat+second];
+    end
+    return line;
+  endfunction
+
+  task automatic inject(logic [45:0] address, logic [575:0] line);
+    m.memory[address[1:0]].store(address[45:2], line);
+    m.expect_fill_events(address);
+  endtask
+
+  task automatic check_error_counters(string when);
+    logic [31:0] value;
+    int low;
+    int high;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        reg_read(REG_ERRCNT + 16'(16 * s + 4 * k), value);
+        case (k)
+          0: begin
+            low = m.expected_ce[s];
+            high = m.expected_ce[s];
+          end
+          1: begin
+            low = m.expected_ue[s];
+            high = m.expected_ue[s];
+          end
+          2: begin
+            low = m.expected_crc_low[s];
+            high = m.expected_crc_high[s];
+          end
+          default: begin
+            low = m.expected_poison_low[s];
+            high = m.expected_poison_high[s];
+          end
+        endcase
+        if (low > 65535) low = 65535;
+        if (high > 65535) high = 65535;
+        if (value[15:0] < low || value[15:0] > high || $isunknown(value)) begin
+          fail($sformatf("cycle %0d %s: ERRCNT slice %0d %s = %0d, expected %0d..%0d", cycle, when, s,
+                         k == 0 ? "CE" : k == 1 ? "UE" : k == 2 ? "CRC" : "POISON", value[15:0], low, high));
+        end
+      end
+    end
+  endtask
+
+  task automatic clear_error_counters();
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        reg_write(REG_ERRCNT + 16'(16 * s + 4 * k), 32'd0);
+      end
+      m.expected_ce[s] = 0;
+      m.expected_ue[s] = 0;
+      m.expected_crc_low[s] = 0;
+      m.expected_crc_high[s] = 0;
+      m.expected_poison_low[s] = 0;
+      m.expected_poison_high[s] = 0;
+    end
+  endtask
+
+  task automatic run_errors();
+    logic [45:0] address;
+    logic [575:0] line;
+    host_request request;
+    host_request requests[$];
+    logic [45:0] addresses[$];
+
+    // single and double flips on every bit of both beats
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int position = 0; position < 288; position++) begin
+        address = fresh_address((position + beat) % 4);
+        inject(address, flipped_line(address, beat, position));
+        void'(push_read(address));
+        address = fresh_address((position + beat + 1) % 4);
+        inject(address, flipped_line(address, beat, position, (position + 1 + (position * 7) % 286) % 288));
+        void'(push_read(address));
+      end
+    end
+
+    // CRC mismatch and stored poison
+    for (int i = 0; i < 8; i++) begin
+      address = fresh_address(i % 4);
+      inject(address, encode_line_crc(initial_data(address), 1'b0, crc32c_line(initial_data(address)) ^ (32'd1 << i)));
+      void'(push_read(address));
+      address = fresh_address(i % 4);
+      inject(address, encode_line(initial_data(address), 1'b1));
+      void'(push_read(address));
+    end
+    wait_quiet();
+    check_error_counters("after single, double, CRC and poison injection");
+
+    // a bad fill under a partial write: the write-back and later reads carry poison until a full write
+    for (int i = 0; i < 8; i++) begin
+      address = fresh_address(i % 4);
+      case (i % 4)
+        0: inject(address, flipped_line(address, i / 4, 3 + i, 100 + i));
+        1: inject(address, encode_line_crc(initial_data(address), 1'b0, ~crc32c_line(initial_data(address))));
+        2: inject(address, encode_line(initial_data(address), 1'b1));
+        default: inject(address, flipped_line(address, 1, 260 + i, 10));
+      endcase
+      addresses.push_back(address);
+      void'(push_write(address, random.line(), 64'h0000_0000_0000_00FF << (8 * i)));
+      void'(push_read(address));
+    end
+    wait_quiet();
+    foreach (addresses[i]) begin
+      requests.push_back(push_flush(addresses[i]));
+    end
+    wait_quiet();
+    foreach (addresses[i]) begin
+      if (m.lines[addresses[i]].written.size() == 0) begin
+        fail($sformatf("cycle %0d: flush of line %h with a bad fill under a partial write wrote nothing back",
+                       cycle, addresses[i]));
+      end
+      line = m.channel_line(addresses[i]);
+      if (line[288+266] !== 1'b1) begin
+        fail($sformatf("cycle %0d: write-back of line %h after a bad fill under a partial write has poison %b",
+                       cycle, addresses[i], line[288+266]));
+      end
+      // the written-back line may be read from the channel again, with its stored poison
+      m.expected_poison_high[addresses[i][1:0]]++;
+      request = push_read(addresses[i]);
+    end
+    wait_quiet();
+    foreach (addresses[i]) begin
+      void'(push_write(addresses[i], random.line(), ALL_BYTES, 1'b0));
+      request = push_read(addresses[i]);
+    end
+    wait_quiet();
+    foreach (addresses[i]) begin
+      void'(push_flush(addresses[i]));
+    end
+    wait_quiet();
+    check_error_counters("after bad fills under partial writes");
+
+    // checks off: ecc_check=0, crc_check=0, then each alone
+    set_ctrl(0, 0);
+    for (int i = 0; i < 8; i++) begin
+      address = fresh_address(i % 4);
+      inject(address, flipped_line(address, i % 2, 17 * i));
+      void'(push_read(address));
+      address = fresh_address(i % 4);
+      inject(address, encode_line_crc(initial_data(address), 1'b0, 32'h0));
+      void'(push_read(address));
+    end
+    wait_quiet();
+    set_ctrl(0, 1);
+    for (int i = 0; i < 8; i++) begin
+      address = fresh_address(i % 4);
+      inject(address, flipped_line(address, i % 2, 31 * i + 1));
+      void'(push_read(address));
+    end
+    wait_quiet();
+    set_ctrl(1, 0);
+    for (int i = 0; i < 8; i++) begin
+      address = fresh_address(i % 4);
+      inject(address, encode_line_crc(initial_data(address), 1'b0, 32'h1234_5678));
+      void'(push_read(address));
+      address = fresh_address(i % 4);
+      inject(address, flipped_line(address, i % 2, 40 + i, 200 + i));
+      void'(push_read(address));
+    end
+    wait_quiet();
+    set_ctrl(1, 1);
+    check_error_counters("with the checks switched off and on");
+
+    // a write clears one counter
+    reg_write(REG_ERRCNT + 16'h14, 32'd0);
+    m.expected_ue[1] = 0;
+    check_error_counters("after clearing UE of slice 1");
+  endtask
+
+  // snoops posted through AXI4-Lite
+  task automatic post_snoop(logic [45:0] address, bit opcode, bit flush, logic [1:0] expected = OKAY);
+    reg_write(REG_SNP_ADDR_LO, address[31:0]);
+    reg_write(REG_SNP_ADDR_HI, {18'd0, address[45:32]});
+    reg_write(REG_SNP_POST, {30'd0, flush, opcode}, expected);
+  endtask
+
+  task automatic expect_bisnp(logic [45:0] address, logic [3:0] id, bit opcode, output bisnp_event snoop);
+    int waited;
+    waited = 0;
+    snoop = null;
+    while (m.bisnp_seen.size() == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (m.bisnp_seen.size() == 0) begin
+      fail($sformatf("cycle %0d: no BISnp for the snoop posted to line %h", cycle, address));
+      return;
+    end
+    snoop = m.bisnp_seen.pop_front();
+    if (snoop.address !== address || snoop.id !== id || snoop.opcode !== opcode) begin
+      fail($sformatf("cycle %0d host_bisnp: addr %h id %0d opcode %b, expected addr %h id %0d opcode %b", cycle,
+                     snoop.address, snoop.id, snoop.opcode, address, id, opcode));
+    end
+  endtask
+
+  task automatic send_birsp(logic [3:0] id, logic [1:0] opcode, output birsp_request response);
+    response = new();
+    response.id = id;
+    response.opcode = opcode;
+    m.birsp_queue.push_back(response);
+    while (response.accepted < 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic snoop_done_count(output int count, output logic [31:0] value);
+    reg_read(REG_SNP_DONE, value);
+    count = value[15:0];
+  endtask
+
+  task automatic wait_snoop_count(int target, output logic [31:0] value);
+    int count;
+    int polls;
+    polls = 0;
+    do begin
+      snoop_done_count(count, value);
+      polls++;
+    end while (count != target && polls < 200);
+    if (count != target) begin
+      fail($sformatf("cycle %0d: SNP_DONE count %0d, expected %0d", cycle, count, target));
+    end
+  endtask
+
+  task automatic run_snoops();
+    logic [45:0] address;
+    logic [45:0] targets[16];
+    bisnp_event snoop;
+    bisnp_event snoops[16];
+    birsp_request response;
+    host_request request;
+    host_request blocked[$];
+    logic [31:0] value;
+    int count;
+    int done;
+    int need;
+    int order[16];
+    int full_slice;
+    int received;
+    int answered;
+    int idle;
+
+    done = 0;
+    // plain snoop: lowest free id, issued in posting order
+    address = fresh_address(1);
+    post_snoop(address, BISNP_DATA, 0);
+    reg_expect(REG_SNP_DONE, 32'h0F00_0000, 32'h0, "id of the last post");
+    expect_bisnp(address, 4'd0, BISNP_DATA, snoop);
+    reg_expect(REG_STATUS, 32'h0000_01F0, 32'h10, "one snoop outstanding");
+    wait_cycles(20);
+    send_birsp(4'd0, 2'd2, response);
+    done++;
+    wait_snoop_count(done, value);
+    if (value[19:16] !== 4'd0 || value[21:20] !== 2'd2) begin
+      fail($sformatf("cycle %0d SNP_DONE %h: last id %0d opcode %0d, expected 0 and 2", cycle, value, value[19:16],
+                     value[21:20]));
+    end
+    reg_expect(REG_STATUS, 32'h0000_01F0, 32'h0, "no snoop outstanding");
+
+    // snoop with flush over a dirty line, the host's write-back before its BIRsp
+    for (int i = 0; i < 4; i++) begin
+      address = fresh_address(i);
+      request = push_write(address, random.line(), partial_enables());
+      wait_done(request);
+      post_snoop(address, BISNP_INV, 1);
+      expect_bisnp(address, 4'd0, BISNP_INV, snoop);
+      request = push_write(address, random.line(), (i % 2) ? ALL_BYTES : partial_enables());
+      wait_accepted(request);
+      send_birsp(4'd0, 2'(i), response);
+      done++;
+      wait_snoop_count(done, value);
+      need = m.lines[address].writes.size();
+      if (m.lines[address].written_by(cycle) < need) begin
+        fail($sformatf("cycle %0d: snoop with flush of line %h completed before a channel write of its %0d writes",
+                       cycle, address, need));
+      end
+      wait_done(request);
+    end
+
+    // BIRsp held back: the snoop must wait for it
+    address = fresh_address(2);
+    request = push_write(address, random.line(), partial_enables());
+    wait_done(request);
+    post_snoop(address, BISNP_DATA, 1);
+    expect_bisnp(address, 4'd0, BISNP_DATA, snoop);
+    for (int i = 0; i < 5; i++) begin
+      wait_cycles(60);
+      snoop_done_count(count, value);
+      if (count != done) begin
+        fail($sformatf("cycle %0d: snoop completed (count %0d) while its BIRsp is held back", cycle, count));
+      end
+    end
+    reg_expect(REG_STATUS, 32'h0000_01F0, 32'h10, "held snoop outstanding");
+    send_birsp(4'd0, 2'd1, response);
+    done++;
+    wait_snoop_count(done, value);
+
+    // sixteen snoops in one slice: the tracker is full and the seventeenth post gets SLVERR
+    full_slice = 3;
+    void'($value$plusargs("snoop_slice=%d", full_slice));
+    for (int i = 0; i < 16; i++) begin
+      targets[i] = fresh_address(full_slice);
+      post_snoop(targets[i], 1'(i % 2), 1'(i / 8));
+    end
+    // a slice has fewer read entries than the tracker has IDs, so the host answers the oldest snoop whenever
+    // no new BISnp has come for 200 cycles
+    reg_expect(REG_STATUS, 32'h0000_01F0, 32'h100, "sixteen snoops outstanding");
+    post_snoop(fresh_address(full_slice), BISNP_DATA, 0, SLVERR);
+    reg_expect(REG_STATUS, 32'h0000_01F0, 32'h100, "still sixteen after the refused post");
+    blocked.push_back(push_read(fresh_address(full_slice)));
+    blocked.push_back(push_write(targets[5], random.line(), partial_enables()));
+    received = 0;
+    answered = 0;
+    idle = 0;
+    while (received < 16 && idle < 4000) begin
+      @(posedge clk);
+      idle++;
+      if (m.bisnp_seen.size() > 0) begin
+        snoop = m.bisnp_seen.pop_front();
+        if (snoop.address !== targets[received] || snoop.id !== 4'(received) || snoop.opcode !== 1'(received % 2)) begin
+          fail($sformatf("cycle %0d host_bisnp: addr %h id %0d opcode %b, expected addr %h id %0d opcode %b (posting order)",
+                         cycle, snoop.address, snoop.id, snoop.opcode, targets[received], received, received % 2));
+        end
+        received++;
+        idle = 0;
+      end else if (idle >= 200 && answered < received) begin
+        send_birsp(4'(answered), 2'(answered), response);
+        answered++;
+        idle = 0;
+      end
+    end
+    if (received < 16) begin
+      fail($sformatf("cycle %0d: only %0d of 16 BISnp issued for the snoops posted to slice %0d", cycle, received,
+                     full_slice));
+    end
+    note($sformatf("sixteen snoops to slice %0d: %0d BISnp before the host had to answer one", full_slice,
+                   received - answered));
+    for (int i = 0; i < 16 - answered; i++) begin
+      order[i] = answered + i;
+    end
+    for (int i = 15 - answered; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random.below(i + 1);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    for (int i = 0; i < 16 - answered; i++) begin
+      send_birsp(4'(order[i]), 2'(i), response);
+      wait_cycles(random.below(8));
+    end
+    done += 16;
+    wait_snoop_count(done, value);
+    foreach (blocked[i]) begin
+      wait_done(blocked[i]);
+    end
+    reg_expect(REG_STATUS, 32'h0000_01F0, 32'h0, "tracker empty again");
+
+    // a BIRsp with no snoop outstanding sets the sticky bit, and writing 1 clears it
+    reg_expect(REG_STATUS, 32'h0000_0200, 32'h0, "birsp_unexpected clear");
+    send_birsp(4'd5, 2'd0, response);
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h0000_0200, 32'h200, "birsp_unexpected set");
+    snoop_done_count(count, value);
+    if (count != done) begin
+      fail($sformatf("cycle %0d: an unexpected BIRsp completed a snoop (count %0d)", cycle, count));
+    end
+    reg_write(REG_STATUS, 32'h0000_0200);
+    reg_expect(REG_STATUS, 32'h0000_0200, 32'h0, "birsp_unexpected cleared");
+
+    // snoops with back-pressure on BISnp, under traffic
+    auto_birsp = 1;
+    auto_writeback_percent = 60;
+    birsp_delay_max = 40;
+    for (int i = 0; i < 16; i++) begin
+      hot_lines[i] = fresh_address(i % 4);
+    end
+    traffic_kind = TRAFFIC_MIXED;
+    traffic_pool = 256;
+    read_percent = 50;
+    write_percent = 50;
+    flush_percent = 5;
+    full_write_percent = 30;
+    poison_percent = 0;
+    hot_percent = 50;
+    traffic_on = 1;
+    fork
+      begin
+        for (int i = 0; i < 400; i++) begin
+          @(posedge clk);
+          bisnp_stall <= random.chance(60);
+        end
+        bisnp_stall <= 1'b0;
+      end
+      begin
+        for (int i = 0; i < 10; i++) begin
+          post_snoop(hot_lines[random.below(16)], 1'(random.below(2)), 1'(random.below(2)));
+          done++;
+        end
+      end
+    join
+    traffic_on = 0;
+    wait_quiet();
+    wait_snoop_count(done, value);
+    reg_expect(REG_STATUS, 32'h0000_03F0, 32'h0, "tracker empty and no unexpected BIRsp");
+  endtask
+
+  task automatic check_latency(host_request request, string what);
+    int latency;
+    latency = int'(request.first_valid - request.accepted);
+    if (request.first_valid < 0 || latency > 11) begin
+      fail($sformatf("cycle %0d %s: DRS valid %0d cycles after the MemRd handshake at cycle %0d (line %h), limit 11",
+                     cycle, what, latency, request.accepted, request.address));
+    end else begin
+      $display("NOTE %s: DRS valid %0d cycles after the handshake", what, latency);
+    end
+  endtask
+
+  task automatic run_ordering();
+    logic [45:0] address;
+    host_request first;
+    host_request second;
+    host_request request;
+    host_request read;
+    int reads_before;
+    int writes_before;
+    int reads_after;
+    int writes_after;
+    longint now;
+
+    // read and write to one line in the same cycle: either order
+    for (int i = 0; i < 8; i++) begin
+      address = fresh_address(i % 4);
+      now = cycle;
+      void'(push_write(address, random.line(), (i < 4) ? ALL_BYTES : partial_enables(), 0, now + 2));
+      void'(push_read(address, now + 2));
+      wait_quiet();
+    end
+
+    // read after the write's NDR sees the write; write after the read's DRS is not seen by it
+    for (int i = 0; i < 8; i++) begin
+      address = fresh_address(i % 4);
+      request = push_write(address, random.line(), partial_enables());
+      wait_done(request);
+      read = push_read(address);
+      wait_done(read);
+      request = push_write(address, random.line(), partial_enables());
+      wait_done(request);
+      read = push_read(address);
+      wait_quiet();
+    end
+
+    // two writes then a read issued right after the first write's NDR
+    for (int i = 0; i < 8; i++) begin
+      address = fresh_address(i % 4);
+      first = push_write(address, random.line(), 64'h0000_0000_FFFF_FFFF);
+      second = push_write(address, random.line(), 64'h0000_FFFF_FFFF_0000);
+      wait_done(first);
+      read = push_read(address);
+      wait_quiet();
+    end
+
+    // eight 8-byte writes to one line: one fill and one write-back
+    for (int i = 0; i < 4; i++) begin
+      address = fresh_address(i);
+      reads_before = m.memory[i].read_commands.exists(address[45:2]) ? m.memory[i].read_commands[address[45:2]] : 0;
+      writes_before = m.memory[i].write_commands.exists(address[45:2]) ?
+                      m.memory[i].write_commands[address[45:2]] : 0;
+      for (int b = 0; b < 8; b++) begin
+        void'(push_write(address, random.line(), 64'hFF << (8 * b)));
+      end
+      wait_quiet();
+      wait_cycles(200);
+      reads_after = m.memory[i].read_commands.exists(address[45:2]) ? m.memory[i].read_commands[address[45:2]] : 0;
+      writes_after = m.memory[i].write_commands.exists(address[45:2]) ?
+                     m.memory[i].write_commands[address[45:2]] : 0;
+      if (reads_after - reads_before != 1 || writes_after - writes_before != 1) begin
+        fail($sformatf("cycle %0d: eight 8-byte writes to line %h gave %0d channel reads and %0d channel writes, expected 1 and 1",
+                       cycle, address, reads_after - reads_before, writes_after - writes_before));
+      end
+      read = push_read(address);
+      wait_quiet();
+    end
+
+    // flush after answered writes, flush overlapping a write, flush of a clean line
+    for (int i = 0; i < 8; i++) begin
+      address = fresh_address(i % 4);
+      request = push_write(address, random.line(), partial_enables());
+      second = push_write(address, random.line(), (i % 2) ? ALL_BYTES : partial_enables());
+      wait_done(second);
+      void'(push_flush(address));
+      void'(push_write(address, random.line(), partial_enables()));
+      void'(push_flush(address));
+      wait_quiet();
+      address = fresh_address(i % 4);
+      writes_before = m.memory[i % 4].write_commands.exists(address[45:2]) ?
+                      m.memory[i % 4].write_commands[address[45:2]] : 0;
+      request = push_flush(address);
+      wait_quiet();
+      writes_after = m.memory[i % 4].write_commands.exists(address[45:2]) ?
+                     m.memory[i % 4].write_commands[address[45:2]] : 0;
+      if (writes_after != writes_before) begin
+        fail($sformatf("cycle %0d: flush of clean line %h wrote it to the channel", cycle, address));
+      end
+    end
+
+    // flush while every channel's write port is stalled: its NDR waits for the write-back
+    for (int i = 0; i < 4; i++) begin
+      address = fresh_address(i);
+      request = push_write(address, random.line(), ALL_BYTES);
+      wait_accepted(request);
+      for (int n = 0; n < 4; n++) begin
+        wr_stall[n] <= 1'b1;
+      end
+      wait_done(request);
+      second = push_flush(address);
+      wait_cycles(150);
+      if (second.done_cycle >= 0) begin
+        fail($sformatf("cycle %0d: flush of line %h answered at cycle %0d while the channel write port was stalled",
+                       cycle, address, second.done_cycle));
+      end
+      for (int n = 0; n < 4; n++) begin
+        wr_stall[n] <= 1'b0;
+      end
+      wait_quiet();
+    end
+
+    // buffer-hit latency: full write then read, two half-line writes then read
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(100);
+      address = fresh_address(i);
+      now = cycle;
+      void'(push_write(address, random.line(), ALL_BYTES, 0, now + 2));
+      read = push_read(address, now + 3);
+      wait_done(read);
+      check_latency(read, $sformatf("full write then read, slice %0d", i));
+      wait_quiet();
+      wait_cycles(100);
+      address = fresh_address(i);
+      now = cycle;
+      void'(push_write(address, random.line(), 64'h0000_0000_FFFF_FFFF, 0, now + 2));
+      void'(push_write(address, random.line(), 64'hFFFF_FFFF_0000_0000, 0, now + 3));
+      read = push_read(address, now + 4);
+      wait_done(read);
+      check_latency(read, $sformatf("two half-line writes then read, slice %0d", i));
+      wait_quiet();
+    end
+
+    // a few lines under mixed traffic and back-pressure
+    for (int i = 0; i < 16; i++) begin
+      hot_lines[i] = fresh_address(i % 4);
+    end
+    traffic_kind = TRAFFIC_MIXED;
+    traffic_pool = 4;
+    read_percent = 60;
+    write_percent = 60;
+    flush_percent = 15;
+    full_write_percent = 20;
+    poison_percent = 20;
+    hot_percent = 85;
+    traffic_on = 1;
+    for (int step = 0; step < 2500; step++) begin
+      @(posedge clk);
+      drs_stall <= random.chance(35);
+      ndr_stall <= random.chance(35);
+      for (int n = 0; n < 4; n++) begin
+        wr_stall[n] <= random.chance(20);
+      end
+    end
+    traffic_on = 0;
+    drs_stall <= 1'b0;
+    ndr_stall <= 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      wr_stall[n] <= 1'b0;
+    end
+    wait_quiet();
+  endtask
+
+  task automatic mixed_traffic(int percent_pool);
+    for (int i = 0; i < 16; i++) begin
+      hot_lines[i] = {44'h200 + 44'(i / 4), 2'(i % 4)};
+    end
+    traffic_kind = TRAFFIC_MIXED;
+    traffic_pool = 1024;
+    read_percent = 80;
+    write_percent = 80;
+    flush_percent = 5;
+    full_write_percent = 25;
+    poison_percent = 5;
+    hot_percent = percent_pool;
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [63:0] data_out;
+    logic [45:0] address;
+    bisnp_event snoop;
+    birsp_request response;
+    int seen;
+    int completed;
+    logic [31:0] done_value;
+
+    mixed_traffic(20);
+
+    // rst_n alone in mid-traffic at its minimum length; AXI registers keep their values, tracker emptied
+    set_ctrl(1, 0);
+    address = fresh_address(2);
+    post_snoop(address, BISNP_DATA, 0);
+    expect_bisnp(address, 4'd0, BISNP_DATA, snoop);
+    traffic_on = 1;
+    wait_cycles(300 + random.below(50));
+    core_reset(16);
+    wait_host_ready();
+    traffic_on = 0;
+    m.req_queue.delete();
+    m.rwd_queue.delete();
+    wait_quiet();
+    reg_expect(REG_CTRL, 32'h3, 32'h1, "CTRL kept through a core reset");
+    reg_expect(REG_STATUS, 32'h0000_01FF, 32'h0, "tracker empty and BIST idle after a core reset");
+    set_ctrl(1, 1);
+    traffic_on = 1;
+    wait_cycles(300);
+    traffic_on = 0;
+    wait_quiet();
+
+    // the first request after a core reset: waiting at the port when ready rises
+    core_reset(16);
+    void'(push_read(pool_address(1, 1024)));
+    void'(push_write(pool_address(3, 1024), random.line(), partial_enables()));
+    wait_host_ready();
+    wait_quiet();
+
+    // rst_axi_n alone in mid-traffic: core traffic goes on, CTRL back to its reset value
+    set_ctrl(0, 0);
+    traffic_on = 1;
+    wait_cycles(200);
+    axi_reset(16);
+    reg_expect(REG_CTRL, 32'h3, 32'h3, "CTRL reset value, read in the first cycle after rst_axi_n");
+    reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h4D45_5243, "ID after rst_axi_n");
+    wait_cycles(200);
+    traffic_on = 0;
+    wait_quiet();
+
+    // trst_n alone in mid-traffic, during a DR scan with BYPASS loaded, then IDCODE at the first TCK
+    traffic_on = 1;
+    tap_reset();
+    tap_shift(1, 4, {60'd0, IR_BYPASS}, data_out);
+    fork
+      tap_shift(0, 40, 64'hA5A5_A5A5_A5, data_out);
+      begin
+        repeat (12) @(posedge tck);
+        tap_abort = 1;
+        tap_hard_reset(2);
+      end
+    join
+    tap_abort = 0;
+    tap_step(1'b0, 1'b0, data_out[0]);
+    tap_expect_idcode("after trst_n of two TCK cycles in a DR scan");
+    // trst_n with TCK stopped
+    tap_shift(1, 4, {60'd0, IR_BYPASS}, data_out);
+    tck_run = 0;
+    #100.0;
+    trst_n = 1'b0;
+    #30.0;
+    trst_n = 1'b1;
+    #30.0;
+    tck_run = 1;
+    tap_step(1'b0, 1'b0, data_out[0]);
+    tap_expect_idcode("after trst_n with TCK stopped");
+    traffic_on = 0;
+    wait_quiet();
+
+    // all three together, each at its minimum length
+    set_ctrl(0, 1);
+    tap_shift(1, 4, {60'd0, IR_BYPASS}, data_out);
+    traffic_on = 1;
+    wait_cycles(200);
+    fork
+      core_reset(16);
+      axi_reset(16);
+      tap_hard_reset(2);
+    join
+    wait_host_ready();
+    reg_expect(REG_CTRL, 32'h3, 32'h3, "CTRL after all three resets");
+    tap_step(1'b0, 1'b0, data_out[0]);
+    tap_expect_idcode("after all three resets");
+    wait_cycles(300);
+    traffic_on = 0;
+    wait_quiet();
+
+    // rst_axi_n in each cycle of an AXI write, an AXI read and a snoop post
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        begin
+          logic [1:0] response_code;
+          axi_write(REG_CTRL, 32'h0, 4'hF, response_code);
+        end
+        begin
+          wait_cycles(offset);
+          axi_reset(16);
+        end
+      join
+      reg_expect(REG_CTRL, 32'h3, 32'h3, $sformatf("CTRL after rst_axi_n %0d cycles into a write", offset));
+      fork
+        begin
+          logic [1:0] response_code;
+          axi_read(REG_ID, value, response_code);
+        end
+        begin
+          wait_cycles(offset);
+          axi_reset(16);
+        end
+      join
+      reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h4D45_5243, $sformatf("ID after rst_axi_n %0d cycles into a read", offset));
+    end
+    seen = 0;
+    snoop_done_count(completed, done_value);
+    for (int offset = 0; offset < 12; offset++) begin
+      address = fresh_address(offset % 4);
+      reg_write(REG_SNP_ADDR_LO, address[31:0]);
+      reg_write(REG_SNP_ADDR_HI, {18'd0, address[45:32]});
+      fork
+        begin
+          logic [1:0] response_code;
+          axi_write(REG_SNP_POST, 32'h0, 4'hF, response_code);
+        end
+        begin
+          wait_cycles(offset);
+          axi_reset(16);
+        end
+      join
+      wait_cycles(60);
+      while (m.bisnp_seen.size() > 0) begin
+        snoop = m.bisnp_seen.pop_front();
+        if (snoop.address !== address) begin
+          fail($sformatf("cycle %0d: snoop post cut by rst_axi_n at offset %0d issued BISnp to %h, posted %h", cycle,
+                         offset, snoop.address, address));
+        end
+        send_birsp(snoop.id, 2'd0, response);
+        seen++;
+      end
+    end
+    wait_snoop_count(completed + seen, done_value);
+    reg_expect(REG_STATUS, 32'h0000_01F0, 32'h0, "tracker empty after the cut snoop posts");
+    note($sformatf("%0d of 12 snoop posts cut by rst_axi_n were issued", seen));
+  endtask
+
+  task automatic wait_bist_done(int limit = 40000);
+    int waited;
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bist_done !== 1'b1) begin
+      fail($sformatf("cycle %0d: bist_done not high %0d cycles after the start", cycle, limit));
+    end
+  endtask
+
+  task automatic bist_run(int source, bit expect_fail, logic [44:0] expected_bits);
+    logic [31:0] value;
+    logic [63:0] data_out;
+    logic [44:0] fail_bits;
+    int waited;
+    host_request late;
+
+    mixed_traffic(10);
+    poison_percent = 0;
+    traffic_on = 1;
+    wait_cycles(200);
+    case (source)
+      0: begin
+        @(posedge clk);
+        bist_mode <= 1'b1;
+        wait_cycles(4);
+        bist_start <= 1'b1;
+        wait_cycles(8);
+        bist_start <= 1'b0;
+      end
+      1: reg_write(REG_BIST_CTRL, 32'h1);
+      default: begin
+        tap_shift(1, 4, {60'd0, IR_MBIST}, data_out);
+        tap_shift(0, 48, 64'd1, data_out);
+      end
+    endcase
+    // the host request port closes, everything accepted is answered, nothing new is taken
+    waited = 0;
+    while (host_req_ready === 1'b1 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (host_req_ready === 1'b1) begin
+      fail($sformatf("cycle %0d: host_req_ready still high 200 cycles after the BIST start", cycle));
+    end
+    traffic_on = 0;
+    post_snoop(fresh_address(0), BISNP_DATA, 0, SLVERR);
+    late = push_read(pool_address(0, 64));
+    wait_bist_done();
+    if (m.outstanding() != 0) begin
+      fail($sformatf("cycle %0d: BIST done with %0d requests never answered", cycle, m.outstanding()));
+    end
+    check_channel_holds_last("after the BIST drain");
+    if (bist_fail !== expect_fail) begin
+      fail($sformatf("cycle %0d: bist_fail %b, expected %b", cycle, bist_fail, expect_fail));
+    end
+    if (host_req_ready === 1'b1 || host_rwd_ready === 1'b1 || late.accepted >= 0) begin
+      fail($sformatf("cycle %0d: host port open after BIST (req %b rwd %b)", cycle, host_req_ready, host_rwd_ready));
+    end
+    reg_expect(REG_BIST_STATUS, 32'h7, {29'd0, expect_fail, 2'b10}, "BIST_STATUS after the run");
+    reg_expect(REG_STATUS, 32'hF, {28'd0, 1'b1, expect_fail, 2'b10}, "STATUS after the run");
+    reg_read(REG_BIST_FAIL_LO, value);
+    fail_bits[31:0] = value;
+    reg_read(REG_BIST_FAIL_HI, value);
+    fail_bits[44:32] = value[12:0];
+    if (fail_bits !== expected_bits || value[31:13] !== 0) begin
+      fail($sformatf("cycle %0d: BIST fail bits %h, expected %h", cycle, fail_bits, expected_bits));
+    end
+    tap_shift(1, 4, {60'd0, IR_MBIST}, data_out);
+    tap_shift(0, 48, 64'd0, data_out);
+    if (data_out[47:0] !== {3'd0, expected_bits, expect_fail, 2'b10}) begin
+      fail($sformatf("cycle %0d: TAP MBIST capture %h, expected %h", cycle, data_out[47:0],
+                     {3'd0, expected_bits, expect_fail, 2'b10}));
+    end
+    // a second start is ignored until the next core reset
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_cycles(50);
+    reg_expect(REG_BIST_STATUS, 32'h7, {29'd0, expect_fail, 2'b10}, "BIST_STATUS after a second start");
+    bist_mode <= 1'b0;
+    host_abort = 1;
+    wait_cycles(2);
+    host_abort = 0;
+    core_reset(16);
+    wait_host_ready();
+    reg_expect(REG_STATUS, 32'hF, 32'h0, "STATUS after the core reset that ends BIST");
+  endtask
+
+  task automatic run_bist();
+    bist_run(0, 0, '0);
+    mixed_traffic(10);
+    traffic_on = 1;
+    wait_cycles(300);
+    traffic_on = 0;
+    wait_quiet();
+    bist_run(1, 0, '0);
+    bist_run(2, 0, '0);
+    mixed_traffic(10);
+    traffic_on = 1;
+    wait_cycles(300);
+    traffic_on = 0;
+    wait_quiet();
+  endtask
+
+  task automatic run_bist_fault();
+    string pattern;
+    logic [44:0] expected;
+    logic [63:0] data_out;
+    int slice;
+    expected = '0;
+    slice = -1;
+    // u_sliceN: all nine macros of slice N; u_sliceN.u_buffer.u_valid_sram: its byte-valid macro alone
+    if ($value$plusargs("sram_fault=%s", pattern)) begin
+      for (int s = 0; s < 4; s++) begin
+        if (pattern == $sformatf("u_slice%0d", s)) begin
+          slice = s;
+          for (int i = 0; i < SLICE_MACROS; i++) begin
+            expected[TOP_MACROS + SLICE_MACROS * s + i] = 1'b1;
+          end
+        end
+        if (pattern == $sformatf("u_slice%0d.u_buffer.u_valid_sram", s)) begin
+          slice = s;
+          expected[TOP_MACROS + SLICE_MACROS * s + 8] = 1'b1;
+        end
+      end
+    end
+    if (slice < 0) begin
+      fail("bist_fault: +sram_fault=u_sliceN or u_sliceN.u_buffer.u_valid_sram is needed to know the expected fail bits");
+      return;
+    end
+    @(posedge clk);
+    bist_mode <= 1'b1;
+    wait_cycles(4);
+    bist_start <= 1'b1;
+    wait_cycles(8);
+    bist_start <= 1'b0;
+    wait_bist_done();
+    if (bist_fail !== 1'b1) begin
+      fail($sformatf("cycle %0d: bist_fail %b with +sram_fault=%s", cycle, bist_fail, pattern));
+    end
+    reg_expect(REG_BIST_FAIL_LO, 32'hFFFF_FFFF, expected[31:0], "BIST_FAIL_LO with a stuck bit");
+    reg_expect(REG_BIST_FAIL_HI, 32'hFFFF_FFFF, {19'd0, expected[44:32]}, "BIST_FAIL_HI with a stuck bit");
+    tap_shift(1, 4, {60'd0, IR_MBIST}, data_out);
+    tap_shift(0, 48, 64'd0, data_out);
+    if (data_out[47:0] !== {expected, 3'b110}) begin
+      fail($sformatf("cycle %0d: TAP MBIST capture %h, expected %h", cycle, data_out[47:0], {expected, 3'b110}));
+    end
+    bist_mode <= 1'b0;
+  endtask
+
+  task automatic run_control();
+    logic [31:0] value;
+    logic [63:0] data_out;
+    logic [63:0] pattern;
+
+    // register map
+    reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h4D45_5243, "ID");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL reset value");
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after reset");
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h3, 32'h0, "CTRL written 0");
+    reg_write(REG_CTRL, 32'h3, OKAY, 4'h2);
+    reg_expect(REG_CTRL, 32'h3, 32'h0, "CTRL under a strobe without byte 0");
+    reg_write(REG_CTRL, 32'h2, OKAY, 4'h1);
+    reg_expect(REG_CTRL, 32'h3, 32'h2, "CTRL crc_check alone");
+    reg_write(REG_CTRL, 32'h3);
+    reg_write(REG_ID, 32'h0, SLVERR);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h4D45_5243, "ID after a write");
+    reg_read(16'h040, value, SLVERR);
+    if (value !== 32'h0) begin
+      fail($sformatf("cycle %0d: unmapped read returned %h", cycle, value));
+    end
+    reg_read(16'h3F0, value, SLVERR);
+    reg_write(16'h044, 32'hFFFF_FFFF, SLVERR);
+    reg_write(REG_SNP_DONE, 32'h0, SLVERR);
+    reg_write(REG_BIST_STATUS, 32'h0, SLVERR);
+    reg_write(REG_SNP_ADDR_LO, 32'hDEAD_BEEF);
+    reg_expect(REG_SNP_ADDR_LO, 32'hFFFF_FFFF, 32'hDEAD_BEEF, "SNP_ADDR_LO");
+    reg_write(REG_SNP_ADDR_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_SNP_ADDR_HI, 32'h0000_3FFF, 32'h3FFF, "SNP_ADDR_HI");
+    reg_write(REG_SNP_ADDR_LO, 32'h1234_5678, OKAY, 4'h4);
+    reg_expect(REG_SNP_ADDR_LO, 32'hFFFF_FFFF, 32'hDE34_BEEF, "SNP_ADDR_LO under strobe 0100");
+    reg_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS idle");
+    reg_expect(REG_BIST_FAIL_LO, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL_LO idle");
+    reg_expect(REG_BIST_FAIL_HI, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL_HI idle");
+    reg_expect(REG_SNP_DONE, 32'hFFFF_FFFF, 32'h0, "SNP_DONE idle");
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        reg_expect(REG_ERRCNT + 16'(16 * s + 4 * k), 32'hFFFF_FFFF, 32'h0, "ERRCNT after reset");
+      end
+    end
+
+    // TAP: IDCODE from Test-Logic-Reset, IR capture, BYPASS, unused codes, MBIST capture without a start
+    tap_reset();
+    tap_expect_idcode("after Test-Logic-Reset");
+    tap_shift(1, 4, {60'd0, IR_BYPASS}, data_out);
+    if (data_out[3:0] !== 4'b0001) begin
+      fail($sformatf("cycle %0d TAP: IR capture %b, expected 0001", cycle, data_out[3:0]));
+    end
+    pattern = 64'h0000_00C3_5A96_1E2D;
+    tap_shift(0, 40, pattern, data_out);
+    if (data_out[39:0] !== {pattern[38:0], 1'b0}) begin
+      fail($sformatf("cycle %0d TAP BYPASS: shifted out %h, expected %h", cycle, data_out[39:0],
+                     {pattern[38:0], 1'b0}));
+    end
+    tap_shift(1, 4, {60'd0, 4'b0101}, data_out);
+    tap_shift(0, 40, pattern, data_out);
+    if (data_out[39:0] !== {pattern[38:0], 1'b0}) begin
+      fail($sformatf("cycle %0d TAP code 0101: shifted out %h, expected BYPASS %h", cycle, data_out[39:0],
+                     {pattern[38:0], 1'b0}));
+    end
+    tap_shift(1, 4, {60'd0, IR_IDCODE}, data_out);
+    tap_expect_idcode("with IDCODE loaded");
+    tap_shift(1, 4, {60'd0, IR_MBIST}, data_out);
+    tap_shift(0, 48, 64'd0, data_out);
+    if (data_out[47:0] !== 48'd0) begin
+      fail($sformatf("cycle %0d TAP MBIST capture before any start: %h", cycle, data_out[47:0]));
+    end
+    reg_expect(REG_BIST_STATUS, 32'h7, 32'h0, "no BIST started by an MBIST update with bit 0 clear");
+    tap_reset();
+
+    // AXI4-Lite after core resets released on both divider phases
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int i = 0; i < 2; i++) begin
+        core_reset(16 + i, phase);
+        wait_host_ready();
+        reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h4D45_5243, $sformatf("ID after a core reset, phase %0d", phase));
+        reg_write(REG_CTRL, {30'd0, 2'(i + 1)});
+        reg_expect(REG_CTRL, 32'h3, {30'd0, 2'(i + 1)}, $sformatf("CTRL after a core reset, phase %0d", phase));
+        reg_write(REG_SNP_ADDR_LO, 32'h0F0F_0000 + 32'(phase));
+        reg_expect(REG_SNP_ADDR_LO, 32'hFFFF_FFFF, 32'h0F0F_0000 + 32'(phase), "SNP_ADDR_LO after a core reset");
+      end
+    end
+    set_ctrl(1, 1);
+    mixed_traffic(20);
+    traffic_on = 1;
+    wait_cycles(300);
+    traffic_on = 0;
+    wait_quiet();
+  endtask
+
+  initial begin
+    m = new();
+    merc_model::model = m;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    random = new(64'(seed) * 64'h1000_0001 + 64'h77);
+    read_tag = 16'h0;
+    update_tag = 16'h8000;
+    watchdog_limit = 200000;
+    axi_abort = 0;
+    tap_abort = 0;
+    auto_birsp = 0;
+    traffic_on = 0;
+    x_check_core = 0;
+    x_check_axi = 0;
+    x_check_tap = 0;
+    rst_low_cycles = 0;
+    axi_rst_low_cycles = 0;
+    flush_pending = 4'b1111;
+    $display("NOTE run %s, seed %0d", test_name, seed);
+    model_self_test();
+    if (test_name == "model") begin
+      finish_run();
+    end
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "rotation": run_rotation();
+      "stalls": run_stalls();
+      "errors": run_errors();
+      "snoops": run_snoops();
+      "ordering": run_ordering();
+      "resets": run_resets();
+      "bist": run_bist();
+      "bist_fault": run_bist_fault();
+      "control": run_control();
+      "model": begin
+      end
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_quiet();
+    wait_cycles(300);
+    check_channel_holds_last("at the end of the run");
+    end_checks();
+    finish_run();
+  end
+
+endmodule
