@@ -3,16 +3,21 @@ Dunagiri-MERC design review
 
 The plan was reviewed against the specification before design work began, by working concrete
 cases through it and recomputing its budgets. Only faults shown with a failing case were kept. A
-second review covered the changes that came out of the first. Every fix below is in the plan and
-the interface document. The last column names the testbench run (``test=NAME``) or the script
-that covers each case, and "planned" marks those that do not exist yet.
+second review covered the changes that came out of the first, and the changes made while the
+design was built are listed after it in the same form. Every fix below is in the plan and the
+interface document. The last column names the testbench run (``test=NAME``, with its part) or the
+script that covers each case, and says plainly where nothing covers it yet. L is the channel's
+read latency in cycles.
+
+The bench results quoted are those of the latest sign-off bench run: 11 of its 12 runs pass, and
+test=rotation fails. The floorplan check results are from the latest placement of both levels.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 17
+   :widths: 5 32 7 26 30
 
    * - ID
      - Failing case
@@ -20,88 +25,114 @@ First review
      - Fix
      - Test or run
    * - R1
-     - One request bus per half carried one request a cycle. Reads to slices 0, 2, 3, 1 with
-       writes to 0, 2, 1, 3 collide on a half in some cycle at every queue offset, giving 500 lines
-       per 1,000 cycles (750 with random slice bits, 667 with a Req and RwD round-robin).
+     - One request bus per half carried one request a cycle. Reads to slices 0, 2, 3, 1 with writes
+       to 0, 2, 1, 3 collide on a half in some cycle at every queue offset, giving 500 lines per
+       1,000 cycles (750 with random slice bits, 667 with a Req and RwD round-robin).
      - high
      - A narrow read lane and a wide write lane per half. A slice registers one of each a cycle.
-     - test=workload, test=rotation, test=random (planned)
+     - test=workload: plain rotation, 1,000 lines per 1,000 cycles at L = 24 and 32 (passes).
+       test=rotation: first window reads 0, 2, 3, 1 with writes 0, 2, 1, 3, second window a random
+       slice order in each group of four, both held to 1,000, and a third window with random slice
+       bits that only prints its figure. The first two fail, at 970 and 941 (see Open misses).
    * - R2
      - A snoop retiring at BIRsp passed the host's write-back still waiting for a credit. One
        waiting for BIRsp while the write-back waited on the snoop's bit deadlocked. BIRsp could
        overtake an earlier RwD in the top.
      - high
-     - The snoop's row gains every write arriving while it is outstanding, writes take no bit on
-       it, BIRsp follows every earlier RwD, and the snoop completes at BIRsp with its row clear.
-     - message model (make model), test=snoop (planned)
+     - The snoop's row gains every write arriving while it is outstanding, writes take no bit on it,
+       BIRsp follows every earlier RwD, and the snoop completes at BIRsp with its row clear.
+     - Message model (``make model``, main run). test=snoops: four snoops with flush over a dirty
+       line, each with a write-back accepted before its BIRsp, checked to complete only once the
+       channel holds every write of the line; a snoop whose BIRsp is held back for 300 cycles must
+       not complete. test=stalls answers its 12 snoops with a write-back first in half the cases.
    * - R3
-     - A full write then a read of the same line made the read wait for the channel write, so
-       DRS came 14 to 16 cycles after the handshake.
+     - A full write then a read of the same line made the read wait for the channel write, so DRS
+       came 14 to 16 cycles after the handshake.
      - high
      - A read waits for earlier writes only until their bytes are in the buffer, whole means all
        valid bits set, and the second return beat goes straight into the DRS register.
-     - test=latency (planned)
+     - test=ordering, buffer-hit part: on each slice a full write then a read one cycle later, and
+       two half-line writes then a read, each held to 11 cycles from the Req handshake to DRS valid
+       (10 measured). The slice's own t+4 and t+5 assertions run only in the slice's unit bench,
+       because the top bench is built with assertions off.
    * - R4
      - Buffer-line sharing and release were undefined. A second partial write merged into a freed
-       line, or a read merged after the write's line was freed and returned old bytes after the
-       NDR.
+       line, or a read merged after the write's line was freed and returned old bytes after the NDR.
      - high
-     - One buffer line per address, used by every request to it, with one fill, merge and
-       write-back.
-     - test=ordering (planned)
+     - One buffer line per address, used by every request to it, with one fill, merge and write-
+       back.
+     - test=ordering: two half-line writes with a read sent right after the first write's NDR (8
+       lines), and eight 8-byte writes to one line, checked to give exactly one channel read and one
+       channel write (4 lines). The reference model checks every DRS and every channel write.
    * - R5
      - A compare in the cycle its matching entry retired set a bit that nothing cleared, and the
        request hung.
      - high
      - A new row masks entries retiring that cycle, and a retiring slot is not reallocated in it.
-     - pipeline model (make model), test=ordering (planned)
+     - Not covered yet. The pipeline model passes with the mask removed, so it does not show the
+       rule (model document, Counterexamples), and the directed case that document asks for (a read
+       registered in the merge cycle of a write to its line, a second read in the cycle its
+       completion is taken) is not in the bench. The mixed part of test=ordering (16 lines, NDR
+       back-pressure) may reach the case without showing it.
    * - R6
      - 24 entries fell short of full rate at a 32-cycle channel (24.75 needed plus 2 for the credit
        loop) while writes held entries until their line was on the channel.
      - high
      - Writes retire at their completion, and credits count from steering to ``crd_``. About 12 read
        and 2 write credits are needed at L = 32.
-     - test=workload at L = 24 and 32 (planned)
+     - test=workload at L = 24 and L = 32 (``+ch_latency=32``): 1,000 lines per 1,000 cycles at
+       both, with ``ENTRIES`` = 20.
    * - R7
      - A partial write over a line with an uncorrectable error wrote back a clean line, so fill
        errors and stored poison were lost.
      - high
      - A bad fill poisons the line unless every byte was already written.
-     - test=errors (planned)
+     - test=errors, bad-fill part: 8 lines with a double error, a CRC mismatch, stored poison or a
+       beat-1 double error under a partial write. The flushed write-back must carry poison, reads
+       stay poisoned until a full write clears it, and the counters must match.
    * - R8
      - With entries freed early, NDR storage had no bound, since a write and a flush every cycle
        need two NDRs a cycle.
      - medium
      - An entry retires only after ``cpl_`` has taken its completion.
-     - test=random with NDR back-pressure (planned)
+     - test=stalls (NDR held in 30% of cycles and for 80 cycles in every 900, 8% flushes) and the
+       mixed part of test=ordering (NDR held in 35% of cycles, 15% flushes). Every NDR is checked
+       and no request may be left unanswered.
    * - R9
-     - SEC-DED did not cover the CRC and poison, so one flip of poison from 1 to 0 returned
-       poisoned data as good.
+     - SEC-DED did not cover the CRC and poison, so one flip of poison from 1 to 0 returned poisoned
+       data as good.
      - medium
      - Each 288-bit beat is one SEC-DED codeword over 256 data and 22 metadata bits.
-     - test=errors, every data, metadata and check bit (planned)
+     - test=errors: a single and a double flip at each of the 288 positions of both beats (1,152
+       reads), checked for data, poison and the CE and UE counters.
    * - R10
      - Snoops entered the matrix without a credit, so a full matrix dropped the next host request.
      - medium
      - Snoops use the read lane and take read-lane credits.
-     - test=snoop with a full matrix (planned)
+     - test=snoops: 16 snoops to slice 3 (14 read entries), a 17th post refused with SLVERR, and a
+       read and a write to the same slice waiting behind them. All 16 BISnp must come in posting
+       order and both requests must be answered.
    * - R11
      - Command priority and the channel's ordering were unstated. Write-first lost read slots (972
        per 1,000), and a reordering controller could return stale data.
      - low
-     - Reads first on the command port, in-order returns and same-line order stated in the
-       interface document.
-     - test=stall, test=workload (planned)
+     - Reads first on the command port, in-order returns and same-line order stated in the interface
+       document.
+     - The priority is not measured directly. test=workload's 1,000 lines per 1,000 cycles would
+       drop to about 972 with write-first. test=stalls holds every channel's command and write ports
+       for 48 cycles in every 500, and test=ordering holds every write port during a flush. The
+       channel model returns reads in order and checks every beat.
    * - R12
      - Lines never written read as zeros, which fail CRC-32C, so every workload read was poisoned.
      - low
      - The channel model holds encoded lines whose data follows from their address.
-     - test=workload, no poison (planned)
+     - test=workload: every DRS is checked against the model, poison 0 included.
    * - R13
      - Order across Req and RwD, and within one cycle, was undefined.
      - low
      - Order is arrival at the slice, and the interface document states the same-cycle outcome.
-     - test=ordering (planned)
+     - test=ordering, first part: a read and a write (full on 4 lines, partial on 4) offered in the
+       same cycle, either order accepted.
    * - L1
      - The AXI4-Lite ports had no divided clock at the boundary. The divider's phase after reset is
        random, so an outside master could be 1.111 ns off (81 ps left on a path), and a gate held
@@ -109,52 +140,69 @@ First review
      - high
      - ``axi_clk`` is forwarded to the master, the divider is held in core reset and only
        ``scan_en`` opens it.
-     - test=resets on both divider phases, port timing against ``clk_axi_out`` (planned)
+     - test=control: core resets of 16 and 17 cycles released on each divider phase, each followed
+       by reads and writes of ``ID``, ``CTRL`` and ``SNP_ADDR_LO``. Port timing against
+       ``clk_axi_out``: not covered yet, because sign-off timing has not been run on the routed top.
    * - L2
      - Channel read beats can't be stopped, but ``rsp_`` and channel writes can stall. A 48-cycle
        stall on all channels then a burst lost about 5 lines a slice.
      - high
-     - Every channel read lands in its buffer line, owned from the command, and ``rsp_`` and
-       write-backs drain from the buffer.
-     - test=stall (planned)
+     - Every channel read lands in its buffer line, owned from the command, and ``rsp_`` and write-
+       backs drain from the buffer.
+     - test=stalls at L = 24 and at L = 32 with seed 2: command and write ports of all four channels
+       held for 48 cycles in every 500, DRS held for 100 cycles in every 700, read beats with gaps,
+       under mixed traffic.
    * - L3
      - After a core reset the byte-valid macro kept old bits, so a new partial write to a reused
        line looked whole and skipped its fill.
      - high
      - The first write to a newly allocated line writes the whole byte-valid word.
-     - test=resets, gate-level run from a random start (planned)
+     - test=resets: ``rst_n`` of 16 cycles in mid-traffic, then 300 cycles of partial writes and
+       reads to the same 1,024-line pool, every DRS checked. The gate-level run from a random start:
+       not covered yet.
    * - L4
      - ``trst_n`` through a ``tck`` synchronizer did nothing with ``tck`` stopped and swallowed the
        first two ``tck`` edges after release.
      - high
      - The TAP flops are reset directly by ``trst_n`` and kept off the scan chains.
-     - test=resets with ``tck`` stopped and an IR scan on the first ``tck`` after release (planned)
+     - test=resets: ``trst_n`` of 2 ``tck`` cycles during a DR scan, and a 30 ns ``trst_n`` with
+       ``tck`` stopped, each followed by an IDCODE scan from the first ``tck``. Every run checks
+       that ``tdo`` is never unknown after the TAP reset, and ``scripts/xcheck.sh`` checks it from
+       an unknown start.
    * - L5
-     - BIST started under traffic overwrote a merged write after its NDR and the reserved
-       read-return lines.
+     - BIST started under traffic overwrote a merged write after its NDR and the reserved read-
+       return lines.
      - high
      - Any start closes the host ports and waits until the engine is empty. The ports stay closed
        until a core reset.
-     - test=bist from all three sources with traffic pending (planned)
+     - test=bist: a start from the pin, from ``BIST_CTRL`` and from the TAP, each after 200 cycles
+       of mixed traffic. Every accepted request must be answered, the channel must hold the last
+       version of every line, a snoop post must get SLVERR, the ports must stay closed and a second
+       start must be ignored. test=bist_fault: a stuck bit in slice 1's byte-valid macro must set
+       only its fail bit, read through AXI4-Lite and the TAP.
    * - B1
      - The IR split of 1.6% and 0.8% allowed 2.4% at a slice clock buffer, against 1.6% for clock
        cells, and the worst clock cells sit in the bump-free band.
      - high
      - Clock-cell budget split 1.1% top and 0.5% slice, and it sizes the band's straps.
-     - IR script on both levels' voltage maps, failing ``make signoff`` when over (planned)
+     - ``scripts/ir_maps.py`` on both levels' voltage maps, failing ``make signoff`` when over. It
+       was seen to fail on a spoiled input, but has not been run on the design, which has not been
+       routed or analysed for IR yet.
    * - B2
      - Two stacks of five 128x64 macros are 168 um tall, which with the host registers and the band
        exceeds the 200 um die.
      - medium
      - Three columns of three, 101 um tall.
-     - floorplan check script, macro positions and orientation (planned)
+     - ``scripts/check_floorplan.py`` on the placed top: all nine return-buffer macros face the
+       logic and no cell is in their keep-outs (passes on the latest placement; the check as a whole
+       fails on one scan item, see Open misses).
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 17
+   :widths: 5 32 7 26 30
 
    * - ID
      - Failing case
@@ -166,39 +214,182 @@ Second review
        the line is freed, and the late fill lands in the slot now used by another line.
      - high
      - A line is freed only when clean, unreferenced and with no fill or write-back in flight.
-     - test=ordering, pipeline model (planned)
+     - Pipeline model (``make model``). No directed bench case for this sequence yet. test=stalls
+       and the mixed part of test=ordering write full and partial lines to a few hot lines while
+       fills are outstanding, and the model checks every DRS and channel write.
    * - S2
      - With BIRsp taking a credit, 16 snoops to one slice at ``ENTRIES`` = 16 held every entry and
        the BIRsp that would complete them could not get in.
      - high
      - BIRsp goes to the slice on ``snp_birsp`` without a credit. Each lane has its own entries, so
        the host's write-backs always find write-lane entries.
-     - test=snoop with 16 snoops to one slice (planned)
+     - test=snoops: 16 snoops to slice 3, whose 14 read entries all hold snoops before the host
+       answers the oldest (14 BISnp came before the first BIRsp). Every snoop completes, and a write
+       to a snooped line gets in meanwhile.
    * - S3
-     - The channel controller is not reset by ``rst_n``, so after a core reset read data from
-       before it was taken as the answer to new reads.
+     - The channel controller is not reset by ``rst_n``, so after a core reset read data from before
+       it was taken as the answer to new reads.
      - high
      - The four-phase channel flush handshake after every core reset, with the host ports closed
        until all four channels finish.
-     - test=resets in mid-traffic (planned)
+     - test=resets: ``rst_n`` in mid-traffic with reads outstanding at the channel model, which is
+       not reset. Every run checks that ``chN_flush_req`` is high and no command is offered from the
+       fifth cycle of a core reset until the handshake ends, and that the host readies stay low
+       until all four channels finish.
    * - S4
      - A BIST start during operation could wait forever with the host ports closed, because
        outstanding BISnp needed the host's BIRsp and clean lines never left the buffer.
      - high
      - The drain keeps RwD and BIRsp open until the snoop tracker is empty, and the slices drop
        clean unreferenced lines.
-     - test=bist with snoops outstanding (planned)
+     - Message model (``make model``, bist run). Not covered yet in the bench: test=bist starts BIST
+       under host traffic with no snoop outstanding.
    * - S5
      - An asynchronous assertion of a synchronous reset reached part of a domain a cycle early and
        could corrupt the part still running.
      - high
-     - Both edges of ``rst_n`` and ``rst_axi_n`` go through plain two-flop synchronizers on
-       ``clk``, and their delay is counted in the minimum reset lengths.
-     - test=resets in each cycle of a transfer between clocks (planned)
+     - Both edges of ``rst_n`` and ``rst_axi_n`` go through plain two-flop synchronizers on ``clk``,
+       and their delay is counted in the minimum reset lengths.
+     - test=resets: ``rst_axi_n`` of 16 cycles started at each of 12 offsets into an AXI write, an
+       AXI read and a snoop post, and all three resets together at their minimum lengths. ``rst_n``
+       is not yet swept across the cycles of an AXI transfer.
    * - S6
      - No timing mode covered the macro bypass paths used in scan capture, because func mode set
        ``test_mode`` = 0.
      - medium
      - func mode leaves ``test_mode`` free, and the static reset-bypass pins get their own
        exceptions with written reasons.
-     - timing of the func mode in sign-off (planned)
+     - Not covered yet: the func mode's sign-off timing runs on the routed levels, which have not
+       been reached.
+
+Changes during the build
+------------------------
+
+These changes to the architecture came from the first synthesis and the first placement. They
+were worked through in the same way, each from the failing case of the plan as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 26 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The plan's sizes (27,000 cells a slice, 17,000 in the top) gave a die of about 400 x 200 um.
+       Synthesis gave about 54,700 cells a slice and 33,500 in the top, about twice the estimate. A
+       slice then needs 19,530 um2 at 53%, and four of them with the centre column and the band no
+       longer fit a 2:1 die of that size.
+     - high
+     - The outline is solved from the synthesized netlists (plan, Floorplan): die about 482 x 241
+       um, slices 95.1 x 206.8 um, band 34 um. The requirements' total of about 125,000 cells
+       becomes about 252,000.
+     - ``scripts/check_floorplan.py`` on the latest placement: die 482.1 x 241.1 um at 2:1, slice
+       start utilization 53.0%, band 34.29 um against 34.40 um derived, channels 11.88 um (all
+       pass).
+   * - C2
+     - Four chains a slice would hold about 3,050 of its 12,207 scan flops each, and seven core
+       chains in the top about 1,610, against about 1,500.
+     - medium
+     - Eight chains a slice and eight core chains in the top, 41 chains in all (chain 40 is the
+       AXI4-Lite chain).
+     - ``scripts/check_floorplan.py`` traces every chain: the top's core chains hold 1,409 to 1,410
+       flops and the AXI chain 175 (pass). The slice's chains hold 1,525 to 1,526, over the limit of
+       1,500, and the top's check of the slices' chain starts misses too (see Open misses). The scan
+       shift simulation (``scripts/scan_shift.sh``) was not run on the latest stitching.
+   * - C3
+     - The top had its own register stage on each channel port, in front of the slice's channel
+       registers a few micrometres away on the south edge. It cost 3,856 flops and one cycle each
+       way in every read's credit loop for no timing need.
+     - medium
+     - The stage is dropped. The ``chN_`` pins connect straight to the slices' ``ch_`` ports, and
+       the slices' channel registers are the port registers.
+     - ``scripts/check_floorplan.py``: the top's channel pins stand within 0.000 um of the slices'
+       channel pins, on their layer (pass). The channel port budget of 560 ps for the paths that
+       pass logic in the slice: not covered yet, because sign-off timing has not been run on the
+       routed levels.
+   * - C4
+     - The plan set ``ENTRIES`` to bring the slice nearest 27,000 cells. Every depth from 16 to 32
+       came out at about twice that (49,865 to 62,214 cells), so the rule would pick 16, whose 12
+       read entries leave half an entry over the 11.5 needed at L = 32.
+     - medium
+     - ``ENTRIES`` = 20, with 14 read and 6 write entries, the smallest depth with a margin (run
+       record on setting ENTRIES).
+     - test=workload at L = 24 and 32: 1,000 lines per 1,000 cycles. At L = 32 up to 14 MemRd were
+       outstanding per slice.
+   * - C5
+     - With entries retiring early, lines that are dirty or have a fill or write-back in flight but
+       no entry could fill the 64-line buffer, and a request would then find no line.
+     - medium
+     - The slice holds every retirement while more than 38 such lines exist, so at least two lines
+       are free at every arrival (slice document, Line allocation guarantee).
+     - Not covered yet: no run reports whether the hold engages.
+
+Model counterexamples
+---------------------
+
+The ordering models' counterexamples (model document, Counterexamples) were each to become a
+directed bench case. The bench covers them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Counterexample
+     - Covered
+     - Where
+   * - 1, BIRsp needs a read credit
+     - yes
+     - test=snoops, 16 snoops to one slice: 14 snoops hold every read entry of slice 3 and the
+       BIRsp of the oldest must still get in
+   * - 2, a line freed with its write-back still queued
+     - no
+     - the directed case with ``chN_cmd_ready`` held low is not in the bench; test=stalls posts
+       snoops with flush and write-backs under command stalls, which may reach it without showing it
+   * - 3, no channel flush handshake after a core reset
+     - yes
+     - test=resets, ``rst_n`` in mid-traffic with fills outstanding at the channel model; not the
+       single partial write of the directed case
+   * - 4, BIST start closes RwD and BIRsp at once
+     - no
+     - test=bist never has a snoop outstanding at the start
+   * - 5, writes take a bit on an outstanding snoop
+     - partly
+     - test=snoops, snoop with flush with a write-back before BIRsp checks the outcome, but without
+       the NDR back-pressure and the back-to-back BIRsp of the directed case
+   * - 6, a snoop row that does not gain later writes
+     - yes
+     - test=snoops, a write, a snoop with flush, a write-back (full on two lines) and BIRsp, checked
+       to complete only once the channel holds the write-back
+   * - 7, two lines for one address
+     - partly
+     - test=ordering: a partial write and a read in the same cycle check the data, and eight 8-byte
+       writes check one fill and one write-back, but no case holds the fill back under a read two
+       cycles after the write
+
+The directed test of R5 asked for by the model document is not in the bench either (see R5).
+
+Open misses
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - test=rotation
+     - reads 0, 2, 3, 1 with writes 0, 2, 1, 3 reach 970 lines per 1,000 cycles, and a random
+       order in each group of four 941, against 1,000. Slice 2's reads and slice 0's writes are
+       held (36 and 29 cycles in the window), with at most 12 to 13 reads outstanding per slice.
+   * - ``scripts/check_floorplan.py``, merc_slice
+     - the eight slice chains hold 1,525 to 1,526 flops, over the limit of 1,500
+   * - ``scripts/check_floorplan.py``, merc_top
+     - 29 of the slices' 32 chains are reported as not starting at their ``scan_in`` bits
+   * - ``scripts/xcheck.sh rtl``
+     - fails: the five AXI4-Lite ready and valid outputs are unknown for the 6 samples between the
+       release of the resets and the first ``axi_clk`` edge. The interface document allows this,
+       since the master samples only on ``axi_clk`` edges, so the check's window for these outputs
+       must start at the first ``axi_clk`` edge. Every other control output is known.

@@ -21,7 +21,8 @@ level with four hardened slices, one per DDR5 channel, in ASAP7 at 900 MHz.
    * - `Model <model.rst>`_
      - the Murphi models of the ordering rules, what they found and what they leave out
    * - `Design review <design_review.rst>`_
-     - the review's failing cases, fixes and covering tests
+     - the review's failing cases, fixes and covering tests, the changes made during the build,
+       and what is not covered yet
    * - `Integration <integration.rst>`_
      - clocks, resets, channel controllers, pin order, hand-off views and BIST access for chip
        integration

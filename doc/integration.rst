@@ -1,7 +1,7 @@
 Dunagiri-MERC integration notes
 ===============================
 
-``merc_top`` is delivered as one hard block of about 400 x 200 um with its interface on the long
+``merc_top`` is delivered as one hard block of about 482 x 241 um with its interface on the long
 south edge and its control and test pins on the east edge. It needs one clock, three resets, a
 CXL.mem host port, four channel controllers, an AXI4-Lite master, the TAP and the tester's scan and
 BIST pins. The port list and the protocols are in the interface document. These notes cover what
@@ -65,6 +65,12 @@ applied alone later, and the interface document (Clocks and resets) states what 
 After ``rst_n`` rises, the host readies stay low until the slices are out of reset and all four
 channels have finished the flush handshake. The host must simply wait for ready.
 
+``axi_clk`` does not run during the core reset, so at power-up the AXI4-Lite outputs stay unknown
+until the first ``axi_clk`` edge after the resets end, which resets them. A master clocked from
+``axi_clk`` sees known values from its second sample on. An AXI4-Lite command written on the last
+``axi_clk`` edge before a core reset (a snoop post, a clear or a BIST start) takes effect after the
+reset.
+
 Channel controllers
 -------------------
 
@@ -87,12 +93,38 @@ Pin order
 
 The south edge carries, from west to east, ``ch0_``, ``ch1_``, host, ``ch2_`` and ``ch3_``, which
 is the fabric neighbour's order. Within a group the buses follow the port order of ``merc_top``, and each bus is
-in ascending bit order from west to east. The pins are on M5 and M7, about 213 um of the edge, each
-group under its own slice or under the centre column. The east edge carries ``clk``, the resets,
+in ascending bit order from west to east. The pins are on M5 and M7, each group under its own slice or under the centre
+column: a channel group is 628 pins (about 35 um) and the host group 1,316 (about 73 um). The
+channel pins stand directly at the slices' own channel pins, because the top has no register of
+its own on the channel ports. The east edge carries ``clk``, the resets,
 ``axi_clk`` and the AXI4-Lite ports, the test pins and the TAP, on M4 and M6.
 
 The block has VDD and VSS bumps alternating on a 50 um grid, none within 40 um of the south edge,
 which is kept for the package's signal escape. The block's power mesh is on M8 and M9.
+
+Size and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - outline
+     - about 482 x 241 um (482.1 x 241.1 um as placed), 2:1
+   * - cells
+     - about 252,000: 33,552 in the top and 54,670 in each of the four slices, at synthesis
+       (estimates)
+   * - macros
+     - 45 register files: 9 x 128x64 in the top, 9 x 64x64 in each slice
+   * - scan chains
+     - 41, on ``scan_in[40:0]`` and ``scan_out[40:0]``: 8 per slice (chains 8s to 8s+7), 8 top core
+       chains (32 to 39) and the AXI4-Lite chain (40), about 1,526 flops in the longest
+   * - entries per slice
+     - ``ENTRIES`` = 20, 14 for reads, flushes and snoops and 6 for writes
+
+The tester shifts at up to 100 MHz, so a pattern takes about 15.3 us to shift. The chains are
+stitched in the layout, and their order is in the layout's scan report.
 
 Hand-off views
 --------------
@@ -115,9 +147,16 @@ Hand-off views
    * - SDC
      - the func, shift and bist modes of the block (``constraints/``)
 
-Timing views that rest on the macros' typical-only models are estimates. The default ``IDCODE``
-is 32'h1000_0001, and a different value needs a rebuild with the parameter set. Every view is
-built by ``make`` from the repository.
+The macros have a typical-only Liberty view, derated by 10%, so every timing view, like every
+timing figure of the block, is an estimate. Each corner's view is written in a session of its own,
+because a session with several corners gives every view the slow corner's clock-to-output arcs,
+which would hide hold paths at the chip level. The arcs count from the ``clk`` pin and include the
+block's clock insertion delay. The default ``IDCODE`` is 32'h1000_0001, and a different value needs
+a rebuild with the parameter set.
+
+Every view is to be built by ``make`` from the repository. The layout of the top reaches global
+placement and scan stitching so far, so the top's routed views (GDS, LEF, Liberty, netlist, SPEF)
+are not built yet.
 
 BIST access
 -----------

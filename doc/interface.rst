@@ -434,8 +434,12 @@ Writes accepted after the BIRsp may or may not be included. The tracker then fre
 the completion in ``SNP_DONE`` and records the ID and the BIRsp opcode. Snoops produce no DRS and
 no NDR.
 
-A BIRsp whose ID is not outstanding, or whose snoop has not yet been sent on ``host_bisnp``, is
-accepted and dropped, and sets ``STATUS.birsp_unexpected``.
+A BIRsp whose ID is not outstanding, whose snoop has not yet been sent on ``host_bisnp``, or whose
+snoop has already had its BIRsp (a duplicate), is accepted and dropped, and sets
+``STATUS.birsp_unexpected``. It changes no snoop.
+
+Snoops in different slices can complete in the same cycle. ``SNP_DONE`` then counts all of them,
+and its last completed ID and BIRsp opcode are those of the snoop from the highest-numbered slice.
 
 Data protection
 ---------------
@@ -581,6 +585,14 @@ bits [1:0] = N.
   earlier write of it in command order.
 - The engine gives reads priority over write-backs on the command port.
 
+The top adds no register on the channel ports. The ``chN_`` pins connect straight to the ``ch_``
+port of slice N, whose registers are the port registers. ``chN_cmd_valid``, ``chN_cmd_write``,
+``chN_cmd_addr``, ``chN_wr_valid``, ``chN_wr_data`` and ``chN_flush_req`` come straight from
+registers, and ``chN_rd_data`` and ``chN_flush_ack`` go straight into registers. Three inputs pass
+logic before their first register: ``chN_rd_valid`` (an AND with the slice's flush state, a clock
+gate enable and the read queue's pointer), and ``chN_cmd_ready`` and ``chN_wr_ready``, which feed
+the command and write-back control. They are timed to the channel port budget like the rest.
+
 Flush handshake
 ~~~~~~~~~~~~~~~
 
@@ -638,9 +650,15 @@ that are taken and lost like the rest of the traffic in flight. ``axi_clk`` runs
 (with ``axi_clk`` running) every AXI4-Lite ready and valid output is low.
 
 No control output is unknown after a reset. The host, channel, BIST outputs and ``axi_clk`` are
-known from the fifth ``clk`` edge of ``rst_n``. The AXI4-Lite outputs are known from the second
-rising edge of ``axi_clk`` after the AXI4-Lite reset began (at power-up, after ``rst_n`` has risen).
-``tdo`` is known while ``trst_n`` is low and after it.
+known from the fifth ``clk`` edge of ``rst_n``. ``tdo`` is known while ``trst_n`` is low and after
+it.
+
+The AXI4-Lite outputs are registers on ``axi_clk``, which does not run during the core reset. At
+power-up they are unknown until the first rising edge of ``axi_clk`` after the resets end, which
+resets them, and known from then on. The master samples them only on ``axi_clk`` edges, so its
+sample at that first edge may still see an unknown value, and every later sample sees a known one.
+A four-state check of these outputs therefore starts at the first ``axi_clk`` edge, not at the
+release of the resets.
 
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -655,7 +673,9 @@ A reset of one domain alone
        The snoop tracker is emptied, so a later BIRsp for a lost snoop is unexpected. Host readies
        stay low until the slices are out of reset and every channel has finished its flush
        handshake. The BIST state is cleared and the host ports open again. ``axi_clk`` stops during
-       the reset, so an AXI4-Lite transfer in progress pauses and then completes. The read-write
+       the reset, so an AXI4-Lite transfer in progress pauses and then completes. A command written
+       on the last ``axi_clk`` edge before the reset (a snoop post, a counter or status clear, a
+       BIST start) is held with the stopped clock and takes effect after the reset. The read-write
        registers (``CTRL``, ``SNP_ADDR_LO``, ``SNP_ADDR_HI``) keep their values, and every read-only
        field returns to its reset value. A TAP start whose update comes during the reset is ignored.
    * - ``rst_axi_n`` alone
@@ -673,9 +693,9 @@ Register map
 ------------
 
 All registers are 32 bits at word addresses, and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are
-ignored. A read of an unmapped or write-only address returns 0 with SLVERR. A write to an unmapped
-or read-only address is ignored with SLVERR. On read-write registers ``axi_wstrb`` is honoured per
-byte. On write-only registers and on the write-to-clear fields it is ignored. Unlisted bits read 0.
+ignored. A read of an unmapped or write-only address (``SNP_POST``, ``BIST_CTRL``) returns 0 with
+SLVERR. A write to an unmapped or read-only address is ignored with SLVERR. On read-write
+registers ``axi_wstrb`` is honoured per byte. Unlisted bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -735,10 +755,19 @@ byte. On write-only registers and on the write-to-clear fields it is ignored. Un
      - RO
      - [12:0] macro fail bits [44:32]
 
-A write to an ``ERRCNT`` address clears that counter with OKAY. A write to ``STATUS`` clears bit 9
-where ``wdata[9]`` is 1 and answers OKAY. A write to ``BIST_CTRL`` with bit 0 set requests a BIST
-start and answers OKAY, also when the start is ignored. The read-only status fields are 0 after a
-core reset. ``host_closed`` is 1 from an accepted BIST start until the next core reset.
+Any write to an ``ERRCNT`` address clears that counter and answers OKAY, whatever its data and
+strobes. The clear keeps the events of its own cycle: the counter restarts at the events that the
+slice reported in the core cycle in which the clear takes effect, a few cycles after the write's
+handshake, so an event is never lost to a clear. A write to ``STATUS`` answers OKAY and clears bit
+9 when ``wdata[9]`` is 1 and ``axi_wstrb[1]`` is set. A write to ``SNP_POST`` posts a snoop and a
+write to ``BIST_CTRL`` with bit 0 set requests a BIST start, whatever the strobes. ``BIST_CTRL``
+answers OKAY, also when the start is ignored. The read-only status fields are 0 after a core
+reset.
+
+``STATUS.host_closed`` is 1 once a BIST start has been accepted (BIST requested), until the next
+core reset. ``host_req_ready`` is low from then on, while ``host_rwd_ready`` and
+``host_birsp_ready`` close later, when the snoop tracker is empty (see BIST). ``bist_busy`` is 1
+while BIST is requested and not yet done, so it covers the drain as well as the run.
 
 The master may have one write and one read outstanding. AW and W may arrive in either order, and
 the write response follows both. The readies are registered and may be high before their valid.
@@ -810,16 +839,18 @@ edge of ``tck`` and is 0 outside Shift-IR and Shift-DR. There is no boundary-sca
 The MBIST register captures [0] busy, [1] done, [2] fail and [47:3] macro fail bits [44:0],
 synchronized from the core. Its bits cross one by one, so a capture can mix two moments. Once a
 capture shows done = 1, the next capture holds the final fail bits. Update-DR with bit 0 = 1
-requests a start, which crosses into the core as a toggle through ``merc_sync`` and is taken like
-the other sources.
+requests a start. The request is a level that crosses into the core through ``merc_sync`` and is
+held until the core's acknowledge returns, and the core takes its rising edge like the other
+sources. ``trst_n`` can only lower the request, so a TAP reset never starts BIST.
 
 Scan
 ----
 
 With ``test_mode`` = 1 and ``scan_en`` = 1 every chain shifts one bit per ``clk`` at up to 100 MHz,
-from ``scan_in[i]`` to ``scan_out[i]``. Chains 8s to 8s+7 are slice s's, 32 to 39 the top's core
-chains and 40 the top's AXI4-Lite chain. Each chain holds about 1,500 flops at most. With ``scan_en`` = 0 and ``test_mode`` = 1 the design
-captures on ``clk`` at speed.
+from ``scan_in[i]`` to ``scan_out[i]``. There are 41 chains: chains 8s to 8s+7 are slice s's (8
+per slice, 32 in all), 32 to 39 the top's core chains and 40 the top's AXI4-Lite chain. Their
+lengths come from the layout's stitching and are given in the plan (Test structure). With
+``scan_en`` = 0 and ``test_mode`` = 1 the design captures on ``clk`` at speed.
 
 In ``test_mode`` the reset pins bypass their synchronizers, each macro's read data is its registered
 write data, and the macros' enables are held off while ``scan_en`` is 1. The clock gates are open
@@ -833,8 +864,10 @@ Slice ports
 -----------
 
 This section is integration information for the top. ``merc_slice`` has the parameters ``ENTRIES``
-and ``WR_ENTRIES`` (from ``merc_pkg``) and these ports besides ``clk``, ``rst_n`` (synchronous) and
-the channel port ``ch_``, which is the channel port above without the number.
+= 20 and ``WR_ENTRIES`` = 6 (from ``merc_pkg``), so each slice has 14 read-lane and 6 write-lane
+entries. Its ports besides ``clk`` and ``rst_n`` (synchronous) are listed below, with the channel
+port ``ch_``, which is the channel port above without the number and is wired straight to the top's
+``chN_`` pins.
 
 .. list-table::
    :header-rows: 1
@@ -918,11 +951,12 @@ the channel port ``ch_``, which is the channel port above without the number.
    * - ``csr_evt_ce``, ``csr_evt_ue``
      - out
      - 2, 2
-     - beats this cycle with a corrected or uncorrectable error (0 to 2)
+     - beats this cycle with a corrected or uncorrectable error, 0 or 1 from this slice
    * - ``csr_evt_crc``, ``csr_evt_poison``
      - out
      - 1, 1
-     - a line this cycle with a CRC mismatch, with stored poison
+     - a line with a CRC mismatch, a line with stored poison; the CRC event of a fill comes one
+       cycle after its poison event
    * - ``idle``
      - out
      - 1
@@ -941,12 +975,21 @@ the channel port ``ch_``, which is the channel port above without the number.
      - controller status, per-macro fail bits
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, 4, 4
-     - as at the top
+     - 1, 1, 8, 8
+     - as at the top, slice s on the top's chains 8s to 8s+7
 
-The slice starts with ``ENTRIES - WR_ENTRIES`` read-lane and ``WR_ENTRIES`` write-lane credits
-after reset, and the top sends a request only with a credit of its lane. At most one pulse per lane
-is returned per cycle. A read and a write arriving in the same cycle are ordered with the write
+The slice starts with ``ENTRIES - WR_ENTRIES`` (14) read-lane and ``WR_ENTRIES`` (6) write-lane
+credits after reset, and the top sends a request only with a credit of its lane. At most one pulse
+per lane is returned per cycle.
+
+The slice checks each fill and read miss one beat a cycle, so ``csr_evt_ce`` and ``csr_evt_ue`` carry
+0 or 1 in every cycle, although the ports are two bits wide. The top adds them as they come.
+
+The slice retires no entry while more than 38 of its 64 buffer lines are dirty or have a fill or
+write-back in flight with no entry referring to them (counted two cycles earlier). This keeps a line
+free for every arriving request. During the hold no ``crd_rd``, ``crd_wr`` or ``snp_done_valid``
+pulse is sent, while ``rsp_`` and ``cpl_`` go on. Such lines drain through their own fills and
+write-backs, so the hold ends once the channel takes those commands and beats. A read and a write arriving in the same cycle are ordered with the write
 first. The two ``rsp_`` beats of a line are sent back to back as ``rsp_ready`` allows, never
 interleaved with another line.
 

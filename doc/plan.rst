@@ -21,18 +21,23 @@ Levels and names
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells at synthesis (first estimate)
      - Macros
    * - top
      - ``merc_top``
      - 1
-     - 17,000 of its own
+     - 33,552 of its own (17,000)
      - 9 x ``fakeregfile_128x64`` (read-return buffer)
    * - partition
      - ``merc_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 27,000 each
+     - 54,670 each (27,000)
      - 9 x ``fakeregfile_64x64`` (8 data, 1 byte-valid)
+
+The engine comes to about 252,000 cells, twice the first estimate of about 125,000. Both levels
+came out about twice their estimate, mostly in storage that the architecture fixes rather than in
+control (the slice and top documents discuss the difference). The cell counts are from synthesis at the
+slow corner before layout, so they are estimates.
 
 The macros are the kit's two-port register files. They have bit write masks, separate read and
 write clocks (both tied to the core clock) and a typical-only Liberty view, so every figure that
@@ -41,11 +46,13 @@ wrong ports, so we keep our own behavioural model of each (macros/) and reach th
 through the wrappers ``merc_sram_64x64`` and ``merc_sram_128x64``, which also hold the BIST
 multiplexer and the test bypass.
 
-The sizing parameter is ``ENTRIES``, the depth of each slice's dependency matrix. It is set once,
-at the first synthesis, to bring the slice nearest 27,000 cells, within the range 16 to 32 and
-under the full-rate condition in Budgets. The planned value is 24. ``rtl/merc_pkg.sv`` splits the
-entries between the two request lanes as ``WR_ENTRIES`` = 8 for writes and
-``RD_ENTRIES`` = ``ENTRIES`` - ``WR_ENTRIES`` = 16 for reads, flushes and snoops.
+The sizing parameter is ``ENTRIES``, the depth of each slice's dependency matrix, allowed from 16
+to 32. The plan was to set it at the first synthesis to bring the slice nearest 27,000 cells, under
+the full-rate condition in Budgets. Every depth came out at about twice that size (49,865 cells at
+16 to 62,214 at 32), so the size no longer decides it. We set ``ENTRIES`` = 20, the smallest depth
+that keeps a margin over the full-rate need (see the run record on setting ENTRIES).
+``rtl/merc_pkg.sv`` splits the entries between the two request lanes as ``WR_ENTRIES`` = 6 for
+writes and ``RD_ENTRIES`` = ``ENTRIES`` - ``WR_ENTRIES`` = 14 for reads, flushes and snoops.
 
 The sign-off configurations are ``signoff/merc_top.toml`` and ``signoff/merc_slice.toml``, with the
 specification's limits in ``signoff/merc_top.limits.toml`` and ``signoff/merc_slice.limits.toml``.
@@ -63,8 +70,8 @@ A read also needs a line of the 128-line read-return buffer, which is reserved a
 slice therefore never waits on DRS back-pressure, and no read can deadlock behind another.
 
 Each half of the die (west to slices 0 and 1, east to slices 2 and 3) has two broadcast lanes with
-a valid per slice: a narrow read lane for Req, flushes and snoops (about 75 wires) and a wide write
-lane for RwD (about 640 wires). A read and a write to one half therefore go out in the same cycle.
+a valid per slice: a narrow read lane for Req, flushes and snoops (69 bits) and a wide write lane
+for RwD (637 bits). A read and a write to one half therefore go out in the same cycle.
 BIRsp does not use a lane. It travels to its slice on ``snp_birsp_*`` without a credit, and only
 after every RwD accepted before it has been sent to its slice, because the host sends its
 write-back ahead of its BIRsp.
@@ -76,6 +83,11 @@ cycle, 512 data bits plus 64 bits of tag and status across the nine macros). DRS
 with a bypass when it is empty. NDR merges the four completion streams. The snoop tracker (16
 entries) takes snoops posted through AXI4-Lite, sends each to its slice's matrix, sends BISnp to the host,
 and retires the snoop when the slice reports it complete.
+
+The top adds no register on the channel ports. Each slice stands on the south edge with its
+channel registers along its south face, so those registers are the port registers and the
+``chN_`` pins are wired straight to the slices. A first version of the top had a register stage of
+its own there, which cost 3,856 flops and a cycle each way in every read's credit loop.
 
 Slice
 ~~~~~
@@ -216,11 +228,18 @@ length.
 
 ``rst_axi_n`` needs only to be seen (3 pin cycles with the synchronizer's loss). The AXI registers
 run on ``clk_axi``, which is stopped while the core reset holds the divider, so a pulse of any
-length could otherwise end unseen. The stretch keeps the AXI domain in reset until 4 rising edges
-of ``clk_axi`` have occurred after the synchronized pin is released (enough for the gates and the
-reset edge). It counts only edges that occur, and it is cleared only by ``rst_axi_n``, so a core
+length could otherwise end unseen. The stretch keeps the AXI domain in reset until 3 rising edges
+of ``clk_axi`` have occurred after the synchronized pin is released, so the domain sees at least
+three reset edges. It counts only edges that occur, and it is cleared only by ``rst_axi_n``, so a core
 reset can't cut it short. The same 16 cycles as for ``rst_n`` are specified, to keep one rule for
-both pins. With ``axi_clk`` running, 16 cycles alone also give the AXI domain 7 reset edges.
+both pins. With ``axi_clk`` running, 16 cycles alone give the AXI domain at least 7 reset edges
+before the stretch adds its three.
+
+At power-up the AXI registers are first reset on the first ``clk_axi`` edge after the core reset.
+The core therefore takes commands from the AXI domain (snoop posts, clears, BIST start) and the
+``CTRL`` bits only once the stretched AXI reset has ended, so that no power-up value can start BIST.
+A command written on the last ``clk_axi`` edge before a core reset is held with the stopped clock
+and taken after the reset.
 
 ``trst_n`` acts without ``tck``, as IEEE 1149.1 requires, so it has no minimum while ``tck`` is
 stopped. With ``tck`` running, its release is asynchronous to ``tck``. We ask for 2 ``tck`` cycles
@@ -307,11 +326,26 @@ the scan report. The chains are stitched by location after the first global plac
      - ``clk_axi``
      - ``scan_in[40]``, ``scan_out[40]``
 
-Each chain holds one clock, and the chains of a level are balanced. A chain holds about 1,500 flops at
-most. The first plan had four chains a slice and seven in the top's core, sized for its estimate
-of the flops. The first synthesis gave about 12,200 flops a slice and 11,400 in the top's core
-(see the run record on setting ENTRIES), so each level got eight core chains. The shift time of a pattern is the longest
-chain at 10 ns a flop. Clock gates are ASAP7 ``ICG*`` cells with ``SE`` on ``scan_en``, so every
+Each chain holds one clock, and the chains of a level are balanced. A chain should hold about
+1,500 flops at most. The first plan had four chains a slice and seven in the top's core, sized
+for its estimate of the flops. The first synthesis gave 12,207 scan flops a slice and about 11,300
+in the top's core, so four slice chains would have held about 3,050 flops each and seven top
+chains about 1,610. Each level therefore got eight core chains.
+
+.. list-table:: Chains as stitched in the latest placement
+   :header-rows: 1
+
+   * - Chains
+     - Flops a chain
+   * - slice, 0 to 7
+     - 1,525 to 1,526 (26 over the target)
+   * - top core, 32 to 39
+     - 1,409 to 1,410
+   * - top AXI4-Lite, 40
+     - 175
+
+The slice chains are 26 flops over the target, and the floorplan check reports it. The shift time
+of a pattern is the longest chain at 10 ns a flop, about 15.3 us. Clock gates are ASAP7 ``ICG*`` cells with ``SE`` on ``scan_en``, so every
 gated register shifts. In ``test_mode`` each macro's read data is replaced by its registered
 write data, and its enables are held off while ``scan_en`` is 1, so the macros are bypassed in
 shift and observed through their write data in capture. ``scan_en`` gets its own buffer tree.
@@ -546,10 +580,10 @@ handshake. Each row names the register loaded at the end of that cycle.
      - entry chosen, buffer read address into the macros
      - slice
    * - H+6
-     - ``rsp_`` register, beat 0 (``rsp_valid`` in H+7)
+     - macro outputs, beat 0 (``rsp_valid`` in H+7)
      - slice
    * - H+7
-     - ``rsp_`` register, beat 1, and north-band return register, beat 0
+     - beat-1 hold register, and north-band return register, beat 0
      - slice, top
    * - H+8
      - north-band return register, beat 1, and staging register, beat 0
@@ -562,7 +596,8 @@ handshake. Each row names the register loaded at the end of that cycle.
      - top
 
 That is 10 cycles, one under the limit, and the spare cycle is kept for a second band register if
-the placed floorplan needs one. In the write-then-read case the write's masked buffer write is at
+the placed floorplan needs one. The testbench measures 10 cycles on every slice, after a full write
+and after two half-line writes. In the write-then-read case the write's masked buffer write is at
 the end of H+4 (for a write one cycle ahead), so the read's macro read at the end of H+5 already
 sees it and the accumulated valid bits say whole. The same table shows the matrix rule, since a
 request registered in H+3 is compared and its row written in H+4.
@@ -592,25 +627,26 @@ Little's law the credits needed are the rate times the loop.
      - Loop
      - Needed at L = 24
      - Needed at L = 32
-     - Entries (``ENTRIES`` = 24)
+     - Entries (``ENTRIES`` = 20)
    * - read
      - 0.25
      - L + 14
      - 9.5
      - 11.5
-     - ``RD_ENTRIES`` = 16
+     - ``RD_ENTRIES`` = 14
    * - write
      - 0.25
      - 8
      - 2
      - 2
-     - ``WR_ENTRIES`` = 8
+     - ``WR_ENTRIES`` = 6
 
-At ``ENTRIES`` = 24 the read lane keeps 4.5 entries of margin at L = 32, for bursts and for
-snoops, which take read-lane entries. The full-rate condition is ``RD_ENTRIES`` of at least 12 and
-``WR_ENTRIES`` of at least 3. With ``WR_ENTRIES`` fixed at 8 that needs ``ENTRIES`` of 20 or more,
-so if the first synthesis picks a smaller ``ENTRIES`` it must lower ``WR_ENTRIES`` too. The
-testbench runs the workload at L = 24 and L = 32.
+The full-rate condition is ``RD_ENTRIES`` of at least 12 and ``WR_ENTRIES`` of at least 3. At
+``ENTRIES`` = 20 the read lane keeps 2.5 entries of margin at L = 32, for bursts, for snoops, which
+take read-lane entries, and for the cycles of credit return and retirement that the count leaves
+out. The testbench runs the workload at L = 24 and L = 32 and reaches 1,000 lines per 1,000 cycles
+at both, with at most 12 and 14 reads outstanding per slice. The rotation in which reads and writes
+visit the slices in different orders reaches only 970 (design review, Open misses).
 
 The other common resources hold the same rate with room to spare. The read-return buffer needs a
 line from steering until DRS has sent it, about L + 18 cycles at one read a cycle, so 50 of its 128
@@ -637,27 +673,39 @@ document. Its runs are named ``test=NAME``.
    * - Run
      - What it covers
    * - ``workload``
-     - the sustained workload and its figure, at L = 24 and 32, and the activity for power
+     - the sustained workload and its figure, at L = 24 and at L = 32 (``+ch_latency=32``), and the
+       activity for power
    * - ``rotation``
-     - reads to slices 0, 2, 3, 1 with writes to 0, 2, 1, 3
-   * - ``random``
-     - random slice bits and random back-pressure on every output
-   * - ``stall``
-     - all four channels stalled at once, then released, with DRS back-pressure
+     - reads to slices 0, 2, 3, 1 with writes to 0, 2, 1, 3, a random slice order in each group of
+       four, and random slice bits
+   * - ``stalls``
+     - mixed traffic with flushes, poison and snoops, all four channels stalled at once for 48
+       cycles in every 500, random back-pressure on every output, at L = 24 and at L = 32 with a
+       second seed
    * - ``errors``
-     - single- and double-bit injection on every data, metadata and check bit, CRC and poison
-   * - ``snoop``
-     - snoops with and without a write-back before BIRsp, BIRsp held back, unexpected BIRsp
-   * - ``resets``
-     - each reset alone and together, mid-traffic, at its minimum length, from a random state, in
-       each cycle of a transfer between clocks, and an access in the first cycle after
-   * - ``bist``
-     - BIST from the pins, AXI4-Lite and the TAP, with traffic pending, and with a macro fault
+     - single- and double-bit injection on every bit of both beats, CRC and poison, bad fills under
+       partial writes, the checks switched off, the counters and their clear
+   * - ``snoops``
+     - snoops with and without a write-back before BIRsp, BIRsp held back, 16 snoops to one slice,
+       unexpected BIRsp, BISnp back-pressure under traffic
    * - ``ordering``
-     - the same-line cases of the interface document and the models' counterexamples
-   * - ``latency``
-     - the 11-cycle read and the matrix timing
+     - same-cycle and same-line cases, one fill and one write-back for eight 8-byte writes,
+       flushes, the 11-cycle read on every slice, mixed traffic on a few lines
+   * - ``resets``
+     - each reset alone and together in mid-traffic at its minimum length, the first request after
+       a core reset, ``trst_n`` with ``tck`` running and stopped, ``rst_axi_n`` at every offset of an
+       AXI write, read and snoop post
+   * - ``bist``
+     - BIST from the pin, AXI4-Lite and the TAP, with traffic pending
+   * - ``bist_fault``
+     - BIST with a stuck bit in one macro (``+sram_fault``)
+   * - ``control``
+     - the register map, strobes and responses, the TAP instructions, AXI4-Lite after core resets
+       on both divider phases
 
+The design review lists for each of its cases which run covers it and what is not covered yet.
 The floorplan check script holds the placed design to the outline, utilization, keep-outs, pin
-sides, macro orientation, chains and routing layers. The IR script reads both levels' voltage maps
-and fails ``make signoff`` where a clock cell is over its share.
+sides, macro orientation, chains and routing layers. The four-state reset check runs the top from
+an unknown state through resets of minimum length and names every control output still unknown.
+The IR script reads both levels' voltage maps and fails ``make signoff`` where a clock cell is over
+its share.
