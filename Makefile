@@ -1,0 +1,55 @@
+# Dunagiri-MERC build: RTL checks, layout stages per level, sign-off and hand-off views
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD ?= build
+LEVELS := merc_slice merc_top
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+
+.PHONY: help unit bench early ci check signoff xcheck ci-function ci-early ci-floorplan ci-placed
+
+help:
+	@echo "make unit      unit benches of the leaf units"
+	@echo "make bench     top-level testbench runs on the RTL (sign-off groups lock, design, bench)"
+	@echo "make model     Murphi models of the ordering rules (outside CI)"
+	@echo "make ci        what CI runs on every landing"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the own checks"
+
+unit:
+	bash tests/unit/run.sh
+
+bench:
+	signoff run signoff/merc_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+ci:
+	bash .ci/run
+
+# landing checks, each a target of its own so that one failure leaves the others' results
+CHECKS := ci-function unit xcheck place-merc_slice ci-placed ci-floorplan eq-merc_slice ci-early
+check:
+	bash scripts/run_checks.sh $(CHECKS)
+
+ci-function:
+	signoff run signoff/merc_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_function
+
+xcheck:
+	bash scripts/xcheck.sh rtl
+
+ci-floorplan: check-floorplan-merc_slice
+
+# the placed slice under every mode's constraints: a name that matches nothing or an unconstrained endpoint
+# is a timer warning, turned into a failure here; macros and supplies are checked by the script itself
+PLACED_SDC := constraints/merc_slice/shift.sdc constraints/merc_slice/bist.sdc constraints/merc_slice/func.sdc
+ci-placed: $(BUILD)/merc_slice/scan_stitch.odb
+	BUILD_DIR=$(BUILD)/merc_slice STAGE=scan_stitch SDC_FILES="$(PLACED_SDC)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(PNR) scripts/check_placed.tcl > $(BUILD)/merc_slice/check_placed.log 2>&1 \
+		|| { grep "^MISS\|ERROR" $(BUILD)/merc_slice/check_placed.log; exit 1; }
+	! grep "STA-0366\|STA-0471\|not found\|unconstrained endpoints" $(BUILD)/merc_slice/check_placed.log
+	grep "^placed checks" $(BUILD)/merc_slice/check_placed.log
+
+# constraints and taps of each level before routing: the slice on its placed DEF, the top on its netlist
+ci-early: $(BUILD)/merc_slice/scan_stitch.odb $(BUILD)/merc_top/synth/merc_top.v
+	signoff run signoff/merc_slice.toml --early $(BUILD)/merc_slice/scan_stitch.def --out $(BUILD)/signoff/early_slice
+	signoff run signoff/merc_top.toml --early $(BUILD)/merc_top/synth/merc_top.v --out $(BUILD)/signoff/early_top
