@@ -69,7 +69,9 @@ SIM_DESIGN ?= design.json
 SIM_RUN ?= 0
 SIM_SEED ?= 1
 SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_MACROS ?= macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v
 sim:
-	$(POPPY) sim $(addprefix -v ,$(SIM_CELLS)) $(call design_list,$(SIM_DESIGN),bench) \
-		--top $(call design_list,$(SIM_DESIGN),top) --seed $(SIM_SEED) \
-		$(shell python3 tools/design_files.py $(SIM_DESIGN) plusargs $(SIM_RUN))
+	$(POPPY) sim $(addprefix -v ,$(SIM_CELLS) $(SIM_MACROS)) $(call design_list,$(SIM_DESIGN),bench) \
+		--top $(call design_list,$(SIM_DESIGN),top) --seed $(SIM_SEED) --timescale 1ns/1ps \
+		--threads 4 --build-threads 4 --cache $(BUILD)/sim/cache \
+		$(shell python3 tools/design_files.py $(SIM_DESIGN) plusargs $(SIM_RUN)) +period_ns=1.111
