@@ -6,6 +6,7 @@ module merc_channel_model (
   input  logic cmd_stall,
   input  logic wr_stall,
   input  logic beat_gaps,
+  input  logic rd_hold,
   input  logic check_reset_quiet,
 
   input  logic cmd_valid,
@@ -188,7 +189,8 @@ module merc_channel_model (
       end
     end
 
-    // read beats: beat 0 'latency' cycles after its command, beat 1 next (or later with gaps), reads in order
+    // read beats: beat 0 'latency' cycles after its command, beat 1 next (or later with gaps), reads in order;
+    // rd_hold keeps the next read back for as long as it is high
     rd_valid <= 1'b0;
     if (beat1_next) begin
       if (!(beat_gaps && random.chance(30))) begin
@@ -196,8 +198,8 @@ module merc_channel_model (
         rd_data <= beat1_data;
         beat1_next = 0;
       end
-    end else if (reads.size() > 0 && reads[0].ready && cycle + 1 >= reads[0].due && !(beat_gaps && random.chance(30)))
-    begin
+    end else if (rd_hold !== 1'b1 && reads.size() > 0 && reads[0].ready && cycle + 1 >= reads[0].due &&
+                 !(beat_gaps && random.chance(30))) begin
       entry = reads.pop_front();
       rd_valid <= 1'b1;
       rd_data <= entry.line[287:0];

@@ -221,7 +221,9 @@ module merc_host_driver (
     if (rwd_current == null && m.rwd_queue.size() > 0 && m.rwd_queue[0].not_before <= cycle + 1) begin
       rwd_current = m.rwd_queue.pop_front();
     end
-    if (birsp_current == null && m.birsp_queue.size() > 0) begin
+    // a BIRsp that follows a MemWr goes out in the cycle after that write's transfer
+    if (birsp_current == null && m.birsp_queue.size() > 0 && m.birsp_queue[0].not_before <= cycle + 1 &&
+        (m.birsp_queue[0].follows == null || m.birsp_queue[0].follows.accepted >= 0)) begin
       birsp_current = m.birsp_queue.pop_front();
     end
     host_req_valid <= (req_current != null);

@@ -299,6 +299,8 @@ package merc_model;
   class birsp_request;
     logic [3:0] id;
     logic [1:0] opcode;
+    longint not_before = 0;
+    host_request follows = null;
     longint accepted = -1;
   endclass
 

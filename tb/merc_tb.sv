@@ -127,6 +127,7 @@ module merc_tb;
   logic cmd_stall[4];
   logic wr_stall[4];
   logic beat_gaps;
+  logic rd_hold[4];
   logic reset_quiet;
 
   merc_top dut (
@@ -287,6 +288,7 @@ module merc_tb;
       .cmd_stall(cmd_stall[n]),
       .wr_stall(wr_stall[n]),
       .beat_gaps(beat_gaps),
+      .rd_hold(rd_hold[n]),
       .check_reset_quiet(reset_quiet),
       .cmd_valid(ch_cmd_valid[n]),
       .cmd_ready(ch_cmd_ready[n]),
@@ -1188,6 +1190,7 @@ module merc_tb;
     for (int n = 0; n < 4; n++) begin
       cmd_stall[n] = 1'b0;
       wr_stall[n] = 1'b0;
+      rd_hold[n] = 1'b0;
     end
     tck_run = 1;
     wait_cycles(5);
@@ -1534,6 +1537,191 @@ module merc_tb;
     end
   endtask
 
+  // SNP_DONE must keep its count while something that the snoop waits for is held
+  task automatic snoop_count_stays(int expected, int cycles_held, string what);
+    int count;
+    logic [31:0] value;
+    longint end_cycle;
+    end_cycle = cycle + cycles_held;
+    while (cycle < end_cycle) begin
+      wait_cycles(40);
+      snoop_done_count(count, value);
+      if (count != expected) begin
+        fail($sformatf("cycle %0d: SNP_DONE count %0d, expected %0d while %s", cycle, count, expected, what));
+        return;
+      end
+    end
+  endtask
+
+  // a snoop with flush whose line's write-back waits at the channel command port, with a second line's
+  // write-back queued too and other lines allocated meanwhile
+  task automatic snoop_writeback_queued(int slice);
+    logic [45:0] line_a;
+    logic [45:0] line_b;
+    host_request request;
+    host_request writeback_a;
+    host_request writeback_b;
+    host_request read_a;
+    bisnp_event snoop;
+    birsp_request response;
+    logic [31:0] value;
+    int count;
+    int need;
+
+    line_a = fresh_address(slice);
+    line_b = fresh_address(slice);
+    snoop_done_count(count, value);
+    @(posedge clk);
+    cmd_stall[slice] <= 1'b1;
+    request = push_write(line_a, random.line(), ALL_BYTES);
+    wait_done(request, 300);
+    post_snoop(line_a, BISNP_DATA, 0);
+    expect_bisnp(line_a, 4'd0, BISNP_DATA, snoop);
+    writeback_a = push_write(line_a, random.line(), ALL_BYTES);
+    wait_accepted(writeback_a, 300);
+    send_birsp(4'd0, 2'd0, response);
+    count++;
+    wait_snoop_count(count, value);
+    post_snoop(line_b, BISNP_INV, 1);
+    expect_bisnp(line_b, 4'd0, BISNP_INV, snoop);
+    writeback_b = push_write(line_b, random.line(), ALL_BYTES);
+    wait_accepted(writeback_b, 300);
+    send_birsp(4'd0, 2'd1, response);
+    for (int i = 0; i < 24; i++) begin
+      void'(push_write(fresh_address(slice), random.line(), ALL_BYTES));
+    end
+    wait_done(writeback_a, 300);
+    read_a = push_read(line_a);
+    snoop_count_stays(count, 300, $sformatf("ch%0d_cmd_ready is held low with the write-back of line %h (snoop with flush) queued", slice, line_b));
+    @(posedge clk);
+    cmd_stall[slice] <= 1'b0;
+    count++;
+    wait_snoop_count(count, value);
+    need = m.lines[line_b].accepted_before(response.accepted);
+    if (m.lines[line_b].written_by(cycle) < need) begin
+      fail($sformatf("cycle %0d: snoop with flush of line %h completed before a channel write of its %0d writes",
+                     cycle, line_b, need));
+    end
+    wait_done(read_a, 500);
+    wait_quiet(3000);
+  endtask
+
+  // the host's write-back waits for a write-lane credit (NDR held) and BIRsp follows it in the next cycle
+  task automatic snoop_writeback_credit(int slice);
+    logic [45:0] line_a;
+    host_request writeback;
+    bisnp_event snoop;
+    birsp_request response;
+    logic [31:0] value;
+    int count;
+    int need;
+    int waited;
+
+    line_a = fresh_address(slice);
+    snoop_done_count(count, value);
+    @(posedge clk);
+    wr_stall[slice] <= 1'b1;
+    ndr_stall <= 1'b1;
+    for (int i = 0; i < WR_ENTRIES; i++) begin
+      void'(push_write(fresh_address(slice), random.line(), ALL_BYTES));
+    end
+    post_snoop(line_a, BISNP_INV, 1);
+    expect_bisnp(line_a, 4'd0, BISNP_INV, snoop);
+    writeback = push_write(line_a, random.line(), ALL_BYTES);
+    response = new();
+    response.id = 4'd0;
+    response.opcode = 2'd2;
+    response.follows = writeback;
+    m.birsp_queue.push_back(response);
+    waited = 0;
+    while (writeback.accepted < 0 && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (writeback.accepted < 0) begin
+      note($sformatf("snoop write-back case: MemWr of line %h not accepted with NDR held; NDR released", line_a));
+      ndr_stall <= 1'b0;
+      wait_accepted(writeback, 500);
+    end
+    waited = 0;
+    while (response.accepted < 0 && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (response.accepted < 0) begin
+      fail($sformatf("cycle %0d: BIRsp after the write-back of line %h not accepted in 300 cycles", cycle, line_a));
+    end else if (response.accepted != writeback.accepted + 1) begin
+      note($sformatf("snoop write-back case: BIRsp accepted %0d cycles after the write-back",
+                     response.accepted - writeback.accepted));
+    end
+    snoop_count_stays(count, 300, $sformatf("NDR and ch%0d writes are held with the write-back of line %h (snoop with flush) waiting", slice, line_a));
+    @(posedge clk);
+    ndr_stall <= 1'b0;
+    snoop_count_stays(count, 200, $sformatf("ch%0d writes are held with the write-back of line %h (snoop with flush) merged",
+                                            slice, line_a));
+    @(posedge clk);
+    wr_stall[slice] <= 1'b0;
+    count++;
+    wait_snoop_count(count, value);
+    need = m.lines[line_a].accepted_before(response.accepted);
+    if (m.lines[line_a].written_by(cycle) < need) begin
+      fail($sformatf("cycle %0d: snoop with flush of line %h completed before a channel write of its %0d writes",
+                     cycle, line_a, need));
+    end
+    wait_quiet(3000);
+  endtask
+
+  // a write, a snoop with flush, then the host's full write-back and BIRsp in consecutive cycles
+  task automatic snoop_writeback_back_to_back(int slice);
+    logic [45:0] line_a;
+    host_request request;
+    host_request writeback;
+    bisnp_event snoop;
+    birsp_request response;
+    logic [31:0] value;
+    longint now;
+    int count;
+    int need;
+    int waited;
+
+    line_a = fresh_address(slice);
+    snoop_done_count(count, value);
+    request = push_write(line_a, random.line(), ALL_BYTES);
+    wait_done(request, 300);
+    @(posedge clk);
+    wr_stall[slice] <= 1'b1;
+    post_snoop(line_a, BISNP_DATA, 1);
+    expect_bisnp(line_a, 4'd0, BISNP_DATA, snoop);
+    now = cycle;
+    writeback = push_write(line_a, random.line(), ALL_BYTES, 0, now + 3);
+    response = new();
+    response.id = 4'd0;
+    response.opcode = 2'd3;
+    response.follows = writeback;
+    m.birsp_queue.push_back(response);
+    waited = 0;
+    while (response.accepted < 0 && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (writeback.accepted < 0 || response.accepted != writeback.accepted + 1) begin
+      note($sformatf("back-to-back snoop case: MemWr accepted at %0d, BIRsp at %0d", writeback.accepted,
+                     response.accepted));
+    end
+    snoop_count_stays(count, 200, $sformatf("ch%0d writes are held after the back-to-back write-back of line %h and BIRsp",
+                                            slice, line_a));
+    @(posedge clk);
+    wr_stall[slice] <= 1'b0;
+    count++;
+    wait_snoop_count(count, value);
+    need = m.lines[line_a].accepted_before(response.accepted);
+    if (m.lines[line_a].written_by(cycle) < need) begin
+      fail($sformatf("cycle %0d: snoop with flush of line %h completed before a channel write of its %0d writes (write-back included)",
+                     cycle, line_a, need));
+    end
+    wait_quiet(3000);
+  endtask
+
   task automatic run_snoops();
     logic [45:0] address;
     logic [45:0] targets[16];
@@ -1681,6 +1869,12 @@ module merc_tb;
     reg_write(REG_STATUS, 32'h0000_0200);
     reg_expect(REG_STATUS, 32'h0000_0200, 32'h0, "birsp_unexpected cleared");
 
+    // write-backs queued at the channel, waiting for a credit, and back to back with BIRsp
+    snoop_writeback_queued(1);
+    snoop_writeback_credit(2);
+    snoop_writeback_back_to_back(3);
+    snoop_done_count(done, value);
+
     // snoops with back-pressure on BISnp, under traffic
     auto_birsp = 1;
     auto_writeback_percent = 60;
@@ -1726,6 +1920,250 @@ module merc_tb;
                      cycle, what, latency, request.accepted, request.address));
     end else begin
       $display("NOTE %s: DRS valid %0d cycles after the handshake", what, latency);
+    end
+  endtask
+
+  function automatic int channel_reads_of(logic [45:0] address);
+    channel_memory memory;
+    memory = m.memory[address[1:0]];
+    return memory.read_commands.exists(address[45:2]) ? memory.read_commands[address[45:2]] : 0;
+  endfunction
+
+  function automatic int channel_writes_of(logic [45:0] address);
+    channel_memory memory;
+    memory = m.memory[address[1:0]];
+    return memory.write_commands.exists(address[45:2]) ? memory.write_commands[address[45:2]] : 0;
+  endfunction
+
+  task automatic wait_updates_answered(int limit = 3000);
+    int waited;
+    waited = 0;
+    while ((m.rwd_queue.size() != 0 || host_rwd_valid || m.updates.size() != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("cycle %0d: %0d MemWr or MemFlush still unanswered after %0d cycles", cycle, m.updates.size(),
+                     limit));
+    end
+  endtask
+
+  // a request compared in the cycle in which the entry that it matches retires
+  task automatic retire_cycle_cases();
+    logic [45:0] address;
+    host_request first;
+    host_request second;
+    host_request stream[$];
+    longint now;
+    longint pulse_at[6];
+    int ndr_delay;
+    int latency;
+    int worst;
+    int slice;
+    int step;
+
+    // the NDR of a lone full write bounds the cycle in which its entry retires
+    address = fresh_address(0);
+    now = cycle;
+    first = push_write(address, random.line(), ALL_BYTES, 0, now + 2);
+    wait_done(first, 300);
+    ndr_delay = int'(first.first_valid - first.accepted);
+    wait_quiet(1000);
+    note($sformatf("retire-cycle cases: NDR valid %0d cycles after a lone full MemWr", ndr_delay));
+
+    // full write, then a read or a partial write of the line at every offset up to the NDR
+    for (int offset = 1; offset <= ndr_delay + 1; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        slice = (offset + kind) % 4;
+        address = fresh_address(slice);
+        now = cycle;
+        first = push_write(address, random.line(), ALL_BYTES, 0, now + 3);
+        if (kind == 0) begin
+          second = push_read(address, now + 3 + offset);
+        end else begin
+          second = push_write(address, random.line(), partial_enables(), 0, now + 3 + offset);
+        end
+        wait_done(second, 300);
+        if (second.done_cycle >= 0 && second.accepted - first.accepted != offset) begin
+          note($sformatf("retire-cycle case slice %0d: second request %0d cycles after the write, %0d asked", slice,
+                         second.accepted - first.accepted, offset));
+        end
+        if (kind == 0 && second.done_cycle >= 0) begin
+          latency = int'(second.first_valid - second.accepted);
+          if (latency > 11) begin
+            fail($sformatf("cycle %0d retire-cycle case, slice %0d: MemRd of line %h accepted at cycle %0d, %0d cycles after the full MemWr that made it whole: DRS valid after %0d cycles, limit 11",
+                           cycle, slice, address, second.accepted, second.accepted - first.accepted, latency));
+          end
+        end
+        wait_quiet(1000);
+      end
+    end
+
+    // full write, then a read of the line in every cycle until past its NDR
+    for (slice = 0; slice < 4; slice++) begin
+      address = fresh_address(slice);
+      now = cycle;
+      stream.delete();
+      first = push_write(address, random.line(), ALL_BYTES, 0, now + 3);
+      for (int offset = 0; offset <= ndr_delay + 3; offset++) begin
+        stream.push_back(push_read(address, now + 3 + offset));
+      end
+      foreach (stream[i]) begin
+        wait_done(stream[i], 300);
+      end
+      wait_quiet(1000);
+    end
+
+    // NDR held, the write's completion taken in one-cycle windows of host_ndr_ready, reads of the line in the
+    // cycles around each window
+    for (slice = 0; slice < 4; slice++) begin
+      @(posedge clk);
+      ndr_stall <= 1'b1;
+      wait_cycles(3);
+      for (int i = 0; i < 5; i++) begin
+        void'(push_write(fresh_address(slice), random.line(), ALL_BYTES));
+      end
+      address = fresh_address(slice);
+      first = push_write(address, random.line(), ALL_BYTES);
+      wait_accepted(first, 300);
+      wait_cycles(40);
+      now = cycle;
+      stream.delete();
+      for (int k = 0; k < 6; k++) begin
+        pulse_at[k] = now + 10 + 40 * k;
+        for (int offset = -2; offset < 10; offset++) begin
+          stream.push_back(push_read(address, pulse_at[k] + offset));
+        end
+      end
+      second = push_write(address, random.line(), partial_enables(), 0, pulse_at[2] + 1);
+      step = 0;
+      while (step < 6) begin
+        @(posedge clk);
+        if (cycle == pulse_at[step] - 2) begin
+          ndr_stall <= 1'b0;
+        end
+        if (cycle == pulse_at[step] - 1) begin
+          ndr_stall <= 1'b1;
+          step++;
+        end
+      end
+      worst = 0;
+      foreach (stream[i]) begin
+        wait_done(stream[i], 300);
+        if (stream[i].done_cycle >= 0 && stream[i].first_valid - stream[i].accepted > worst) begin
+          worst = int'(stream[i].first_valid - stream[i].accepted);
+        end
+      end
+      note($sformatf("retire-cycle case with NDR windows, slice %0d: %0d reads, longest DRS wait %0d cycles", slice,
+                     stream.size(), worst));
+      @(posedge clk);
+      ndr_stall <= 1'b0;
+      wait_done(first, 500);
+      wait_done(second, 500);
+      wait_quiet(2000);
+    end
+  endtask
+
+  // a partial write, then a read of the line two cycles later, with the fill held back at the channel
+  task automatic held_fill_cases();
+    logic [45:0] address;
+    host_request write;
+    host_request read;
+    longint now;
+    int reads_before;
+    int writes_before;
+    int offset;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      offset = 1 + slice % 3;
+      address = fresh_address(slice);
+      reads_before = channel_reads_of(address);
+      writes_before = channel_writes_of(address);
+      @(posedge clk);
+      rd_hold[slice] <= 1'b1;
+      now = cycle;
+      write = push_write(address, random.line(), partial_enables(), 0, now + 3);
+      read = push_read(address, now + 3 + offset);
+      wait_done(write, 300);
+      wait_cycles(120);
+      @(posedge clk);
+      rd_hold[slice] <= 1'b0;
+      wait_quiet(2000);
+      wait_cycles(150);
+      if (channel_reads_of(address) - reads_before != 1 || channel_writes_of(address) - writes_before != 1) begin
+        fail($sformatf("cycle %0d: partial MemWr of line %h and a MemRd %0d cycles later under a held fill gave %0d channel reads and %0d channel writes, expected 1 and 1",
+                       cycle, address, offset, channel_reads_of(address) - reads_before,
+                       channel_writes_of(address) - writes_before));
+      end
+    end
+  endtask
+
+  // a line made whole and written back while its fill is held, then many lines allocated before the fill lands
+  task automatic late_fill_case(int slice);
+    logic [45:0] target;
+    logic [45:0] address;
+    logic [45:0] others[$];
+    logic [63:0] enables;
+    host_request first;
+    host_request second;
+    longint held_from;
+    int waited;
+
+    target = fresh_address(slice);
+    @(posedge clk);
+    rd_hold[slice] <= 1'b1;
+    enables = partial_enables();
+    first = push_write(target, random.line(), enables);
+    wait_done(first, 300);
+    held_from = cycle;
+    second = push_write(target, random.line(), ~enables);
+    wait_done(second, 300);
+    waited = 0;
+    while (m.lines[target].written.size() == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (m.lines[target].written.size() == 0) begin
+      fail($sformatf("cycle %0d: line %h made whole at cycle %0d by two MemWr while its fill is held at ch%0d: no channel write of it in 400 cycles (the specification writes a dirty line back as soon as it is whole)",
+                     cycle, target, second.accepted, slice));
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 64; i++) begin
+        void'(push_write(fresh_address(slice), random.line(), ALL_BYTES));
+      end
+      wait_updates_answered();
+      for (int i = 0; i < 15; i++) begin
+        address = fresh_address(slice);
+        others.push_back(address);
+        void'(push_write(address, random.line(), partial_enables()));
+      end
+      wait_updates_answered();
+    end
+    for (int i = 0; i < 6; i++) begin
+      address = fresh_address(slice);
+      others.push_back(address);
+      void'(push_read(address));
+    end
+    while (cycle - held_from < 150) begin
+      @(posedge clk);
+    end
+    note($sformatf("late fill case, slice %0d: fill of line %h held for %0d cycles", slice, target, cycle - held_from));
+    @(posedge clk);
+    rd_hold[slice] <= 1'b0;
+    wait_quiet(3000);
+    void'(push_read(target));
+    foreach (others[i]) begin
+      void'(push_read(others[i]));
+    end
+    wait_quiet(3000);
+    void'(push_flush(target));
+    foreach (others[i]) begin
+      void'(push_flush(others[i]));
+    end
+    wait_quiet(3000);
+    if (channel_reads_of(target) != 1) begin
+      fail($sformatf("cycle %0d: line %h was read %0d times from the channel, expected once", cycle, target,
+                     channel_reads_of(target)));
     end
   endtask
 
@@ -1858,6 +2296,10 @@ module merc_tb;
       check_latency(read, $sformatf("two half-line writes then read, slice %0d", i));
       wait_quiet();
     end
+
+    retire_cycle_cases();
+    held_fill_cases();
+    late_fill_case(1);
 
     // a few lines under mixed traffic and back-pressure
     for (int i = 0; i < 16; i++) begin
@@ -2147,6 +2589,154 @@ module merc_tb;
     reg_expect(REG_STATUS, 32'hF, 32'h0, "STATUS after the core reset that ends BIST");
   endtask
 
+  // BIST started through BIST_CTRL while a BISnp is out and the host's write-back and BIRsp are still to come
+  task automatic bist_with_snoop();
+    logic [45:0] line_a;
+    host_request request;
+    host_request writeback;
+    host_request late;
+    bisnp_event snoop;
+    birsp_request response;
+    logic [31:0] value;
+    logic [63:0] data_out;
+    int count;
+    int waited;
+    int slice;
+    int open_misses;
+    int early_done;
+    longint written_at;
+
+    slice = 2;
+    line_a = fresh_address(slice);
+    request = push_write(line_a, random.line(), partial_enables());
+    wait_done(request, 300);
+    wait_quiet(2000);
+    snoop_done_count(count, value);
+    post_snoop(line_a, BISNP_INV, 0);
+    expect_bisnp(line_a, 4'd0, BISNP_INV, snoop);
+    reg_write(REG_BIST_CTRL, 32'h1);
+
+    // Req closes at once, RwD and BIRsp stay open while the snoop is outstanding, and the run does not begin
+    waited = 0;
+    while (host_req_ready === 1'b1 && waited < 20) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (host_req_ready === 1'b1) begin
+      fail($sformatf("cycle %0d: host_req_ready still high 20 cycles after the BIST_CTRL write response", cycle));
+    end
+    open_misses = 0;
+    for (int i = 0; i < 200; i++) begin
+      @(posedge clk);
+      if (host_rwd_ready !== 1'b1 || host_birsp_ready !== 1'b1 || host_req_ready !== 1'b0 || bist_done !== 1'b0) begin
+        open_misses++;
+        if (open_misses <= 3) begin
+          fail($sformatf("cycle %0d: BIST requested with a snoop outstanding: rwd_ready %b birsp_ready %b (both expected 1), req_ready %b (expected 0), bist_done %b (expected 0)",
+                         cycle, host_rwd_ready, host_birsp_ready, host_req_ready, bist_done));
+        end
+      end
+    end
+    reg_expect(REG_STATUS, 32'h0000_01FF, 32'h0000_0019, "BIST requested with one snoop outstanding");
+    late = push_read(fresh_address(0));
+
+    // the write-back and BIRsp get in while the channel write port of the line is held
+    @(posedge clk);
+    wr_stall[slice] <= 1'b1;
+    writeback = push_write(line_a, random.line(), partial_enables());
+    wait_done(writeback, 500);
+    send_birsp(4'd0, 2'd3, response);
+    count++;
+    wait_snoop_count(count, value);
+    waited = 0;
+    while ((host_rwd_ready === 1'b1 || host_birsp_ready === 1'b1) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (host_rwd_ready === 1'b1 || host_birsp_ready === 1'b1) begin
+      fail($sformatf("cycle %0d: host_rwd_ready %b host_birsp_ready %b still high 100 cycles after the SNP_DONE count showed the tracker empty during a BIST drain",
+                     cycle, host_rwd_ready, host_birsp_ready));
+    end
+
+    // more starts while BIST is requested, from the pin, BIST_CTRL and the TAP; the run can't begin while
+    // the line's write-back is held, so bist_done stays low for longer than a whole run
+    early_done = 0;
+    fork
+      begin
+        @(posedge clk);
+        bist_mode <= 1'b1;
+        wait_cycles(4);
+        bist_start <= 1'b1;
+        wait_cycles(8);
+        bist_start <= 1'b0;
+        reg_write(REG_BIST_CTRL, 32'h1);
+        tap_shift(1, 4, {60'd0, IR_MBIST}, data_out);
+        tap_shift(0, 48, 64'd1, data_out);
+      end
+      begin
+        for (int i = 0; i < 4300; i++) begin
+          @(posedge clk);
+          if (bist_done === 1'b1 || host_rwd_ready === 1'b1 || host_req_ready === 1'b1 || host_birsp_ready === 1'b1)
+          begin
+            early_done++;
+            if (early_done <= 3) begin
+              fail($sformatf("cycle %0d: ch%0d write of dirty line %h held: bist_done %b (expected 0), host readies req %b rwd %b birsp %b (expected 0)",
+                             cycle, slice, line_a, bist_done, host_req_ready, host_rwd_ready, host_birsp_ready));
+            end
+          end
+        end
+      end
+    join
+    reg_expect(REG_BIST_STATUS, 32'h7, 32'h1, "BIST busy while a dirty line's write-back is held");
+    @(posedge clk);
+    wr_stall[slice] <= 1'b0;
+    written_at = -1;
+    waited = 0;
+    while (written_at < 0 && waited < 300) begin
+      @(posedge clk);
+      waited++;
+      if (m.lines[line_a].written_by(cycle + 1) >= m.lines[line_a].writes.size()) begin
+        written_at = cycle;
+      end
+    end
+    if (written_at < 0) begin
+      fail($sformatf("cycle %0d: line %h not written to ch%0d within 300 cycles of releasing its write port", cycle,
+                     line_a, slice));
+    end
+
+    // a start while the run goes on is ignored too
+    fork
+      begin
+        wait_cycles(300);
+        bist_start <= 1'b0;
+        reg_write(REG_BIST_CTRL, 32'h1);
+        @(posedge clk);
+        bist_start <= 1'b1;
+        wait_cycles(8);
+        bist_start <= 1'b0;
+      end
+      wait_bist_done();
+    join
+    if (bist_fail !== 1'b0) begin
+      fail($sformatf("cycle %0d: bist_fail %b after BIST with a snoop outstanding at its start", cycle, bist_fail));
+    end
+    if (m.outstanding() != 0 || late.accepted >= 0) begin
+      fail($sformatf("cycle %0d: after BIST %0d requests unanswered, MemRd sent after the start accepted %0d", cycle,
+                     m.outstanding(), late.accepted));
+    end
+    check_channel_holds_last("after BIST with a snoop outstanding at its start");
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles(200);
+      reg_expect(REG_STATUS, 32'hF, 32'hA, "BIST done and not started again by the starts sent while it was busy");
+    end
+    bist_mode <= 1'b0;
+    host_abort = 1;
+    wait_cycles(2);
+    host_abort = 0;
+    core_reset(16);
+    wait_host_ready();
+    reg_expect(REG_STATUS, 32'hF, 32'h0, "STATUS after the core reset that ends BIST");
+  endtask
+
   task automatic run_bist();
     bist_run(0, 0, '0);
     mixed_traffic(10);
@@ -2156,6 +2746,7 @@ module merc_tb;
     wait_quiet();
     bist_run(1, 0, '0);
     bist_run(2, 0, '0);
+    bist_with_snoop();
     mixed_traffic(10);
     traffic_on = 1;
     wait_cycles(300);
@@ -2207,6 +2798,31 @@ module merc_tb;
       fail($sformatf("cycle %0d: TAP MBIST capture %h, expected %h", cycle, data_out[47:0], {expected, 3'b110}));
     end
     bist_mode <= 1'b0;
+  endtask
+
+  // a TAP MBIST start whose Update-DR comes while rst_n is low is ignored
+  task automatic tap_start_in_core_reset(int after_update);
+    logic [63:0] data_out;
+    tap_reset();
+    tap_shift(1, 4, {60'd0, IR_MBIST}, data_out);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(RESET_LAG);
+    m.core_reset(cycle);
+    wait_cycles(20);
+    tap_shift(0, 48, 64'd1, data_out);
+    wait_cycles(after_update);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    wait_host_ready();
+    wait_cycles(400);
+    reg_expect(REG_STATUS, 32'hF, 32'h0,
+               $sformatf("no BIST from a TAP start updated about %0d cycles before the end of a core reset", after_update));
+    if (host_req_ready !== 1'b1 || host_rwd_ready !== 1'b1) begin
+      fail($sformatf("cycle %0d: host ports closed (req %b rwd %b) after a TAP start updated during a core reset", cycle,
+                     host_req_ready, host_rwd_ready));
+    end
+    tap_reset();
   endtask
 
   task automatic run_control();
@@ -2279,6 +2895,8 @@ module merc_tb;
     end
     reg_expect(REG_BIST_STATUS, 32'h7, 32'h0, "no BIST started by an MBIST update with bit 0 clear");
     tap_reset();
+    tap_start_in_core_reset(20);
+    tap_start_in_core_reset(200);
 
     // AXI4-Lite after core resets released on both divider phases
     for (int phase = 0; phase < 2; phase++) begin

@@ -187,7 +187,8 @@ module merc_xcheck_tb;
     };
   end
 
-  // tdo is checked from the release of trst_n, every other output from the release of rst_n and rst_axi_n
+  // tdo is checked from the release of trst_n, the AXI4-Lite outputs from the first axi_clk edge after the
+  // resets, every other output from the release of rst_n and rst_axi_n
   bit checking = 1'b0;
   bit tap_checking = 1'b0;
   longint tap_start;
@@ -197,13 +198,21 @@ module merc_xcheck_tb;
   longint first_unknown [OUTPUTS];
   longint last_unknown [OUTPUTS];
 
+  // The AXI4-Lite outputs are registers on axi_clk, unknown until its first rising edge after the resets,
+  // and the master samples them only on its edges, so they are checked from that edge on
+  function automatic bit axi_output(string name);
+    return name == "axi_awready" || name == "axi_wready" || name == "axi_bvalid" || name == "axi_arready" ||
+           name == "axi_rvalid";
+  endfunction
+
   // sample 100 ps before every clk edge, so both levels of axi_clk are seen
   always @(clk) begin
     #(CLK_HIGH - 100);
     if (checking) begin
       samples++;
       for (int n = 0; n < OUTPUTS; n++) begin
-        if ($isunknown(value[n]) && (names[n] != "tdo" || tap_checking)) begin
+        if ($isunknown(value[n]) && (names[n] != "tdo" || tap_checking) &&
+            (!axi_output(names[n]) || (first_axi_clk != 0 && $time > first_axi_clk))) begin
           if (unknown_count[n] == 0) first_unknown[n] = $time;
           unknown_count[n]++;
           last_unknown[n] = $time;
@@ -275,6 +284,10 @@ module merc_xcheck_tb;
         $display("UNKNOWN %s: %0d of %0d samples, first at %0d ps, last at %0d ps", names[n], unknown_count[n],
                  samples, first_unknown[n], last_unknown[n]);
       end
+    end
+    if (first_axi_clk == 0) begin
+      failures++;
+      $display("UNKNOWN axi_clk: no rising edge after the resets, so the AXI4-Lite outputs were not checked");
     end
     if (samples == 0) begin
       $error("FAIL merc_xcheck_tb: no samples taken");
