@@ -19,6 +19,20 @@ name = "ch_*"
 input_pct = [0, 55]
 output_pct = [0, 55]
 
+# scan ports: 40% of the shift period in shift; at speed a nominal 10%, since the tester neither
+# drives nor samples them there
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
 [[timing.port]]
 name = "rst_n"
 input_pct = [0, 30]

@@ -13,11 +13,19 @@ sdc = ["constraints/merc_top/shift.sdc"]
 name = "bist"
 sdc = ["constraints/merc_top/bist.sdc"]
 
-# scan ports, a share of the mode's period
+# scan ports: 40% of the shift period in shift; at speed a nominal 10%, since the tester neither
+# drives nor samples them there
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 # BIST status
 [[timing.port]]

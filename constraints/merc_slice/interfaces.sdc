@@ -15,7 +15,12 @@ set core_outside [at_mean_arrival clk_core]
 set north_share 0.40
 set channel_share 0.55
 set reset_share 0.30
-set scan_share 0.40
+# Scan ports carry data only in shift, at 40% of the shift period. At speed the tester neither
+# drives scan_in nor samples scan_out, so func and bist give them a nominal 10% of the core period
+# (scan_share set by the mode file) only to keep them constrained.
+if {![info exists scan_share]} {
+    set scan_share 0.40
+}
 
 # read and write lanes, snoop responses, configuration and BIST control from the top
 set north_in [get_ports {req_* wrq_* rsp_ready cpl_ready snp_birsp_* csr_ecc_check csr_crc_check bist_mode bist_start}]

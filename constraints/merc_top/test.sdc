@@ -1,7 +1,12 @@
 # merc_top resets, scan and memory BIST pins
 
 set static_bound 10000
-set scan_share 0.4
+# Scan ports carry data only in shift, at 40% of the shift period. At speed the tester neither
+# drives scan_in nor samples scan_out, so func and bist give them a nominal 10% of the core period
+# (scan_share set by the mode file) only to keep them constrained.
+if {![info exists scan_share]} {
+    set scan_share 0.40
+}
 
 # Both reset pins are asynchronous to clk and enter merc_reset_sync, so the path into each first stage
 # is a crossing, which keeps a bound of one core period and has no hold check
@@ -34,5 +39,5 @@ set_output_delay {*}$core_outside -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # BIST status
-set_output_delay {*}$core_outside -max $scan_delay [get_ports {bist_done bist_fail}]
+set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {bist_done bist_fail}]
 set_output_delay {*}$core_outside -min 0 [get_ports {bist_done bist_fail}]
