@@ -38,11 +38,18 @@ $(eval $(call layout_stage,$(1),pdn,$(BUILD)/$(1)/pins.odb))
 $(eval $(call layout_stage,$(1),place,$(BUILD)/$(1)/pdn.odb $(SDC_$(1))))
 $(eval $(call layout_stage,$(1),scan_stitch,$(BUILD)/$(1)/place.odb $(SDC_$(1))))
 
-.PHONY: place-$(1) check-floorplan-$(1) picture-$(1)
+.PHONY: place-$(1) check-floorplan-$(1) picture-$(1) congestion-$(1)
 place-$(1): $(BUILD)/$(1)/scan_stitch.odb
 
 check-floorplan-$(1): $(BUILD)/$(1)/scan_stitch.odb
 	python3 scripts/check_floorplan.py --level $(1) --build $(BUILD)
+
+# global route of the placed level with overflow allowed: the router's overflow by layer and its report
+congestion-$(1): $(BUILD)/$(1)/scan_stitch.odb flow/common/congestion.tcl
+	$$(call layout_env,$(1)) LEVEL=$(1) $$(PNR) flow/common/congestion.tcl > $(BUILD)/$(1)/congestion.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/$(1)/congestion.log; exit 1; }
+	grep -h -A14 "Final congestion report" $(BUILD)/$(1)/congestion.log || true
+	grep -h "^worst slack\|^tns\|GRT-0096\|GRT-0101" $(BUILD)/$(1)/congestion.log || true
 
 # picture of the placed level from its DEF
 picture-$(1): $(BUILD)/$(1)/scan_stitch.odb

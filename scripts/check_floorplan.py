@@ -231,8 +231,17 @@ def trace_chains(check, design, macros, settings):
         for number, name in enumerate(slices):
             for bit in range(per_slice):
                 index = number * per_slice + bit
-                net = pin_net.get(("PIN", f"scan_in[{index}]"))
-                if net is None or (name, f"scan_in[{bit}]") not in nets.get(net, []):
+                # placement's repair may have put buffers or pairs of inverters between the port and the slice
+                frontier = [(pin_net.get(("PIN", f"scan_in[{index}]")), 0)]
+                reached = False
+                for _ in range(32):
+                    if any(not inverted and (name, f"scan_in[{bit}]") in nets.get(n, []) for n, inverted in frontier):
+                        reached = True
+                        break
+                    frontier = [(pin_net.get((c, "Y")), inverted ^ components[c]["master"].startswith("INV"))
+                                for n, inverted in frontier for c, p in loads.get(n, [])
+                                if p == "A" and components[c]["master"].startswith(("BUF", "INV"))]
+                if not reached:
                     wrong += 1
         if wrong or total - len(slices) * per_slice < 2:
             check.miss(f"{wrong} of the slices' {len(slices) * per_slice} chains do not start at their scan_in bits")

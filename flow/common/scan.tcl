@@ -349,21 +349,6 @@ proc stitch_scan_chains {plan domains max_length sync_patterns out_buffer report
   return $added
 }
 
-# Legalises the given new cells alone: every other cell is held where global placement left it
-proc legalize_new_cells {cells max_displacement} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  detailed_placement -max_displacement $max_displacement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # Scan enable tree by location: leaf buffers over bins of nearby SE pins, trunk buffers over larger squares, one root at
 # the trunks' centroid, so that no buffer drives a net that spans the die; returns the new buffers
 proc buffer_scan_enable {port leaf_fanout leaf_buffer trunk_buffer root_buffer trunk_size} {

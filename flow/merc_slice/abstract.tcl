@@ -22,4 +22,21 @@ set text [string range $text 0 [expr {$obstructions - 1}]]$tail
 set file [open $lef w]
 puts -nonewline $file $text
 close $file
+
+# The placed database has no clock tree, and the model takes its clock-to-output arcs and clock pin from the clock
+# slew at the registers, which the unbuffered clock net puts at nanoseconds. A tree built in this session alone, not
+# saved, stands in for the slice's own, so that the view has the arcs and the clock pin load of a buffered clock. The
+# view's clock tree path arcs carry the tree's insertion delay, which the top's timer takes off while its own clock
+# is ideal.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew 40 -max_slew 60
+set_propagated_clock [all_clocks]
+
+# the top drives the clock port from its own tree, so the port's driving cell stays out of the arcs
+set_drive 0 [get_ports clk]
+estimate_parasitics -placement
+report_clock_skew
 write_timing_model [file join $::env(BUILD_DIR) merc_slice.lib]
+

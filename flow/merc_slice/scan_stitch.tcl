@@ -23,14 +23,16 @@ for {set index 0} {$index < [port_width scan_in]} {incr index} {
 }
 set scan_chains [list clk $chains]
 
-set added [stitch_scan_chains $scan_chains $scan_domains $scan_max_length $scan_sync_first_stage \
-  $scan_out_buffer [file join $::env(BUILD_DIR) scan_chains.txt]]
-lappend added {*}[buffer_scan_enable $scan_en_port $scan_en_leaf_fanout $scan_en_leaf_buffer $scan_en_trunk_buffer \
-  $scan_en_root_buffer $scan_en_trunk_size]
+stitch_scan_chains $scan_chains $scan_domains $scan_max_length $scan_sync_first_stage \
+  $scan_out_buffer [file join $::env(BUILD_DIR) scan_chains.txt]
+buffer_scan_enable $scan_en_port $scan_en_leaf_fanout $scan_en_leaf_buffer $scan_en_trunk_buffer \
+  $scan_en_root_buffer $scan_en_trunk_size
 global_connect
 
-# only the new buffers are legalised; the flops stay where global placement put them
-legalize_new_cells $added $legalize_max_displacement
+# global placement leaves every cell off the sites and some inside the keep-outs: all of them take legal sites here,
+# the new buffers included, and the stage fails if the result is not legal
+detailed_placement -max_displacement $legalize_max_displacement
+check_placement -verbose
 
 read_sdc $::env(SDC)
 source $platform/setRC.tcl

@@ -8,7 +8,7 @@ set rrb_columns 3
 set rrb_orientations {MY R0 R0}
 set rrb_inset 4.0
 set rrb_centre 0.5
-set north_face_keepout 4.0
+set band_max_density 30
 set rrb_gap 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
@@ -69,10 +69,44 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
     [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
 }
-# a strip above each slice's north face holds no cells, so that the band's wires can turn down onto the pins there
-foreach index {0 1 2 3} {
-  set box [[$block findInst [format $slice_pattern $index]] getBBox]
-  odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [dbu $north_face_keepout]}]
+# A strip above each pair's north faces, the channel included, holds no cells, so that the band's wires can turn down
+# onto the pins there. Its rows are cut rather than blocked, so that the taps keep to the rows that remain.
+proc cut_rows {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [lindex [$row getOrigin] 1]
+    set west_sites [expr {max(0, ($x1 - [$box xMin]) / $step)}]
+    set east_x [expr {[$box xMin] + int(ceil(double($x2 - [$box xMin]) / $step)) * $step}]
+    set east_sites [expr {max(0, ([$box xMax] - $east_x) / $step)}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site [$box xMin] $y $orient HORIZONTAL $west_sites $step
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $step
+    }
+  }
+}
+foreach pair {{0 1} {2 3}} {
+  set west [[$block findInst [format $slice_pattern [lindex $pair 0]]] getBBox]
+  set east [[$block findInst [format $slice_pattern [lindex $pair 1]]] getBBox]
+  cut_rows [$west xMin] [$west yMax] [$east xMax] [expr {[$west yMax] + [dbu $north_face_keepout]}]
+}
+# the band over each pair holds the lane registers, which placement would otherwise pack in a line along the faces,
+# under the wires that turn down there; a density cap spreads them over the band's height
+foreach pair {{0 1} {2 3}} {
+  set west [[$block findInst [format $slice_pattern [lindex $pair 0]]] getBBox]
+  set east [[$block findInst [format $slice_pattern [lindex $pair 1]]] getBBox]
+  create_blockage -region [list [um [$west xMin]] [expr {[um [$west yMax]] + $north_face_keepout}] [um [$east xMax]] \
+    [um [$core yMax]]] -max_density $band_max_density
 }
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $block_halo -halo_width_y $block_halo

@@ -20,6 +20,7 @@ set pdn_m7_offset 2.0
 set pdn_m6_m7_cut_pitch 0.078
 set pdn_m8_m9_cut_pitch 0.114
 set pdn_strap_width 1.6
+set band_strap_width 3.2
 set pdn_strap_spacing 2.4
 set pdn_m8_pitch 25.0
 set bump_pitch 50.0
@@ -82,6 +83,104 @@ define_pdn_grid -name buffers -macro -cells $macro_cells -halo $block_halo -volt
 add_pdn_connect -grid buffers -layers {M4 M5}
 
 pdngen
+
+# Bump-free band along the interface edge. The channel and host port registers sit there with no bump above them, so
+# their current comes sideways from the first bump row. In the band the M8 and M9 straps are twice as wide, M8 has a
+# pair between each of its pairs, and M7 a pair between each of its pairs over the slices and channels, which doubles
+# the M7 to M6 vias there. The centre column keeps its M7 pitch, since its M7 tracks carry the host pins.
+set band_top [dbu $bump_keepout]
+set band_extra [dbu [expr {$band_strap_width - $pdn_strap_width}]]
+set m7_shift [dbu [expr {$pdn_m7_pitch / 2}]]
+set m8_shift [dbu [expr {$pdn_m8_pitch / 2}]]
+set centre_west [[[$block findInst [format $slice_pattern 1]] getBBox] xMax]
+set centre_east [[[$block findInst [format $slice_pattern 2]] getBBox] xMin]
+set band_boxes 0
+foreach name {VDD VSS} {
+  set swire [lindex [[$block findNet $name] getSWires] 0]
+  # the pair starts with VDD, so each strap widens away from its partner
+  set grow [expr {$name eq "VDD" ? -$band_extra : $band_extra}]
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      continue
+    }
+    set layer [$box getTechLayer]
+    switch [$layer getName] {
+      M9 {
+        odb::dbSBox_create $swire $layer [expr {[$box xMin] + min(0, $grow)}] [$box yMin] \
+          [expr {[$box xMax] + max(0, $grow)}] $band_top STRIPE
+        incr band_boxes
+      }
+      M8 {
+        if {[$box yMax] > $band_top} {
+          continue
+        }
+        foreach shift [list [expr {-$m8_shift}] 0 $m8_shift] {
+          set y1 [expr {[$box yMin] + $shift + min(0, $grow)}]
+          set y2 [expr {[$box yMax] + $shift + max(0, $grow)}]
+          if {$y1 > [[$block getCoreArea] yMin] && $y1 < $band_top} {
+            odb::dbSBox_create $swire $layer [$box xMin] $y1 [$box xMax] $y2 STRIPE
+            incr band_boxes
+          }
+        }
+      }
+      M7 {
+        set x1 [expr {[$box xMin] + $m7_shift}]
+        set x2 [expr {[$box xMax] + $m7_shift}]
+        if {[$box yMin] == [[$block getDieArea] yMin] && ($x2 < $centre_west || $x1 > $centre_east) &&
+            $x2 < [[$block getCoreArea] xMax]} {
+          odb::dbSBox_create $swire $layer $x1 [$box yMin] $x2 $band_top STRIPE
+          incr band_boxes
+        }
+      }
+    }
+  }
+}
+puts "band: $band_boxes straps added below [format %.1f [um $band_top]] um"
+
+# supply vias by layer pair below a height
+proc via_counts {top} {
+  set counts {}
+  foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box yMax] > $top} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        dict incr counts [[$via getBottomLayer] getName]-[[$via getTopLayer] getName]
+      }
+    }
+  }
+  return $counts
+}
+
+proc via_count {pair counts} {
+  expr {[dict exists $counts $pair] ? [dict get $counts $pair] : 0}
+}
+set vias_before [via_counts $band_top]
+
+# vias for the band's straps: the grid built so far is taken as it stands and joined where the new straps cross it,
+# and the slices' M6 pins join the new M7 straps
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name band -existing
+add_pdn_connect -grid band -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
+add_pdn_connect -grid band -layers {M7 M8}
+add_pdn_connect -grid band -layers {M8 M9} -cut_pitch $pdn_m8_m9_cut_pitch
+define_pdn_grid -name slices -macro -cells $slice_cell -halo $block_halo -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
+pdngen
+
+set vias_band [via_counts $band_top]
+set vias_all [via_counts [[$block getDieArea] yMax]]
+foreach pair {M6-M7 M7-M8 M8-M9} {
+  puts [format "band: %s vias in the band %d before its straps, %d after; %d in all" $pair \
+    [via_count $pair $vias_before] [via_count $pair $vias_band] [via_count $pair $vias_all]]
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -15,6 +15,37 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 set_thread_count $place_threads
 
+# Each slice's return beat register and its clock gate stand in the band right above that slice, so that the slice's
+# return wires end near its face and the long run to the buffer is register to register. The beat's valid and
+# rsp_ready stay with the staging logic, since their next state comes from the buffer's grants.
+set return_band_cells {band_data* band_tag* band_index* band_last* band_poison* u_band_gate*}
+set return_band_height 10.0
+set block [ord::get_db_block]
+foreach index {0 1 2 3} {
+  set face [[$block findInst [format $slice_pattern $index]] getBBox]
+  set bottom [expr {[$face yMax] + [dbu $north_face_keepout]}]
+  set region [odb::dbRegion_create $block return_band$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$face xMin] $bottom [$face xMax] [expr {$bottom + [dbu $return_band_height]}]
+  set group [odb::dbGroup_create $region return_band$index]
+  set prefix "u_return.g_stage\[$index\].u_stage."
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first $prefix $name] != 0} {
+      continue
+    }
+    foreach pattern $return_band_cells {
+      if {[string match $pattern [string range $name [string length $prefix] end]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "place: $members return band cells of slice $index above its face"
+}
+
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement

@@ -15,6 +15,9 @@ set max_routing_layer M7
 # keep-out around the slices and the macros
 set block_halo 2.0
 
+# strip above the slices' north faces without rows, where the band's wires turn down onto the pins
+set north_face_keepout 12.0
+
 # scan: registers clocked through the divider's gate form the AXI domain
 set scan_domains {axi u_clk_div*}
 set scan_en_port scan_en
