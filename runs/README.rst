@@ -31,3 +31,47 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 
      - 
      - entries.rst
+   * - fp2
+     - slice
+     - 79f2585
+     - global placement + stitch
+     - -21
+     - -22
+     - 
+     - 0.099 (placer)
+     - 
+     - 
+     - floorplan in plan.rst
+   * - fp2
+     - top
+     - 79f2585
+     - global placement + stitch
+     - -1,279
+     - -71,400
+     - 
+     - 0.100 (placer)
+     - 
+     - 
+     - top_congestion.rst
+   * - fp3
+     - slice
+     - c8a91e8
+     - global route
+     - -96
+     - -1,181
+     - 
+     - 0
+     - 
+     - 
+     - top_congestion.rst
+   * - fp3
+     - top
+     - c8a91e8
+     - global route
+     - -371
+     - -2,001
+     - 
+     - 0
+     - 
+     - 
+     - top_congestion.rst
