@@ -42,7 +42,7 @@ Each unit is one module in ``rtl/``.
    * - ``merc_slice_writeback``
      - snapshot register, CRC, encoders, channel write beats
    * - ``merc_slice_read``
-     - issue register, the data macros' read port, the two ``rsp_`` beats
+     - issue register, the data macros' read port, the two ``rsp_`` beats, the park register
    * - ``merc_slice_channel``
      - flush handshake, command register, queue of reads due, write-back queue
 
@@ -166,7 +166,8 @@ Read-lane request
      - the eight data macros are read at the line, both halves at once; the line's poison is sampled
    * - t+4
      - ``rsp_valid`` with beat 0 straight from the outputs of macros 0 to 3; when it is taken, macros 4 to
-       7 are copied into the beat-1 hold register
+       7 are copied into the beat-1 hold register, and when it is not, the whole line is copied into the
+       park register
    * - t+5
      - beat 1 from the hold register; the entry is done and retires, returning its credit
        (``crd_rd`` one cycle after retirement)
@@ -315,7 +316,10 @@ Hazards
    * - A read between the halves of a write
      - Merges and fills write both halves in one cycle and reads take both halves in one cycle.
    * - ``rsp_`` back-pressure
-     - Beat 0 stays in the macro outputs; no data read is made until it is taken.
+     - A beat 0 that is not taken in its first cycle moves with beat 1 into a 512-bit park register and
+       leaves from there, so the read port is free for write-back snapshots while the top holds
+       ``rsp_ready`` low. The next read waits until the parked line's beat 0 is taken, because the beat-0
+       tag, index and poison registers still belong to it.
    * - Snapshot and merge in one cycle
      - The merge wins the dirty bit, so the line is written back again.
    * - Flush check and snapshot in one cycle
@@ -393,7 +397,8 @@ Size
 
 The figures come from synthesis of the RTL at the slow corner with the kit's three threshold voltages, RVT
 flops and the register-file macro's typical-only view, before layout. They are estimates. This run gave
-whole-slice figures only; the split by unit was not measured again after the change to 20 entries.
+whole-slice figures only; the split by unit was not measured again after the change to 20 entries. The
+figures include the park register of the read return (513 flops and a clock gate).
 
 .. list-table::
    :header-rows: 1
@@ -402,23 +407,24 @@ whole-slice figures only; the split by unit was not measured again after the cha
    * - Figure
      - Value
    * - cells (macros not counted)
-     - 54,670
+     - 56,125
    * - registers
-     - 12,207
+     - 12,720
    * - clock gates
-     - 184
+     - 185
    * - inverters, buffers
-     - 8,851, 64
+     - 9,089, 174
    * - SLVT share
-     - 3.4%
+     - 6.8%
    * - slack of the layout estimate
-     - +0.8 ps
+     - +3.3 ps
    * - worst slack of the netlist without buffers
-     - -121 ps
+     - -7.5 ps
 
 Synthesis spends any slack on slower, less leaky cells, so the estimated slack stays near zero and the SLVT
 share shows the margin better: it fell from 18% to 3.4% when the lookup was begun in the port cycle, the
-fill's CRC compare was pipelined and the completion tag was taken out of the ``cpl_ready`` path. The worst
+fill's CRC compare was pipelined and the completion tag was taken out of the ``cpl_ready`` path, and it is
+6.8% since the read return gained its park register (the run record on the rotation throughput). The worst
 paths are the write lane's allocation into the byte-valid macro's read address (the fast merge reads the
 byte-valid word at the looked-up line in the compare cycle), the CRC tree of the fill's landing cycle and of
 the write-back's snapshot, and the port addresses into the early lookup registers (each address bit reaches

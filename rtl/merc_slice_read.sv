@@ -1,7 +1,9 @@
 // Read return: one issue register, the data macros' read port, and the two rsp_ beats of a line.
 // Both halves of a line are read in one cycle. Beat 0 goes out straight from the macros' read data and beat 1
 // from a hold register loaded when beat 0 is taken, so the read port is free again from the next cycle on.
-// The port is shared with write-back snapshots, which win when they lost the previous contest.
+// A line whose beat 0 is not taken at once is parked in a line register, so that back-pressure on rsp_
+// never holds the read port. The port is shared with write-back snapshots, which win when they lost the
+// previous contest.
 module merc_slice_read
   import merc_pkg::*;
 #(
@@ -64,13 +66,20 @@ module merc_slice_read
   logic [HALF_W-1:0] second_data;
   logic second_gclk;
 
+  logic park_valid;
+  logic park_load;
+  logic [HALF_W-1:0] park_low;
+  logic [HALF_W-1:0] park_high;
+  logic park_gclk;
+
   logic writeback_first;
   logic read_go;
   logic first_taken;
   logic second_taken;
 
-  // read port: free unless beat 0 of the last line still waits in the macros' read data
-  assign read_go = issue_held && !first_valid && !(writeback_want && writeback_first);
+  // Read port: busy only in the cycle beat 0 is on the macros' read data. A new read waits while a line is
+  // parked, because the parked line still holds the beat-0 tag, index and poison.
+  assign read_go = issue_held && !first_valid && !park_valid && !(writeback_want && writeback_first);
   assign snapshot = writeback_want && !first_valid && !read_go;
   assign data_re = read_go || snapshot;
   assign data_raddr = read_go ? issue_held_line : writeback_line;
@@ -99,7 +108,8 @@ module merc_slice_read
   end
 
   // beats
-  assign first_taken = first_valid && !second_valid && rsp_ready;
+  assign first_taken = (first_valid || park_valid) && !second_valid && rsp_ready;
+  assign park_load = first_valid && !first_taken;
   assign second_taken = second_valid && rsp_ready;
 
   always_ff @(posedge clk) begin
@@ -111,9 +121,11 @@ module merc_slice_read
     end
     if (!rst_n) begin
       first_valid <= 1'b0;
+      park_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      first_valid <= read_go || (first_valid && !first_taken);
+      first_valid <= read_go;
+      park_valid <= park_load || (park_valid && !first_taken);
       second_valid <= first_taken || (second_valid && !second_taken);
     end
   end
@@ -130,19 +142,41 @@ module merc_slice_read
     second_tag <= first_tag;
     second_index <= first_index;
     second_poison <= first_poison;
-    second_data <= data_rdata[LINE_W-1:HALF_W];
+    second_data <= park_valid ? park_high : data_rdata[LINE_W-1:HALF_W];
   end
 
-  assign rsp_valid = first_valid || second_valid;
+  // parked line
+  merc_clock_gate u_park_gate (
+    .clk(clk),
+    .en(park_load),
+    .test_en(scan_en),
+    .gclk(park_gclk)
+  );
+
+  always_ff @(posedge park_gclk) begin
+    park_low <= data_rdata[HALF_W-1:0];
+    park_high <= data_rdata[LINE_W-1:HALF_W];
+  end
+
+  assign rsp_valid = first_valid || park_valid || second_valid;
   assign rsp_last = second_valid;
-  assign rsp_data = second_valid ? second_data : data_rdata[HALF_W-1:0];
+  always_comb begin
+    if (second_valid) begin
+      rsp_data = second_data;
+    end else if (park_valid) begin
+      rsp_data = park_low;
+    end else begin
+      rsp_data = data_rdata[HALF_W-1:0];
+    end
+  end
+
   assign rsp_tag = second_valid ? second_tag : first_tag;
   assign rsp_index = second_valid ? second_index : first_index;
   assign rsp_poison = second_valid ? second_poison : first_poison;
 
   assign done = second_taken;
   assign done_entry = second_entry;
-  assign busy = issue_held || first_valid || second_valid;
+  assign busy = issue_held || first_valid || park_valid || second_valid;
   assign quiet = !busy && !writeback_first;
 
 endmodule

@@ -112,14 +112,16 @@ Results
      - +3.3 ps, 6.8%
 
 The synthesis "before" figures are those of the slice micro-architecture document's earlier run and were
-not run again here. The top was not synthesized again, since its RTL did not change and it takes the
-slice as a black box.
+not run again here. The top's RTL did not change and its synthesis takes the slice as a black box. Run
+again after the change, it gives 33,615 cells and +1.3 ps of estimated slack.
 
 The random-slice figure fell by 25 lines. The specification sets no figure for it, and we did not look
 into where those lines go. In the same sign-off bench run the ordering run failed in a case that was added
 to the bench during this work: a line made whole by two writes while its fill is held at the channel gets
-no write-back within 400 cycles. The slice writes a line back only once its fill has landed (fill busy
-clear), which this change does not touch, so that case stays open as a miss of its own.
+no write-back within 400 cycles. The slice writes a line back only once its fill's verdict is in (fill
+busy clear), which this change does not touch. The same case fails in the same way with the earlier
+``merc_slice_read`` and the present bench (a build of that pair under ``build/rot/``), so it stays open as a
+miss of its own.
 
 Commands::
 
@@ -127,3 +129,4 @@ Commands::
    tests/unit/slice.sh
    tests/unit/top.sh
    make -f tools/tools.mk BUILD=build/rot build/rot/merc_slice/synth/merc_slice.v
+   make -f tools/tools.mk BUILD=build/rot build/rot/merc_top/synth/merc_top.v
