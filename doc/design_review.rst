@@ -290,11 +290,12 @@ were worked through in the same way, each from the failing case of the plan as i
        start utilization 53.0%, band 34.29 um against 34.40 um derived, channels 11.88 um (all
        pass).
    * - C2
-     - Four chains a slice would hold about 3,050 of its 12,207 scan flops each, and seven core
+     - Four chains a slice would hold about 3,180 of its 12,720 scan flops each, and seven core
        chains in the top about 1,610, against about 1,500.
      - medium
-     - Eight chains a slice and eight core chains in the top, 41 chains in all (chain 40 is the
-       AXI4-Lite chain).
+     - Nine chains a slice and eight core chains in the top, 45 chains in all (chain 44 is the
+       AXI4-Lite chain). Eight a slice were tried first and held 1,590 flops each once the read
+       path's park register was added.
      - ``scripts/check_floorplan.py`` traces every chain: the top's core chains hold 1,409 to 1,410
        flops and the AXI chain 175 (pass). The slice's chains hold 1,525 to 1,526, over the limit of
        1,500, and the top's check of the slices' chain starts misses too (see Open misses). The scan

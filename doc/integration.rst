@@ -118,8 +118,8 @@ Size and test
    * - macros
      - 45 register files: 9 x 128x64 in the top, 9 x 64x64 in each slice
    * - scan chains
-     - 41, on ``scan_in[40:0]`` and ``scan_out[40:0]``: 8 per slice (chains 8s to 8s+7), 8 top core
-       chains (32 to 39) and the AXI4-Lite chain (40), about 1,526 flops in the longest
+     - 45, on ``scan_in[44:0]`` and ``scan_out[44:0]``: 9 per slice (chains 9s to 9s+8), 8 top core
+       chains (36 to 43) and the AXI4-Lite chain (44), about 1,413 flops in the longest
    * - entries per slice
      - ``ENTRIES`` = 20, 14 for reads, flushes and snoops and 6 for writes
 

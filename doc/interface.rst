@@ -268,7 +268,7 @@ Test and TAP
      - scan shift enable, 0 in mission mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 41, 41
+     - 45, 45
      - scan chains (see Scan)
    * - ``bist_mode``
      - in
@@ -847,8 +847,8 @@ Scan
 ----
 
 With ``test_mode`` = 1 and ``scan_en`` = 1 every chain shifts one bit per ``clk`` at up to 100 MHz,
-from ``scan_in[i]`` to ``scan_out[i]``. There are 41 chains: chains 8s to 8s+7 are slice s's (8
-per slice, 32 in all), 32 to 39 the top's core chains and 40 the top's AXI4-Lite chain. Their
+from ``scan_in[i]`` to ``scan_out[i]``. There are 45 chains: chains 9s to 9s+8 are slice s's (9
+per slice, 36 in all), 36 to 43 the top's core chains and 44 the top's AXI4-Lite chain. Their
 lengths come from the layout's stitching and are given in the plan (Test structure). With
 ``scan_en`` = 0 and ``test_mode`` = 1 the design captures on ``clk`` at speed.
 
@@ -975,8 +975,8 @@ port ``ch_``, which is the channel port above without the number and is wired st
      - controller status, per-macro fail bits
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, 8, 8
-     - as at the top, slice s on the top's chains 8s to 8s+7
+     - 1, 1, 9, 9
+     - as at the top, slice s on the top's chains 9s to 9s+8
 
 The slice starts with ``ENTRIES - WR_ENTRIES`` (14) read-lane and ``WR_ENTRIES`` (6) write-lane
 credits after reset, and the top sends a request only with a credit of its lane. At most one pulse

@@ -313,39 +313,28 @@ the scan report. The chains are stitched by location after the first global plac
      - Level
      - Clock
      - Top pins
-   * - 8 per slice
-     - ``merc_slice`` (``scan_in[7:0]``, ``scan_out[7:0]``)
+   * - 9 per slice
+     - ``merc_slice`` (``scan_in[8:0]``, ``scan_out[8:0]``)
      - ``clk_core``
-     - ``scan_in[8s+7:8s]``, ``scan_out[8s+7:8s]`` for slice s
+     - ``scan_in[9s+8:9s]``, ``scan_out[9s+8:9s]`` for slice s
    * - 8
      - top, core
      - ``clk_core``
-     - ``scan_in[39:32]``, ``scan_out[39:32]``
+     - ``scan_in[43:36]``, ``scan_out[43:36]``
    * - 1
      - top, AXI4-Lite registers
      - ``clk_axi``
-     - ``scan_in[40]``, ``scan_out[40]``
+     - ``scan_in[44]``, ``scan_out[44]``
 
 Each chain holds one clock, and the chains of a level are balanced. A chain should hold about
 1,500 flops at most. The first plan had four chains a slice and seven in the top's core, sized
 for its estimate of the flops. The first synthesis gave 12,207 scan flops a slice and about 11,300
-in the top's core, so four slice chains would have held about 3,050 flops each and seven top
-chains about 1,610. Each level therefore got eight core chains.
+in the top's core, and the park register of the read path later brought the slice to 12,720, so
+four slice chains would have held about 3,180 flops each and seven top chains about 1,610. A
+slice therefore has nine chains (about 1,413 flops each) and the top's core eight (about 1,410).
 
-.. list-table:: Chains as stitched in the latest placement
-   :header-rows: 1
-
-   * - Chains
-     - Flops a chain
-   * - slice, 0 to 7
-     - 1,525 to 1,526 (26 over the target)
-   * - top core, 32 to 39
-     - 1,409 to 1,410
-   * - top AXI4-Lite, 40
-     - 175
-
-The slice chains are 26 flops over the target, and the floorplan check reports it. The shift time
-of a pattern is the longest chain at 10 ns a flop, about 15.3 us. Clock gates are ASAP7 ``ICG*`` cells with ``SE`` on ``scan_en``, so every
+The shift time
+of a pattern is the longest chain at 10 ns a flop, about 14.2 us. Clock gates are ASAP7 ``ICG*`` cells with ``SE`` on ``scan_en``, so every
 gated register shifts. In ``test_mode`` each macro's read data is replaced by its registered
 write data, and its enables are held off while ``scan_en`` is 1, so the macros are bypassed in
 shift and observed through their write data in capture. ``scan_en`` gets its own buffer tree.

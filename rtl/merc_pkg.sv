@@ -27,7 +27,7 @@ package merc_pkg;
   localparam int RD_ENTRIES = ENTRIES - WR_ENTRIES;
 
   // scan chains
-  localparam int SLICE_CHAINS = 8;
+  localparam int SLICE_CHAINS = 9;
   localparam int TOP_CORE_CHAINS = 8;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CORE_CHAINS + 1;
 
