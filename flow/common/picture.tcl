@@ -3,6 +3,7 @@ set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set pictures [expr {[info exists ::env(PICTURE_DIR)] ? $::env(PICTURE_DIR) : $build}]
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -21,6 +22,6 @@ set options {}
 foreach {name value} $plain {
   lappend options -display_option [list $name $value]
 }
-save_image -resolution 0.1 {*}$options [file join $pictures ${level}_place.png]
-save_image -resolution 0.1 {*}$options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+save_image -resolution $resolution {*}$options [file join $pictures ${level}_place.png]
+save_image -resolution $resolution {*}$options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
   [file join $pictures ${level}_rudy.png]
