@@ -201,7 +201,9 @@ Write
 
 A write that cannot merge at once waits in its entry and is picked later, lowest entry first, for the
 byte-valid read in one cycle and the merge in the next. A partial line is dirty and not whole, so it
-gets a fill. A whole dirty line with no fill in flight gets a write-back.
+gets a fill. A whole dirty line gets a write-back, also when a fill of it is still in flight: if a second
+write covers the bytes that the first left out, the line is written back at once and the fill lands later
+without changing it.
 
 Fill
 ~~~~
@@ -311,8 +313,25 @@ Hazards
    * - Fill poison and a later full write
      - The verdict is applied one cycle after the landing; a merge in that cycle is applied after it, so a
        full write still sets poison to its own bit.
-   * - Write-back of a line whose fill verdict is pending
-     - A write-back needs fill busy clear, which clears with the verdict.
+   * - Write-back of a line whose fill is in flight
+     - Host writes made the line whole before the fill's byte-valid read, so the landing writes under an
+       empty not-valid mask, and the verdict finds the word whole and sets no poison (its CE, UE, CRC and
+       poison events are still counted). The snapshot's data, CRC and poison are therefore the same
+       whether the fill lands before or after it.
+   * - Write-back of a line made whole by its own fill
+     - The landing sets the whole bit at the end of cycle ``c+3`` and the write-back pick is registered,
+       so the earliest snapshot is in ``c+5``, after the verdict has applied its poison in ``c+4``. A
+       poisoning verdict that meets a snapshot or a write-back of its line is asserted against.
+   * - A write between the write-back and the fill's landing
+     - It makes the line dirty again and is written back in turn. The landing writes none of its bytes,
+       and a merge in the fill's byte-valid read cycle is forwarded as for any fill.
+   * - Flush or snoop with flush of a whole line whose fill is in flight
+     - The flush waits for a snapshot and its write-back only, not for the channel's read latency.
+   * - Eviction of a line whose fill is in flight
+     - A clean line with a fill in flight is not evictable, even after its write-back, because the late
+       landing would write into the slot of another line (asserted). The fill's read was commanded before
+       the write-back, and the channel returns it in command order, so it carries the old line, which
+       the empty mask discards.
    * - A read between the halves of a write
      - Merges and fills write both halves in one cycle and reads take both halves in one cycle.
    * - ``rsp_`` back-pressure
@@ -396,9 +415,10 @@ Size
 ----
 
 The figures come from synthesis of the RTL at the slow corner with the kit's three threshold voltages, RVT
-flops and the register-file macro's typical-only view, before layout. They are estimates. This run gave
-whole-slice figures only; the split by unit was not measured again after the change to 20 entries. The
-figures include the park register of the read return (513 flops and a clock gate).
+flops and the register-file macro's typical-only view, before layout. They are estimates. They come from
+the synthesis after write-backs were allowed while a fill is in flight, and give whole-slice figures only;
+the split by unit was not measured again after the change to 20 entries. The figures include the park
+register of the read return (513 flops and a clock gate).
 
 .. list-table::
    :header-rows: 1
@@ -407,24 +427,25 @@ figures include the park register of the read return (513 flops and a clock gate
    * - Figure
      - Value
    * - cells (macros not counted)
-     - 56,125
+     - 55,396
    * - registers
      - 12,720
    * - clock gates
      - 185
    * - inverters, buffers
-     - 9,089, 174
+     - 8,885, 140
    * - SLVT share
-     - 6.8%
+     - 6.4%
    * - slack of the layout estimate
-     - +3.3 ps
+     - +0.8 ps
    * - worst slack of the netlist without buffers
-     - -7.5 ps
+     - +75.8 ps
 
 Synthesis spends any slack on slower, less leaky cells, so the estimated slack stays near zero and the SLVT
 share shows the margin better: it fell from 18% to 3.4% when the lookup was begun in the port cycle, the
-fill's CRC compare was pipelined and the completion tag was taken out of the ``cpl_ready`` path, and it is
-6.8% since the read return gained its park register (the run record on the rotation throughput). The worst
+fill's CRC compare was pipelined and the completion tag was taken out of the ``cpl_ready`` path, and it has
+been 6.4% to 6.8% since the read return gained its park register (the run record on the rotation
+throughput). The worst
 paths are the write lane's allocation into the byte-valid macro's read address (the fast merge reads the
 byte-valid word at the looked-up line in the compare cycle), the CRC tree of the fill's landing cycle and of
 the write-back's snapshot, and the port addresses into the early lookup registers (each address bit reaches
@@ -444,8 +465,11 @@ consecutive cycles (latency 4), a full write one cycle before a read, flush of a
 absent line, snoop with flush and a host write-back before BIRsp, plain snoop with BIRsp held back, a new
 write in each cycle around an earlier write's retirement, same-cycle read and write (also with the write
 forced to wait behind a fill landing), corrected and uncorrectable fill errors, 40 cycles of mixed traffic
-under random back-pressure on every output, 80 lines through the 64-line buffer with eviction, and a BIST
-run. Deliberately broken copies of the RTL (read never whole at compare, rows not written, same-cycle write
+under random back-pressure on every output, 80 lines through the 64-line buffer with eviction, a line made
+whole by two writes while its fill is held in the channel model (written back, flushed and written again
+before the held fill, which carries an uncorrectable beat, lands, while 70 full writes to other lines
+force evictions; the line must stay in the buffer, its late fill is counted as one UE event and neither
+changes nor poisons it), and a BIST run. Deliberately broken copies of the RTL (read never whole at compare, rows not written, same-cycle write
 not ordered first) were seen to fail the assertions or the bench. The assertions start after the first
 reset: in four-state simulation of the engine the slice's reset input is known and high for a few cycles
 before the first reset reaches it, while its state is still unknown. The top-level testbench is separate and

@@ -340,8 +340,11 @@ module merc_slice_directory
   assign rd_writeback = |(rd_match & writeback_kept);
 
   // channel work
+  // A line that host writes have made whole is written back while its fill is still in flight. The fill
+  // then lands under an empty not-valid mask and its verdict can't poison the line. A line made whole by
+  // the landing itself is picked one cycle after it, so its snapshot comes after the verdict.
   assign fill_needed = line_valid & ~whole & ~fill_busy & (dirty | read_wait);
-  assign writeback_needed = line_valid & dirty & whole & ~fill_busy & ~writeback_busy;
+  assign writeback_needed = line_valid & dirty & whole & ~writeback_busy;
 
   always_ff @(posedge clk) begin
     if (!fill_pick_valid) begin
@@ -390,5 +393,24 @@ module merc_slice_directory
   assign fresh_value = fresh[fresh_line];
   assign poison_value = poison[poison_line];
   assign address_value = line_addr[address_line];
+
+  // The checks start once the reset has been applied: before that the state is unknown, and in the engine
+  // the reset input can be known and high before the first reset reaches the slice
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // rule: a fill verdict that poisons its line never meets a snapshot or a write-back of that line
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
+      fill_done && fill_done_poison |-> !writeback_busy[fill_done_line] &&
+      !(snapshot && snapshot_line == fill_done_line));
+
+  // rule: a line in use is never reallocated while its fill is in flight
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
+      (alloc & line_valid & fill_busy) == '0);
 
 endmodule

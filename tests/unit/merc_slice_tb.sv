@@ -149,6 +149,7 @@ module merc_slice_tb;
   logic [287:0] flip0 [logic [43:0]];
   event second_beat;
   logic [43:0] second_beat_addr;
+  bit hold_reads = 0;
 
   function automatic logic [511:0] line_of(logic [43:0] addr);
     return memory.exists(addr) ? memory[addr] : initial_line(addr);
@@ -201,7 +202,7 @@ module merc_slice_tb;
     forever begin
       @(negedge clk);
       ch_rd_valid = 0;
-      if (read_queue.size() > 0 && read_due[0] <= cycle) begin
+      if (read_queue.size() > 0 && read_due[0] <= cycle && !hold_reads) begin
         logic [43:0] addr;
         logic [575:0] beats;
         addr = read_queue.pop_front();
@@ -368,6 +369,7 @@ module merc_slice_tb;
     int tag;
     int refetched;
     logic [43:0] a;
+    logic [511:0] low_bytes;
 
     // reset, then the flush handshake
     repeat (16) @(negedge clk);
@@ -587,6 +589,67 @@ module merc_slice_tb;
     check(refetched > 0, "case 10 evicted lines are read again from the channel");
     wait_quiet(500);
     check(rd_credits == RD_ENTRIES && wr_credits == WR_ENTRIES, "all credits home");
+
+    // case 12: host writes make a line whole while its fill is held in the channel; the line is written
+    // back and flushed without waiting for the fill, stays in the buffer, and the late uncorrectable fill
+    // is counted but neither changes nor poisons it
+    a = 44'hC04;
+    flip0[a] = (288'd1 << 17) | (288'd1 << 100);
+    hold_reads = 1;
+    begin
+      int start;
+      int ue_before;
+      int writes_before;
+      ue_before = ue_events;
+      host_write(a, 500, pattern(500), 64'h0000_0000_0000_00FF);
+      start = cycle;
+      while (!channel_reads.exists(a) && cycle - start < 50) @(negedge clk);
+      check(channel_reads.exists(a), "case 12 fill issued");
+      host_write(a, 501, pattern(501), 64'hFFFF_FFFF_FFFF_FF00);
+      wait_cpl(501, 50);
+      start = cycle;
+      while (!writes_done.exists(a) && cycle - start < 40) @(negedge clk);
+      check(writes_done.exists(a), "case 12 write-back while the fill is held");
+      check(line_of(a) == expected(a) && memory_poison[a] == 1'b0, "case 12 written-back line");
+      read_lane(LANE_FLUSH, a, 502);
+      wait_cpl(502, 40);
+      host_write(a, 503, pattern(503), 64'h0000_0F00_0000_0000);
+      wait_cpl(503, 50);
+      start = cycle;
+      while (writes_done[a] < 2 && cycle - start < 40) @(negedge clk);
+      check(writes_done[a] == 2, "case 12 a later write is written back while the fill is held");
+      check(line_of(a) == expected(a), "case 12 second write-back");
+      for (int i = 0; i < 70; i++) begin
+        host_write(44'hD000 + 44'(4 * i), 600 + i, pattern(600 + i), '1);
+      end
+      writes_before = writes_done[a];
+      read_lane(LANE_READ, a, 504);
+      wait_read(504, 50);
+      check(read_first[504] - req_cycle[504] < 10, "case 12 the line is still in the buffer");
+      check(read_data[504] == expected(a) && read_poison[504] == 1'b0, "case 12 read before the fill lands");
+      check(channel_reads[a] == 1 && ue_events == ue_before, "case 12 fill still held");
+      hold_reads = 0;
+      wait_quiet(2000);
+      check(ue_events == ue_before + 1, "case 12 the late fill's error is counted");
+      check(writes_done[a] == writes_before, "case 12 no write-back from the late fill");
+      read_lane(LANE_READ, a, 505);
+      wait_read(505, 50);
+      check(read_data[505] == expected(a) && read_poison[505] == 1'b0, "case 12 read after the fill landed");
+      check(channel_reads[a] == 1, "case 12 one fill");
+      check(line_of(a) == expected(a) && memory_poison[a] == 1'b0, "case 12 channel line");
+      wait_quiet(500);
+    end
+
+    // case 12b: an uncorrectable fill under a partial write poisons the read and the written-back line
+    a = 44'hC08;
+    flip0[a] = (288'd1 << 17) | (288'd1 << 100);
+    host_write(a, 506, pattern(506), 64'h0000_0000_0000_00FF);
+    read_lane(LANE_READ, a, 507);
+    wait_read(507, 200);
+    low_bytes = expected(a);
+    check(read_data[507][63:0] == low_bytes[63:0] && read_poison[507] == 1'b1, "case 12b read poisoned");
+    wait_quiet(500);
+    check(writes_done.exists(a) && memory_poison[a] == 1'b1, "case 12b written back poisoned");
 
     // case 11: memory BIST over the nine macros once the slice is idle
     bist_mode = 1;
