@@ -6,6 +6,7 @@ LEVELS := merc_slice merc_top
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/post.mk
 -include model/model.mk
 
 .PHONY: help unit bench early ci check signoff xcheck ci-function ci-early ci-floorplan ci-placed

@@ -1,0 +1,114 @@
+# Clock tree from the clk port, then setup and hold repair against the built tree
+source $::env(FLOW_DIR)/merc_slice/settings.tcl
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/merc_slice/timing.tcl
+
+set clock_port clk
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 40
+set clock_max_slew 60
+set macro_clock_pins {rclk wclk}
+set setup_margin 10
+# the sign-off extraction read hold at the fast corner 3 to 4 ps below the router's own
+set hold_margin 15
+
+open_stage resize
+constrain_stage
+
+# The tree builder would put the SRAMs on a tree of their own, balanced apart from the registers. Their clock pins
+# leave the net here and join the register tree's nearest leaf net after it is built, so that the macros see the
+# latency of the registers that talk to them.
+set block [ord::get_db_block]
+set macro_clock_iterms {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend macro_clock_iterms $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [llength $macro_clock_iterms] macro clock pins taken off the clock net"
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
+
+# leaf nets of the ungated tree: reached from the port through buffers alone, and driving register clock pins
+proc tree_leaf_nets {port} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "A"} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set drives_registers 1
+      }
+    }
+    if {$drives_registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set leaf_drivers {}
+foreach net [tree_leaf_nets $clock_port] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaf_drivers [list $net {*}[[$iterm getInst] getLocation]]
+    }
+  }
+}
+foreach iterm $macro_clock_iterms {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaf_drivers {
+    lassign $leaf net lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "clock tree: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [um $best_distance]]
+}
+
+# port budgets count from the registers' mean clock arrival once the tree stands
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage clock_tree
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage repair
+
+save_stage cts

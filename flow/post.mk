@@ -1,0 +1,79 @@
+# Layout stages after the scan stitch, to the final files and the slice's views for the top
+#
+# Each stage runs one script with PNR and saves a database and a DEF under build/LEVEL/; it is rebuilt when its
+# script, the shared settings or the stage before it changed. Repair reads the layout constraints, which leave the
+# test pins free so that shift paths get hold repair too; sign-off checks each mode on its own.
+
+KLAYOUT ?= klayout
+SDC_LAYOUT_merc_slice ?= constraints/merc_slice/layout.sdc
+VIEW_CORNERS ?= SS FF
+
+# the kit's register files have no layout: they stay empty cells in the GDS, black boxes to the checks
+GDS_ALLOW_EMPTY ?= fakeregfile_.*
+
+POST_COMMON = flow/$(1)/settings.tcl flow/$(1)/timing.tcl $(LAYOUT_COMMON)
+post_env = $(call layout_env,$(1)) SDC=$(SDC_LAYOUT_$(1))
+
+# stage rule: level, stage, stage before it
+define post_stage
+$(BUILD)/$(1)/$(2).odb: flow/$(1)/$(2).tcl $(call POST_COMMON,$(1)) $(BUILD)/$(1)/$(3).odb $(SDC_LAYOUT_$(1))
+	$$(call post_env,$(1)) $$(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+		|| { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	grep -h "^timing \|^worst slack\|^tns\|^Design area\|^eco:\|GRT-9010\|Number of violations\|CTS-0901" \
+		$(BUILD)/$(1)/$(2).log | tail -n 12 || true
+endef
+
+$(eval $(call post_stage,merc_slice,resize,scan_stitch))
+$(eval $(call post_stage,merc_slice,cts,resize))
+$(eval $(call post_stage,merc_slice,grt,cts))
+$(eval $(call post_stage,merc_slice,fill,grt))
+$(eval $(call post_stage,merc_slice,route,fill))
+$(eval $(call post_stage,merc_slice,eco,route))
+$(eval $(call post_stage,merc_slice,final,eco))
+
+SLICE_FINAL := $(BUILD)/merc_slice/final
+SLICE_FINAL_VIEWS := $(SLICE_FINAL)/merc_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_FINAL)/merc_slice_$(corner).lib)
+
+$(SLICE_FINAL)/merc_slice.def $(SLICE_FINAL)/merc_slice.v: $(BUILD)/merc_slice/final.odb
+
+# GDS: the kit's cells merged into the routed DEF by KLayout, with the platform's layer map (pins on their
+# own datatype, with labels) and each cell kept as an instance
+$(SLICE_FINAL)/merc_slice.gds: $(BUILD)/merc_slice/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(@D)/klayout.lyt --reference-dir $(@D) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef > $(@D)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=merc_slice -rd in_def=$(@D)/merc_slice.def \
+		-rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	grep -h "ERROR\|WARNING" $(@D)/gds.log || true
+
+# The views' constraints are the functional ones without set_driving_cell, since write_timing_model would count the
+# clock port's driver into every arc
+$(SLICE_FINAL)/views_sdc/func.sdc: $(wildcard constraints/merc_slice/*.sdc)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for file in constraints/merc_slice/*.sdc; do sed '/^ *set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+# one session a corner, the slow one first, which also writes the LEF
+$(SLICE_FINAL)/merc_slice_SS.lib $(SLICE_FINAL)/merc_slice.lef &: flow/merc_slice/views.tcl $(BUILD)/merc_slice/final.odb \
+		$(SLICE_FINAL)/views_sdc/func.sdc
+	$(call layout_env,merc_slice) CORNERS=SS VIEW_SDC=$(SLICE_FINAL)/views_sdc/func.sdc $(PNR) flow/merc_slice/views.tcl \
+		> $(SLICE_FINAL)/views_SS.log 2>&1 || { tail -n 30 $(SLICE_FINAL)/views_SS.log; exit 1; }
+
+$(SLICE_FINAL)/merc_slice_%.lib: flow/merc_slice/views.tcl $(BUILD)/merc_slice/final.odb $(SLICE_FINAL)/views_sdc/func.sdc
+	$(call layout_env,merc_slice) CORNERS=$* VIEW_SDC=$(SLICE_FINAL)/views_sdc/func.sdc $(PNR) flow/merc_slice/views.tcl \
+		> $(SLICE_FINAL)/views_$*.log 2>&1 || { tail -n 30 $(SLICE_FINAL)/views_$*.log; exit 1; }
+
+# picture of the routed slice
+$(BUILD)/merc_slice/merc_slice_route.png: flow/merc_slice/routed_picture.tcl $(SLICE_FINAL)/merc_slice.def
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/merc_slice PLATFORM_DIR=$(PLATFORM_DIR) $(PICTURE) -exit \
+		flow/merc_slice/routed_picture.tcl > $(BUILD)/merc_slice/route_picture.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/merc_slice/route_picture.log; exit 1; }
+
+.PHONY: route-merc_slice views-merc_slice picture-route-merc_slice
+route-merc_slice: $(SLICE_FINAL)/merc_slice.def $(SLICE_FINAL)/merc_slice.gds
+views-merc_slice: $(SLICE_FINAL_VIEWS)
+picture-route-merc_slice: $(BUILD)/merc_slice/merc_slice_route.png
