@@ -28,6 +28,20 @@ EQ_CLOCKS_merc_slice = clk
 EQ_CLOCKS_merc_top = clk tck
 EQ_BUDGET_S ?= 3600
 
+# one equivalence job: level, netlist, job folder
+define eq_job
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(shell cat $(BUILD)/$(1)/synth/libs.txt)) $(REF_FLAGS_$(1)) \
+		--remove-port scan_out -o $(3)/in/ref.v --findings $(3)/in/ref.findings $(RTL_$(1)) \
+		> $(3)/ref.log 2>&1 || { tail -n 20 $(3)/ref.log; exit 1; }
+	python3 tools/eq_prepare.py --top $(1) --netlist $(2) --libs $(BUILD)/$(1)/synth/libs.txt \
+		--hints $(BUILD)/$(1)/synth/hints --findings $(3)/in/ref.findings --folder $(3) \
+		$(addprefix --clock ,$(EQ_CLOCKS_$(1))) --constant scan_en=0 --remove-port scan_out --budget $(EQ_BUDGET_S)
+	cd $$(realpath $(3)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$?; tail -n 3 eqcheck.log; exit $$status
+endef
+
 define level_rules
 $(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl $$(RTL_$(1)) $$(wildcard constraints/$(1)/*.sdc)
 	rm -rf $$(@D)
@@ -41,20 +55,22 @@ $(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl $$(RTL_$(1)) $$(wildcard constraints
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
 # The scan outputs are tied in the RTL and stitched in the layout, so they leave both designs,
-# and scan_en is held at 0
+# and scan_en is held at 0. eq-LEVEL proves the synthesized netlist, eq-placed-LEVEL the netlist of the
+# placed and stitched database.
 $(BUILD)/eq/$(1)/pass: $(BUILD)/$(1)/synth/$(1).v tools/eq_prepare.py
-	rm -rf $(BUILD)/eq/$(1)
-	mkdir -p $(BUILD)/eq/$(1)/in
-	$$(GATESYN) ref --top $(1) $$(addprefix --lib ,$$(shell cat $(BUILD)/$(1)/synth/libs.txt)) $$(REF_FLAGS_$(1)) \
-		--remove-port scan_out -o $(BUILD)/eq/$(1)/in/ref.v --findings $(BUILD)/eq/$(1)/in/ref.findings $$(RTL_$(1)) \
-		> $(BUILD)/eq/$(1)/ref.log 2>&1 || { tail -n 20 $(BUILD)/eq/$(1)/ref.log; exit 1; }
-	python3 tools/eq_prepare.py --top $(1) --netlist $$< --libs $(BUILD)/$(1)/synth/libs.txt \
-		--hints $(BUILD)/$(1)/synth/hints --findings $(BUILD)/eq/$(1)/in/ref.findings --folder $(BUILD)/eq/$(1) \
-		$$(addprefix --clock ,$$(EQ_CLOCKS_$(1))) --constant scan_en=0 --remove-port scan_out --budget $$(EQ_BUDGET_S)
-	cd $$$$(realpath $(BUILD)/eq/$(1)) && $$(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-		status=$$$$?; tail -n 3 eqcheck.log; exit $$$$status
+	$$(call eq_job,$(1),$$<,$(BUILD)/eq/$(1))
 	touch $$@
 
+$(BUILD)/$(1)/scan_stitch.v: $(BUILD)/$(1)/scan_stitch.odb scripts/write_netlist.tcl
+	BUILD_DIR=$(BUILD)/$(1) STAGE=scan_stitch $$(PNR) scripts/write_netlist.tcl > $(BUILD)/$(1)/write_netlist.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$(1)/write_netlist.log; exit 1; }
+
+$(BUILD)/eq/$(1)_placed/pass: $(BUILD)/$(1)/scan_stitch.v tools/eq_prepare.py
+	$$(call eq_job,$(1),$$<,$(BUILD)/eq/$(1)_placed)
+	touch $$@
+
+.PHONY: eq-placed-$(1)
+eq-placed-$(1): $(BUILD)/eq/$(1)_placed/pass
 eq-$(1): $(BUILD)/eq/$(1)/pass
 endef
 $(foreach level,merc_slice merc_top,$(eval $(call level_rules,$(level))))
