@@ -28,12 +28,12 @@ ci:
 	bash .ci/run
 
 # landing checks, each a target of its own so that one failure leaves the others' results
-CHECKS := ci-function unit xcheck place-merc_slice ci-placed ci-floorplan eq-merc_slice ci-early
+CHECKS := ci-function unit xcheck place-merc_slice ci-placed ci-floorplan eq-placed-merc_slice ci-early
 check:
 	bash scripts/run_checks.sh $(CHECKS)
 
 ci-function:
-	signoff run signoff/merc_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_function
+	signoff run signoff/merc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
 
 xcheck:
 	bash scripts/xcheck.sh rtl
