@@ -6,6 +6,7 @@ module merc_host_driver (
   input  logic ndr_stall,
   input  logic bisnp_stall,
   input  logic abort,
+  input  logic capture,
 
   output logic host_req_valid,
   input  logic host_req_ready,
@@ -153,7 +154,15 @@ module merc_host_driver (
         if (!(last_drs_valid === 1'b1 && last_drs_ready !== 1'b1) && m.reads.exists(host_drs_tag)) begin
           m.reads[host_drs_tag].first_valid = cycle;
         end
-        if (host_drs_ready) begin
+        if (host_drs_ready && capture) begin
+          drs_record record;
+          record = new();
+          record.tag = host_drs_tag;
+          record.data = host_drs_data;
+          record.poison = host_drs_poison;
+          record.cycle = cycle;
+          m.drs_captured.push_back(record);
+        end else if (host_drs_ready) begin
           m.drs(host_drs_tag, host_drs_data, host_drs_poison, cycle);
         end
       end

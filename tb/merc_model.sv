@@ -311,6 +311,14 @@ package merc_model;
     longint cycle;
   endclass
 
+  // a DRS taken while the checks are off (scan capture)
+  class drs_record;
+    logic [15:0] tag;
+    logic [511:0] data;
+    logic poison;
+    longint cycle;
+  endclass
+
   class channel_write;
     longint cycle;
     int k;
@@ -446,6 +454,7 @@ package merc_model;
     host_request rwd_queue[$];
     birsp_request birsp_queue[$];
     bisnp_event bisnp_seen[$];
+    drs_record drs_captured[$];
     host_request reads[logic [15:0]];
     host_request updates[logic [15:0]];
     longint lost_reads[logic [15:0]];

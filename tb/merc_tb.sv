@@ -124,6 +124,7 @@ module merc_tb;
   logic ndr_stall;
   logic bisnp_stall;
   logic host_abort;
+  logic drs_capture;
   logic cmd_stall[4];
   logic wr_stall[4];
   logic beat_gaps;
@@ -248,6 +249,7 @@ module merc_tb;
     .ndr_stall(ndr_stall),
     .bisnp_stall(bisnp_stall),
     .abort(host_abort),
+    .capture(drs_capture),
     .host_req_valid(host_req_valid),
     .host_req_ready(host_req_ready),
     .host_req_opcode(host_req_opcode),
@@ -1186,6 +1188,7 @@ module merc_tb;
     ndr_stall = 1'b0;
     bisnp_stall = 1'b0;
     host_abort = 1'b0;
+    drs_capture = 1'b0;
     beat_gaps = 1'b0;
     for (int n = 0; n < 4; n++) begin
       cmd_stall[n] = 1'b0;
@@ -1606,8 +1609,10 @@ module merc_tb;
     wait_quiet(3000);
   endtask
 
-  // the host's write-back waits for a write-lane credit (NDR held) and BIRsp follows it in the next cycle
-  task automatic snoop_writeback_credit(int slice);
+  // the host's write-back waits for a write-lane credit (NDR held) and BIRsp follows it in the next cycle;
+  // 'writes_ahead' full writes to other lines go first, so one of the counts leaves the write-back alone
+  // between the RwD port and its slice when its BIRsp is accepted
+  task automatic snoop_writeback_credit(int slice, int writes_ahead = WR_ENTRIES);
     logic [45:0] line_a;
     host_request writeback;
     bisnp_event snoop;
@@ -1622,7 +1627,7 @@ module merc_tb;
     @(posedge clk);
     wr_stall[slice] <= 1'b1;
     ndr_stall <= 1'b1;
-    for (int i = 0; i < WR_ENTRIES; i++) begin
+    for (int i = 0; i < writes_ahead; i++) begin
       void'(push_write(fresh_address(slice), random.line(), ALL_BYTES));
     end
     post_snoop(line_a, BISNP_INV, 1);
@@ -1871,7 +1876,9 @@ module merc_tb;
 
     // write-backs queued at the channel, waiting for a credit, and back to back with BIRsp
     snoop_writeback_queued(1);
-    snoop_writeback_credit(2);
+    for (int ahead = WR_ENTRIES; ahead <= WR_ENTRIES + 5; ahead++) begin
+      snoop_writeback_credit(2, ahead);
+    end
     snoop_writeback_back_to_back(3);
     snoop_done_count(done, value);
 
@@ -2167,6 +2174,143 @@ module merc_tb;
     end
   endtask
 
+  // a MemFlush that must still be waiting for its line's write-back
+  task automatic flush_waits(host_request flush, int cycles_held, string what);
+    wait_accepted(flush, 500);
+    wait_cycles(cycles_held);
+    if (flush.done_cycle >= 0 || flush.first_valid >= 0) begin
+      fail($sformatf("cycle %0d: flush of line %h (accepted %0d) answered at cycle %0d while %s", cycle,
+                     flush.address, flush.accepted, flush.first_valid, what));
+    end
+  endtask
+
+  // Right after reset the read lane takes merge-buffer lines from the top down, so the n-th line that a
+  // read allocates in a slice sits n lines below the top. Each line is made dirty by a full write and
+  // flushed while its write-back waits at the channel's write port.
+  task automatic flush_over_buffer_lines(int count);
+    logic [45:0] lines[4];
+    host_request reads[4];
+    host_request writes[4];
+    host_request flushes[4];
+
+    for (int i = 0; i < count; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        lines[s] = fresh_address(s);
+        reads[s] = push_read(lines[s]);
+      end
+      for (int s = 0; s < 4; s++) begin
+        wait_done(reads[s], 500);
+      end
+      @(posedge clk);
+      for (int s = 0; s < 4; s++) begin
+        wr_stall[s] <= 1'b1;
+      end
+      for (int s = 0; s < 4; s++) begin
+        writes[s] = push_write(lines[s], random.line(), ALL_BYTES);
+      end
+      for (int s = 0; s < 4; s++) begin
+        wait_done(writes[s], 500);
+      end
+      for (int s = 0; s < 4; s++) begin
+        flushes[s] = push_flush(lines[s]);
+      end
+      for (int s = 0; s < 4; s++) begin
+        flush_waits(flushes[s], 40, $sformatf("the write-back of the %0d-th line read into slice %0d is held at ch%0d_wr",
+                                             i + 1, s, s));
+      end
+      @(posedge clk);
+      for (int s = 0; s < 4; s++) begin
+        wr_stall[s] <= 1'b0;
+      end
+      wait_quiet(2000);
+    end
+  endtask
+
+  // A flush behind 'held' reads whose fills are held at the channel, so it takes read-lane entry 'held'
+  // of the slice, over a line whose write-back is held at the channel's write port
+  task automatic flush_behind_reads(int slice, int held);
+    logic [45:0] line_a;
+    host_request reads[$];
+    host_request write;
+    host_request flush;
+
+    @(posedge clk);
+    rd_hold[slice] <= 1'b1;
+    wr_stall[slice] <= 1'b1;
+    for (int i = 0; i < held; i++) begin
+      reads.push_back(push_read(fresh_address(slice)));
+    end
+    foreach (reads[i]) begin
+      wait_accepted(reads[i], 500);
+    end
+    line_a = fresh_address(slice);
+    write = push_write(line_a, random.line(), ALL_BYTES);
+    wait_done(write, 500);
+    flush = push_flush(line_a);
+    flush_waits(flush, 60, $sformatf("%0d reads wait for fills at ch%0d and the line's write-back is held at ch%0d_wr",
+                                     held, slice, slice));
+    @(posedge clk);
+    wr_stall[slice] <= 1'b0;
+    wait_done(flush, 500);
+    @(posedge clk);
+    rd_hold[slice] <= 1'b0;
+    wait_quiet(2000);
+  endtask
+
+  // Lines of all four slices return in the same cycle: one takes the DRS bypass and the others go
+  // through the read-return buffer. The bypass arbiter is round-robin, so over four such rounds every
+  // slice's DRS comes first once.
+  task automatic bypass_contention(int rounds);
+    host_request reads[4];
+    int first[$];
+    int winner;
+    longint earliest;
+    bit [3:0] seen;
+
+    for (int round = 0; round < rounds; round++) begin
+      @(posedge clk);
+      for (int s = 0; s < 4; s++) begin
+        rd_hold[s] <= 1'b1;
+      end
+      for (int s = 0; s < 4; s++) begin
+        reads[s] = push_read(fresh_address(s));
+      end
+      for (int s = 0; s < 4; s++) begin
+        wait_accepted(reads[s], 500);
+      end
+      wait_cycles(80);
+      @(posedge clk);
+      for (int s = 0; s < 4; s++) begin
+        rd_hold[s] <= 1'b0;
+      end
+      for (int s = 0; s < 4; s++) begin
+        wait_done(reads[s], 500);
+      end
+      winner = 0;
+      earliest = reads[0].first_valid;
+      for (int s = 1; s < 4; s++) begin
+        if (reads[s].first_valid < earliest) begin
+          earliest = reads[s].first_valid;
+          winner = s;
+        end
+      end
+      first.push_back(winner);
+      wait_quiet(2000);
+    end
+    note($sformatf("bypass contention: first DRS of each round from slices %p", first));
+    for (int start = 0; start + 4 <= first.size(); start++) begin
+      seen = '0;
+      for (int i = start; i < start + 4; i++) begin
+        seen[first[i]] = 1'b1;
+      end
+      if (seen != 4'b1111) begin
+        fail($sformatf("cycle %0d: four slices' lines returned together in rounds %0d to %0d: the first DRS came from slices %0d %0d %0d %0d, so the round-robin bypass passed over a slice",
+                       cycle, start, start + 3, first[start], first[start + 1], first[start + 2], first[start + 3]));
+        break;
+      end
+    end
+  endtask
+
   task automatic run_ordering();
     logic [45:0] address;
     host_request first;
@@ -2178,6 +2322,19 @@ module merc_tb;
     int reads_after;
     int writes_after;
     longint now;
+
+    // first, while every merge-buffer line is unused since reset
+    flush_over_buffer_lines(16);
+    for (int held = 0; held < RD_ENTRIES; held++) begin
+      flush_behind_reads(1, held);
+    end
+    flush_behind_reads(1, 12);
+    for (int s = 0; s < 4; s++) begin
+      if (s != 1) begin
+        flush_behind_reads(s, RD_ENTRIES - 1);
+      end
+    end
+    bypass_contention(8);
 
     // read and write to one line in the same cycle: either order
     for (int i = 0; i < 8; i++) begin
@@ -2825,6 +2982,58 @@ module merc_tb;
     tap_reset();
   endtask
 
+  // Scan capture: with test_mode = 1 and scan_en = 0 every macro's read data is its registered write
+  // data. Lines that wait in the read-return buffer while DRS is held are read out after the last buffer
+  // write, so their DRS carries that register's content instead of the stored line.
+  task automatic scan_capture_case();
+    host_request reads[$];
+    int zero_lines;
+    int buffered;
+
+    wait_quiet();
+    @(posedge clk);
+    drs_stall <= 1'b1;
+    test_mode = 1'b1;
+    drs_capture = 1'b1;
+    m.drs_captured.delete();
+    wait_cycles(4);
+    for (int i = 0; i < 8; i++) begin
+      reads.push_back(push_read(fresh_address(i % 4)));
+    end
+    foreach (reads[i]) begin
+      wait_accepted(reads[i], 500);
+    end
+    wait_cycles(200);
+    @(posedge clk);
+    drs_stall <= 1'b0;
+    wait_cycles(100);
+    zero_lines = 0;
+    foreach (m.drs_captured[i]) begin
+      if (m.drs_captured[i].data == '0 && m.drs_captured[i].tag == '0 && m.drs_captured[i].poison == 1'b0) begin
+        zero_lines++;
+      end
+    end
+
+    // at most the lines that the DRS skid took through the bypass before it filled keep other data
+    if (m.drs_captured.size() != reads.size() || zero_lines < reads.size() - 3) begin
+      fail($sformatf("cycle %0d scan capture: %0d DRS for %0d MemRd, %0d of them with the all-zero line, tag and poison that the read-return buffer's test bypass holds after its last write (expected at least %0d)",
+                     cycle, m.drs_captured.size(), reads.size(), zero_lines, reads.size() - 3));
+      foreach (m.drs_captured[i]) begin
+        note($sformatf("scan capture DRS %0d: tag %h poison %b data words 7 to 0 %h", i, m.drs_captured[i].tag,
+                       m.drs_captured[i].poison, m.drs_captured[i].data));
+      end
+    end else begin
+      note($sformatf("scan capture: %0d of %0d DRS carried the test bypass's all-zero line", zero_lines, reads.size()));
+    end
+    test_mode = 1'b0;
+    drs_capture = 1'b0;
+    foreach (reads[i]) begin
+      m.reads.delete(reads[i].tag);
+    end
+    core_reset(16);
+    wait_host_ready();
+  endtask
+
   task automatic run_control();
     logic [31:0] value;
     logic [63:0] data_out;
@@ -2911,6 +3120,12 @@ module merc_tb;
       end
     end
     set_ctrl(1, 1);
+    mixed_traffic(20);
+    traffic_on = 1;
+    wait_cycles(300);
+    traffic_on = 0;
+    wait_quiet();
+    scan_capture_case();
     mixed_traffic(20);
     traffic_on = 1;
     wait_cycles(300);
