@@ -9,7 +9,8 @@ LEVELS := merc_slice merc_top
 -include flow/post.mk
 -include model/model.mk
 
-.PHONY: help unit bench early ci check signoff xcheck ci-function ci-early ci-floorplan ci-placed
+.PHONY: help unit bench early ci check signoff xcheck ci-function ci-early ci-floorplan ci-placed \
+	signoff-merc_slice signoff-merc_top own-scan own-flat own-ir own-targets own-slew own-xcheck
 
 help:
 	@echo "make unit      unit benches of the leaf units"
@@ -54,3 +55,35 @@ ci-placed: $(BUILD)/merc_slice/scan_stitch.odb
 ci-early: $(BUILD)/merc_slice/scan_stitch.odb $(BUILD)/merc_top/synth/merc_top.v
 	signoff run signoff/merc_slice.toml --early $(BUILD)/merc_slice/scan_stitch.def --out $(BUILD)/signoff/early_slice
 	signoff run signoff/merc_top.toml --early $(BUILD)/merc_top/synth/merc_top.v --out $(BUILD)/signoff/early_top
+
+# Sign-off: every level from RTL to GDS, the sign-off command on the slice and then on the top, and the
+# project's own checks on the final layouts. Each step is a target, so that one failure leaves the rest.
+SIGNOFF_STEPS := signoff-merc_slice signoff-merc_top own-scan own-flat own-ir own-targets own-slew own-xcheck
+signoff:
+	LOG_DIR=$(BUILD)/signoff_steps bash scripts/run_checks.sh $(SIGNOFF_STEPS)
+
+signoff-merc_slice: route-merc_slice views-merc_slice
+	signoff run signoff/merc_slice.toml -j 4
+
+signoff-merc_top: route-merc_top
+	signoff run signoff/merc_top.toml -j 4
+
+own-scan: route-merc_slice route-merc_top
+	bash scripts/scan_shift.sh merc_slice $(BUILD)/scan/merc_slice $(BUILD)/merc_slice/final/merc_slice.v
+	bash scripts/scan_shift.sh merc_top $(BUILD)/scan/merc_top $(BUILD)/merc_top/final/merc_top.v \
+		$(BUILD)/merc_slice/final/merc_slice.v
+
+own-flat:
+	bash scripts/flat_timing.sh $(BUILD)/flat_timing
+
+own-ir:
+	python3 scripts/ir_maps.py $(BUILD)/ir --label current
+
+own-targets:
+	python3 scripts/targets.py
+
+own-slew:
+	bash scripts/clock_slew.sh $(BUILD)/clock_slew
+
+own-xcheck: route-merc_slice route-merc_top
+	bash scripts/xcheck.sh netlist

@@ -75,3 +75,25 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 
      - 
      - top_congestion.rst
+   * - slice-route-1
+     - slice
+     - 6f25aa2
+     - GDS, sign-off
+     - +57 (sign-off)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 0
+     - 0
+     - 13,542 (67%)
+     - slice_ir.rst
+   * - slice2
+     - slice
+     - this commit
+     - GDS, power and IR
+     - +13 (router)
+     - 0
+     - +10.4 (router)
+     - 0
+     - 0
+     - 
+     - slice_ir.rst

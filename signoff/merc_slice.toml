@@ -52,6 +52,28 @@ model = ["macros/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# test_mode is held for a whole test session and never moves while clk runs; in func it is left free
+# only so that the macro bypass paths of scan capture are timed
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "set once per test session, never moved while clk runs"
+
+# scan is stitched in the layout: the RTL has the scan ports, but its chains are not in the
+# synthesized netlist
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# bit 1 of each count: the slice corrects and reports at most one beat a cycle, and the port keeps the
+# width of the top's counter input, which adds a count of 0 to 2 beats
+[[allow]]
+what = "constant_output"
+names = ["csr_evt_ce[1]", "csr_evt_ue[1]"]
+reason = "the slice reports at most one beat a cycle of each kind; bit 1 stays 0"
+
 # the workload's steady window for power
 [power]
 from_ns = "workload_window_start_ns"

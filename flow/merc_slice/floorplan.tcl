@@ -53,6 +53,18 @@ set rows [expr {int(ceil($height / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space 0
 source $platform/openRoad/make_tracks.tcl
+
+# The first and last rows have their outer rail on the die edge, under the port pins, where the grid
+# drops its vias to the rails. Cells there were fed along the thin rails alone and dropped 24% of the
+# supply, so those two rows are removed.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # the top reads the band it was sized for from these lines

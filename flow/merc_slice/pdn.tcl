@@ -31,12 +31,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# macros take their supply from the M5 straps over them, through their M4 pins
+# Macros take their supply through their M4 pins from M5 straps over them. The core's M5 pitch left one
+# or two straps across each 8.4 um macro, and the macros dropped 0.95% (slice run slice2), so their own
+# grid has M5 straps at a fifth of the core's pitch, joined to the M6 straps above.
+set pdn_macro_m5_pitch 1.08
 set macro_masters [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
 }]]
 define_pdn_grid -name macros -macro -cells $macro_masters -halo $macro_halo -voltage_domains CORE
+add_pdn_stripe -grid macros -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing -pitch $pdn_macro_m5_pitch \
+  -offset $pdn_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
