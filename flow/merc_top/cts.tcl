@@ -1,0 +1,179 @@
+# Clock tree from the clk port over the top's registers, the buffer macros and the slices, then setup and hold repair
+# against the built tree
+source $::env(FLOW_DIR)/merc_top/settings.tcl
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/merc_top/timing.tcl
+
+set clock_port clk
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 40
+set clock_max_slew 60
+set macro_clock_pins {rclk wclk}
+set setup_margin 10
+# the slice's sign-off extraction read hold at the fast corner 3 to 4 ps below the router's own; the top keeps its margin
+set hold_margin 15
+
+# bump-free band along the south edge, and the free sites kept at each side of a clock cell there
+set band_height 40.0
+set band_clock_padding 2
+
+open_stage resize
+constrain_stage
+
+# The tree builder would put the buffer macros on a tree of their own, balanced apart from the registers. Their clock
+# pins leave the net here and join the register tree's nearest leaf net after it is built, so that the macros see the
+# latency of the registers that talk to them. The slices stay on the net: the tree builder balances each slice's clk
+# pin against the registers with the insertion delay that the slice's timing view gives.
+set block [ord::get_db_block]
+set macro_clock_iterms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_cells} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend macro_clock_iterms $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [llength $macro_clock_iterms] macro clock pins taken off the clock net"
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
+
+# leaf nets of the ungated tree: reached from the port through buffers alone, and driving register clock pins; a net
+# that drives only clock gates is a level above the registers behind them
+proc tree_leaf_nets {port} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "A"} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        set drives_registers 1
+      }
+    }
+    if {$drives_registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set leaf_drivers {}
+foreach net [tree_leaf_nets $clock_port] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaf_drivers [list $net {*}[[$iterm getInst] getLocation]]
+    }
+  }
+}
+foreach iterm $macro_clock_iterms {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaf_drivers {
+    lassign $leaf net lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "clock tree: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [um $best_distance]]
+}
+
+# every buffer, inverter and clock gate of the tree under the port
+proc tree_cells {port} {
+  set block [ord::get_db_block]
+  set cells {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getMTerm] eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([regexp {^(BUF|INV)} $master] && $pin eq "A") || ([string match ICG* $master] && $pin eq "CLK")} {
+        lappend cells $inst
+        lappend queue [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+# The port registers in the bump-free band draw their current sideways from the first bump row, so the clock cells
+# there keep free sites at both sides, which spreads them along the rows rather than letting them cluster
+set band_top [expr {[[$block getDieArea] yMin] + [dbu $band_height]}]
+set band_clock_cells {}
+foreach inst [tree_cells $clock_port] {
+  if {[lindex [$inst getLocation] 1] < $band_top} {
+    lappend band_clock_cells $inst
+  }
+}
+if {[llength $band_clock_cells]} {
+  set_placement_padding -instances [get_cells [lmap inst $band_clock_cells {$inst getName}]] -left $band_clock_padding \
+    -right $band_clock_padding
+}
+puts "clock tree: [llength $band_clock_cells] clock cells in the band below [format %.1f $band_height] um, $band_clock_padding free sites at each side"
+detailed_placement
+
+# band clock cells in the fullest 10 um square
+set bins {}
+foreach inst $band_clock_cells {
+  lassign [$inst getLocation] x y
+  dict incr bins "[expr {$x / [dbu 10]}] [expr {$y / [dbu 10]}]"
+}
+puts "clock tree: at most [tcl::mathfunc::max 0 {*}[dict values $bins]] band clock cells in one 10 um square"
+
+# port budgets count from the registers' mean clock arrival once the tree stands
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency
+report_clock_skew -include_internal_latency
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_cell} {
+    set pin [get_pins [$inst getName]/clk]
+    puts [format "clock tree: %s/clk reached at %.1f ps (latest) and %.1f ps (earliest)" [$inst getName] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+}
+report_stage clock_tree
+report_corners
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew -include_internal_latency
+report_stage repair
+report_corners
+
+save_stage cts
