@@ -88,7 +88,7 @@ without macros. Each row names its commit and, where one exists, its record in t
      - slice_ir.rst
    * - slice2
      - slice
-     - this commit
+     - 4a1408a
      - GDS, power and IR
      - +13 (router)
      - 0
@@ -97,3 +97,14 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0
      - 
      - slice_ir.rst
+   * - toppost
+     - top
+     - 6912985
+     - GDS (not clean)
+     - -263 (router)
+     - -3,804
+     - -13.1 (router, FF)
+     - 0
+     - 2,278
+     - 9,563
+     - top_route.rst

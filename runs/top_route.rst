@@ -1,0 +1,63 @@
+Top level: first route to GDS
+=============================
+
+Run toppost, commit 6912985 (the stage scripts), on the top re-synthesized from the RTL of commit
+9b8a7a3 with 45 scan chains, placed against the routed slice's views of 00:42. Layout took about
+11.5 minutes with four threads: placement 32 s, repair 28 s, clock tree 31 s, global route 57 s,
+detailed route 4 min 40 s, ECO 3 min 44 s, GDS 27 s. A second run gave a byte-identical DEF.
+
+.. list-table:: Timing by the router's own analysis, layout constraints
+   :header-rows: 1
+
+   * - Point
+     - Setup, SS (ps)
+     - Setup TNS (ps)
+     - Hold, FF (ps)
+     - Hold TNS (ps)
+   * - after the tree and repair
+     - -315
+     - -8,479
+     - -13.9
+     - -4,164
+   * - after global route and repair
+     - -408
+     - -24,921
+     - -51
+     - -50,195
+   * - after detailed route
+     - -263
+     - -4,140
+     - -13.1
+     - -3,630
+   * - final, after the ECO stage
+     - -263
+     - -3,804
+     - -13.1
+     - -3,666
+
+Global route ended with no overflow (tightest spot 113% of the adjusted capacity). Detailed route
+left 2,638 markers and the ECO stage 2,278. Sign-off's routing check on this DEF found no opens and
+no wires outside the die, but 2,619 router markers and 317 shorts. Its placement, grid and macros
+checks passed. Its slack and electrical checks could not run: extraction stops with ODB-0420,
+because every channel port shape is identical to the slice pin under it.
+
+On a copy of the DEF with the channel ports widened and the eight flush nets' wires removed (so
+those paths are timed without wire, which is optimistic), sign-off's slack check gave -55 ps of
+setup in func and bist at SS over 68 endpoints (-1.6 ns in total; 47 of them are slice 3's
+``rsp_data`` into the return registers, the rest channel inputs and an AXI-to-snoop path) and hold
+met by 15 ps. Its electrical check failed on the AXI clock root (644 ps of slew against 320, driven
+by the divider's ICGx1) and on ``u_slice3/ch_flush_req`` (26 fF against 23 fF).
+
+Causes found in the layout scripts, each the next fix:
+
+- The slice's north-face pins on M3 lie between the top's M4 tracks, and each M5 pin crosses a
+  single M6 track, so every access via lands on one track. Most markers sit there.
+- The channel port shapes coincide with the slice pins (the extraction stop) and the flush nets
+  short at the die edge.
+- The band's M8 straps are 3.2 um wide against the layer's 2.0 um maximum (7 markers).
+- The top's placement read the slice abstract written from the placed slice, not the routed
+  slice's views.
+- The clock tree reaches the registers at about 830 ps (950 ps after global route) and took 19,822
+  hold buffers; the 79 clock cells in the 40 um band are spread only loosely.
+
+Not run on this layout: drc, lvs, IR and the whole sign-off.
