@@ -488,13 +488,21 @@ exactly there, in a line along the slices' north faces, and not at the host pins
      - power mesh from the bumps
 
 VDD and VSS bumps alternate on a 50 um grid, none within 40 um of the south edge, where the package
-escapes the signals. On the 400 x 200 um estimate that is three rows of eight bumps (y = 75, 125
-and 175 um), 12 of each supply. The bumps are the top's only power sources. The densest flops, the
+escapes the signals. On the 482 x 241 um die that is 40 bumps, 20 of each supply, in rows at
+y = 75, 125, 175 and 225 um. The bumps are the top's only power sources. The densest flops, the
 channel and host port registers, sit in the bump-free band, and the CRC and ECC trees above them
 switch hard under the power virus. The M8 and M9 straps therefore widen over the band and the M7 to
 M6 vias are doubled there, and the clock buffers that feed those registers are spread rather than
 clustered. Straps there must cost neither timing nor routing, so the band's signal tracks on M5
 and M7 are counted before the straps widen.
+
+Inside the slice, M1 and M2 rails follow the rows, M5 straps run north to south at a 5.4 um pitch
+and the M6 straps (the slice's supply pins) east to west at the same pitch. The rows that would lie
+on the slice's north and south edges are left out: their outer rail would sit under the port pins,
+where no via reaches it, and cells there dropped 24% in the first sign-off run. The data macros take
+their supply through their M4 pins from M5 straps at 1.08 um over each macro, joined to M6. With
+both, the slice's static drop is 0.574% at the workload's power (see the run record on the slice's
+IR drop).
 
 Budgets
 -------
