@@ -15,10 +15,15 @@ SDC_merc_top ?= constraints/merc_top/func.sdc
 
 LAYOUT_STAGES := floorplan scan_swap macros pins pdn place scan_stitch
 LAYOUT_COMMON := $(wildcard flow/common/*.tcl)
-SLICE_VIEWS := $(BUILD)/merc_slice/merc_slice.lef $(BUILD)/merc_slice/merc_slice.lib
+
+# The top places and routes the slice by the views of its routed layout, which TOP_SLICE_VIEWS names the folder of:
+# the abstract and the slow corner's timing model
+TOP_SLICE_VIEWS ?= $(BUILD)/merc_slice/final
+TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/merc_slice.lef
+TOP_SLICE_LIB := $(TOP_SLICE_VIEWS)/merc_slice_SS.lib
 
 layout_env = FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST_$(1)) \
-	SDC=$(SDC_$(1)) SLICE_LEF=$(BUILD)/merc_slice/merc_slice.lef SLICE_LIB=$(BUILD)/merc_slice/merc_slice.lib
+	SDC=$(SDC_$(1)) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB)
 
 # stage rule: level, stage, what the stage reads beyond the stage before it
 define layout_stage
@@ -54,17 +59,19 @@ congestion-$(1): $(BUILD)/$(1)/scan_stitch.odb flow/common/congestion.tcl
 # picture of the placed level from its DEF
 picture-$(1): $(BUILD)/$(1)/scan_stitch.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-		SLICE_LEF=$(BUILD)/merc_slice/merc_slice.lef $(PICTURE) -exit flow/common/picture.tcl \
+		SLICE_LEF=$(TOP_SLICE_LEF) $(PICTURE) -exit flow/common/picture.tcl \
 		> $(BUILD)/$(1)/picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/picture.log; exit 1; }
 endef
 
 $(eval $(call layout_level,merc_slice,))
-$(eval $(call layout_level,merc_top,$(SLICE_VIEWS)))
+$(eval $(call layout_level,merc_top,$(TOP_SLICE_LEF) $(TOP_SLICE_LIB)))
 
-# the slice's outline, pins and timing as the top sees them, from its placed database
+# the placed slice's abstract, which the top's floorplan check reads for the slice's outline
+SLICE_VIEWS := $(BUILD)/merc_slice/merc_slice.lef $(BUILD)/merc_slice/merc_slice.lib
 $(SLICE_VIEWS) &: flow/merc_slice/abstract.tcl $(BUILD)/merc_slice/scan_stitch.odb
 	$(call layout_env,merc_slice) $(PNR) flow/merc_slice/abstract.tcl > $(BUILD)/merc_slice/abstract.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/merc_slice/abstract.log; exit 1; }
+check-floorplan-merc_top: $(SLICE_VIEWS)
 
 .PHONY: place check-floorplan
 place: place-merc_slice place-merc_top

@@ -79,18 +79,11 @@ route-merc_slice: $(SLICE_FINAL)/merc_slice.def $(SLICE_FINAL)/merc_slice.gds
 views-merc_slice: $(SLICE_FINAL_VIEWS)
 picture-route-merc_slice: $(BUILD)/merc_slice/merc_slice_route.png
 
-# The top's stages after the scan stitch time each slice by the views of its routed layout, one corner a file, and
-# merge its GDS. TOP_SLICE_VIEWS names the folder that holds them.
+# The top's stages after the scan stitch time each slice by the views of its routed layout (TOP_SLICE_VIEWS), one
+# corner a file, and merge its GDS
 SDC_LAYOUT_merc_top ?= constraints/merc_top/layout.sdc
-TOP_SLICE_VIEWS ?= $(SLICE_FINAL)
-TOP_SLICE_LEF := $(BUILD)/merc_top/slice_views/merc_slice.lef
 POST_VIEWS_merc_top = $(TOP_SLICE_LEF) $(foreach corner,SS FF,$(TOP_SLICE_VIEWS)/merc_slice_$(corner).lib)
-POST_ENV_merc_top = SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_VIEWS)/merc_slice_SS.lib
-
-# the top's copy of the slice's abstract, with its obstructions cleared over the pins on its edges
-$(TOP_SLICE_LEF): $(TOP_SLICE_VIEWS)/merc_slice.lef flow/merc_top/slice_lef.py
-	mkdir -p $(@D)
-	python3 flow/merc_top/slice_lef.py --reach M3 0.03 --spacing M3 0.018 --spacing M5 0.024 $< $@
+POST_ENV_merc_top = SLICE_VIEWS=$(TOP_SLICE_VIEWS)
 
 $(eval $(call post_stage,merc_top,resize,scan_stitch))
 $(eval $(call post_stage,merc_top,cts,resize))

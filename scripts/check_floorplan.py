@@ -348,7 +348,7 @@ def main():
     lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += [os.path.join(args.platform, "lef", f"{m}.lef") for m in ("fakeregfile_64x64", "fakeregfile_128x64")]
     if level == "merc_top":
-        lefs.append(os.path.join(args.build, "merc_slice", "merc_slice.lef"))
+        lefs.append(os.path.join(args.build, "merc_slice", "final", "merc_slice.lef"))
     macros = read_lef(lefs)
     design = read_def(def_path)
     die = design["die"]
@@ -504,10 +504,12 @@ def main():
         if [i for _, i in slices] != [0, 1, 2, 3]:
             check.miss("slices are not in order 0 to 3 from west to east")
         boxes = {i: box_of(components[f"u_slice{i}"], macros) for i in range(4)}
-        if max(abs(boxes[i][1] - die[1]) for i in range(4)) > 1e-3:
-            check.miss("slices do not stand on the south die edge")
+        # the slices stand just above the die edge, a track pitch or two, joined to the port pins by short wires
+        gap = max(abs(boxes[i][1] - die[1]) for i in range(4))
+        if gap > 0.5:
+            check.miss(f"slices stand {gap:.3f} um above the south die edge, over 0.5 um")
         else:
-            check.ok("slices stand on the south die edge")
+            check.ok(f"slices stand within {gap:.3f} um of the south die edge")
         band = die[3] - max(boxes[i][3] for i in range(4))
         plan = os.path.join(args.build, "merc_slice", "floorplan.log")
         derived = None

@@ -74,6 +74,9 @@ model = ["macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "merc_slice"
+lef = "build/merc_slice/final/merc_slice.lef"
+gds = "build/merc_slice/final/merc_slice.gds"
+lib = { slow = "build/merc_slice/final/merc_slice_SS.lib", typical = "build/merc_slice/final/merc_slice_TT.lib", fast = "build/merc_slice/final/merc_slice_FF.lib" }
 
 # the workload's steady window for power
 [power]

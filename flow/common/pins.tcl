@@ -52,8 +52,9 @@ proc ordered_ports {order patterns {exclude {}}} {
   return $names
 }
 
-# Spreads the pins evenly from start to end (um) along a die edge, taking the layers in turn
-proc place_pin_row {names edge start end layers} {
+# Spreads the pins evenly from start to end (um) along a die edge, taking the layers in turn; lengths gives a pin
+# length (um) for some layers, the rest take the router's default size
+proc place_pin_row {names edge start end layers {lengths {}}} {
   set die [[ord::get_db_block] getDieArea]
   set count [llength $names]
   if {$count == 0} {
@@ -70,7 +71,12 @@ proc place_pin_row {names edge start end layers} {
       east {set location [list [um [$die xMax]] $along]}
       west {set location [list [um [$die xMin]] $along]}
     }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set size {}
+    if {[dict exists $lengths $layer]} {
+      set width [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
+      set size [list -pin_size [list $width [dict get $lengths $layer]]]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary {*}$size
     incr index
   }
 }

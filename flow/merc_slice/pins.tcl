@@ -33,6 +33,11 @@ set order [netlist_port_order $::env(NETLIST) merc_slice]
 place_pin_row [ordered_ports $order $pin_south_ports] south $start $end $pin_south_layers
 # the north face takes the slice's whole width, which halves the pin density where the top's band wires turn down
 place_pin_row [ordered_ports $order {*} $pin_south_ports] north [expr {[um [$core xMin]] + $pin_edge_margin}] \
-  [expr {[um [$core xMax]] - $pin_edge_margin}] $pin_north_layers
+  [expr {[um [$core xMax]] - $pin_edge_margin}] $pin_north_layers $north_pin_lengths
+
+# M4 strip along the north face for the top's wires onto the M3 pins
+set die [$block getDieArea]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M4] [$die xMin] \
+  [expr {[$die yMax] - [dbu $north_access_depth]}] [$die xMax] [$die yMax]
 
 save_stage pins

@@ -21,16 +21,98 @@ report_worst_slack -min
 write_timing_model -corner $corner -library_name merc_slice_$corner [file join $final merc_slice_$corner.lib]
 
 if {$corner eq "SS"} {
-  # the slice routes no signal on its grid layer, so the top may route between its straps there
   set lef [file join $final merc_slice.lef]
   write_abstract_lef -bloat_occupied_layers $lef
   set file [open $lef]
   set text [read $file]
   close $file
+  regexp {SIZE ([-0-9.]+) BY ([-0-9.]+) ;} $text -> width height
+
+  # edge pins by layer
+  set edge_pins {}
+  foreach {- body} [regexp -all -inline {\n  PIN \S+\n(.*?)\n  END } $text] {
+    set layer {}
+    foreach line [split $body \n] {
+      regexp {LAYER (\S+) ;} $line -> layer
+      if {[regexp {RECT\s+([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ;} $line -> x1 y1 x2 y2] &&
+          ($y1 <= 0 || $y2 >= $height)} {
+        dict lappend edge_pins $layer [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+
+  # The bloated obstructions reach past the outline and cover the edge pins. Each is cut to the outline, with a notch
+  # over every edge pin of its layer, as wide at each side as the layer's spacing to wide metal, which the technology
+  # asks of obstructions. M4 stops short of the north face, where the slice leaves it to the top's wires onto the M3
+  # pins. The slice routes no signal on its grid layer, so the top may route between its straps there.
   set obstructions [string first "\n  OBS" $text]
-  set tail [string range $text $obstructions end]
-  regsub "\n *LAYER $pdn_pin_layer ;\n\[^\n\]*RECT\[^\n\]*;" $tail "" tail
-  set text [string range $text 0 [expr {$obstructions - 1}]]$tail
+  set body_end [string first "\n  END" $text $obstructions]
+  set lines {}
+  set layer {}
+  foreach line [split [string range $text $obstructions+1 $body_end-1] \n] {
+    if {[regexp {LAYER (\S+) ;} $line -> layer] || ![regexp {RECT\s+([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ;} $line \
+          -> x1 y1 x2 y2]} {
+      if {$layer ne $pdn_pin_layer} {
+        lappend lines $line
+      }
+      continue
+    }
+    if {$layer eq $pdn_pin_layer} {
+      continue
+    }
+    set x1 [expr {max($x1, 0.0)}]
+    set y1 [expr {max($y1, 0.0)}]
+    set x2 [expr {min($x2, $width)}]
+    set y2 [expr {min($y2, $height)}]
+    if {$layer eq "M4"} {
+      set y2 [expr {min($y2, $height - $north_access_depth)}]
+    }
+    set pins {}
+    if {[dict exists $edge_pins $layer]} {
+      foreach pin [dict get $edge_pins $layer] {
+        if {[lindex $pin 0] >= $x1 && [lindex $pin 2] <= $x2} {
+          lappend pins $pin
+        }
+      }
+    }
+    set bottom $y1
+    set top $y2
+    foreach pin $pins {
+      if {[lindex $pin 1] <= 0} {
+        set bottom [expr {max($bottom, [lindex $pin 3])}]
+      } else {
+        set top [expr {min($top, [lindex $pin 1])}]
+      }
+    }
+    set pieces [list [list $x1 $bottom $x2 $top]]
+    set margin [um [[[ord::get_db_tech] findLayer $layer] getSpacing [dbu 1.0] [dbu 1.0]]]
+    foreach face [list [list $top $y2 north] [list $y1 $bottom south]] {
+      lassign $face face_bottom face_top side
+      if {$face_top <= $face_bottom} {
+        continue
+      }
+      set x $x1
+      foreach pin [lsort -real -index 0 $pins] {
+        if {($side eq "north") != ([lindex $pin 3] >= $height)} {
+          continue
+        }
+        if {[lindex $pin 0] - $margin > $x} {
+          lappend pieces [list $x $face_bottom [expr {[lindex $pin 0] - $margin}] $face_top]
+        }
+        set x [expr {max($x, [lindex $pin 2] + $margin)}]
+      }
+      if {$x < $x2} {
+        lappend pieces [list $x $face_bottom $x2 $face_top]
+      }
+    }
+    foreach piece $pieces {
+      lassign $piece px1 py1 px2 py2
+      if {$px2 > $px1 && $py2 > $py1} {
+        lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" $px1 $py1 $px2 $py2]
+      }
+    }
+  }
+  set text "[string range $text 0 $obstructions][join $lines \n][string range $text $body_end end]"
   set file [open $lef w]
   puts -nonewline $file $text
   close $file

@@ -20,7 +20,7 @@ set core [$block getCoreArea]
 set slice_width [um [[[ord::get_db] findMaster $slice_cell] getWidth]]
 set slice_height [um [[[ord::get_db] findMaster $slice_cell] getHeight]]
 
-# slices stand on the south die edge, so that their channel pins meet the top's; slices 0 and 1 from the west edge, 2 and 3 to the east edge, each pair with its channel; x on a common step of
+# slices stand just above the south die edge, with their channel pins over the top's; slices 0 and 1 from the west edge, 2 and 3 to the east edge, each pair with its channel; x on a common step of
 # the site and the M3 and M5 tracks, so that the slices' pins stay on the top's tracks
 set west [um [$core xMin]]
 set east [um [$core xMax]]
@@ -29,7 +29,11 @@ set x1 [expr {floor(($x0 + $slice_width + $slice_channel) / $slice_grid) * $slic
 set x3 [expr {floor(($east - $slice_width) / $slice_grid) * $slice_grid}]
 set x2 [expr {ceil(($x3 - $slice_channel - $slice_width) / $slice_grid) * $slice_grid}]
 set slice_x [list $x0 $x1 $x2 $x3]
-set slice_y [um [[$block getDieArea] yMin]]
+# The gap below the slices lets the top join each channel port to the slice pin above it by a short M5 wire: a port
+# shape that lies inside the slice pin stops extraction (ODB-0420). It is a multiple of the M4 and M6 pitches, so that
+# the slices' north pins stay on the top's tracks.
+set slice_south_gap 0.192
+set slice_y [expr {[um [[$block getDieArea] yMin]] + $slice_south_gap}]
 # the slices stand below the core's south edge, where the macro placer refuses them, so they are set on the database
 foreach index {0 1 2 3} x $slice_x {
   set inst [$block findInst [format $slice_pattern $index]]

@@ -20,7 +20,9 @@ set pdn_m7_offset 2.0
 set pdn_m6_m7_cut_pitch 0.078
 set pdn_m8_m9_cut_pitch 0.114
 set pdn_strap_width 1.6
-set band_strap_width 3.2
+# M8 at its widest allowed strap
+set band_m8_width 2.0
+set band_m9_width 3.2
 set pdn_strap_spacing 2.4
 set pdn_m8_pitch 25.0
 set bump_pitch 50.0
@@ -85,11 +87,13 @@ add_pdn_connect -grid buffers -layers {M4 M5}
 pdngen
 
 # Bump-free band along the interface edge. The channel and host port registers sit there with no bump above them, so
-# their current comes sideways from the first bump row. In the band the M8 and M9 straps are twice as wide, M8 has a
-# pair between each of its pairs, and M7 a pair between each of its pairs over the slices and channels, which doubles
-# the M7 to M6 vias there. The centre column keeps its M7 pitch, since its M7 tracks carry the host pins.
+# their current comes sideways from the first bump row. In the band the M8 and M9 straps are wider (M8 at its widest
+# allowed strap), M8 has a pair between each of its pairs, and M7 a pair between each of its pairs over the slices and
+# channels, which doubles the M7 to M6 vias there. The centre column keeps its M7 pitch, since its M7 tracks carry the
+# host pins.
 set band_top [dbu $bump_keepout]
-set band_extra [dbu [expr {$band_strap_width - $pdn_strap_width}]]
+set band_extra [dict create M8 [dbu [expr {$band_m8_width - $pdn_strap_width}]] \
+  M9 [dbu [expr {$band_m9_width - $pdn_strap_width}]]]
 set m7_shift [dbu [expr {$pdn_m7_pitch / 2}]]
 set m8_shift [dbu [expr {$pdn_m8_pitch / 2}]]
 set centre_west [[[$block findInst [format $slice_pattern 1]] getBBox] xMax]
@@ -98,12 +102,13 @@ set band_boxes 0
 foreach name {VDD VSS} {
   set swire [lindex [[$block findNet $name] getSWires] 0]
   # the pair starts with VDD, so each strap widens away from its partner
-  set grow [expr {$name eq "VDD" ? -$band_extra : $band_extra}]
+  set sign [expr {$name eq "VDD" ? -1 : 1}]
   foreach box [$swire getWires] {
     if {[$box isVia]} {
       continue
     }
     set layer [$box getTechLayer]
+    set grow [expr {[dict exists $band_extra [$layer getName]] ? $sign * [dict get $band_extra [$layer getName]] : 0}]
     switch [$layer getName] {
       M9 {
         odb::dbSBox_create $swire $layer [expr {[$box xMin] + min(0, $grow)}] [$box yMin] \

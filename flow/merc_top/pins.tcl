@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set order [netlist_port_order $::env(NETLIST) merc_top]
 
-# each top channel port takes the x and the layer of the slice pin that it feeds, which stands on the die edge
+# each top channel port takes the x and the layer of the slice pin that it feeds, on the die edge below that pin
 foreach name [ordered_ports $order $pin_channel_ports] {
   regexp {^ch(\d)_(.*)$} $name -> index rest
   set iterm [[$block findInst [format $slice_pattern $index]] findITerm ch_$rest]
