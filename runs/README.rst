@@ -108,3 +108,14 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 2,278
      - 9,563
      - top_route.rst
+   * - topfix2
+     - top
+     - 9164d8e
+     - GDS (not clean)
+     - -112 (sign-off, SS)
+     - 
+     - -19 (sign-off, FF, outputs)
+     - 0
+     - 1,148
+     - 
+     - top_route.rst

@@ -61,3 +61,45 @@ Causes found in the layout scripts, each the next fix:
   hold buffers; the 79 clock cells in the 40 um band are spread only loosely.
 
 Not run on this layout: drc, lvs, IR and the whole sign-off.
+
+Second run: topfix2
+-------------------
+
+Commit 9164d8e, run topfix2: the top placed against the routed slice's abstract (obstructions cut
+to the outline, with notches at the wide-metal spacing that the technology LEF keeps from
+obstructions), the slice's north-face pins crossing three tracks of the layer above, the slices one
+track pitch above the die edge with each channel port wired to its slice pin, and the band's M8
+straps at the layer's 2.0 um maximum. A first try with notches at the minimum spacing gave 16,904
+markers, because the router keeps wide-metal spacing from obstructions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - toppost
+     - topfix2
+   * - router markers after the ECO stage
+     - 2,278
+     - 1,148 (516 after detailed route)
+   * - markers at the slices' north faces
+     - 1,882
+     - under 25
+   * - sign-off routing markers, shorts, opens
+     - 2,619, 317, 0
+     - 1,186, 239, 0
+   * - setup by the router's timing (SS)
+     - -263 ps
+     - -222 ps
+   * - sign-off slack
+     - extraction stopped (ODB-0420)
+     - 58 of 63 items; setup -112 ps at SS from ``u_reset.slice_rst_n[0]`` to ``u_slice0/rst_n``
+       (184 endpoints); output hold -19 ps at FF on channel outputs (556 of 2,036)
+   * - sign-off electrical
+     - extraction stopped
+     - 0 of 19 items; slew 0.717 ns at ``rebuffer25510/A`` and 0.708 ns on
+       ``u_slice3/ch_flush_req`` (limit 0.32 ns), 29.2 fF on that net (limit 23.04 fF)
+
+The remaining markers sit in the north band near x 320 to 346 um, y 220 to 237 um (the global
+router's tightest area) and at a VDD M4 shape near x 266.5 um; the ECO stage's repair added about
+630 of them. The next fixes are the slice reset's fan-out from one top register, hold on the channel
+output ports now that their wires are short, and the flush nets' drive. IR, DRC and LVS were not run.
