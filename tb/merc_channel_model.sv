@@ -8,6 +8,7 @@ module merc_channel_model (
   input  logic beat_gaps,
   input  logic rd_hold,
   input  logic check_reset_quiet,
+  input  logic judge,
 
   input  logic cmd_valid,
   output logic cmd_ready,
@@ -104,138 +105,147 @@ module merc_channel_model (
     end
     flush_done <= 1'b0;
 
-    // the engine's side of the valid/ready rules
-    if (last_cmd_valid === 1'b1 && last_cmd_ready !== 1'b1) begin
-      if (cmd_valid !== 1'b1 || cmd_write !== last_cmd_write || cmd_addr !== last_cmd_addr) begin
-        fail($sformatf("cycle %0d ch%0d_cmd: valid dropped or payload changed before the transfer", cycle, channel),
-             "channel cmd stability");
+    // nothing the engine offers counts until its reset has acted: no transfer is taken, no output judged
+    if (judge !== 1'b1) begin
+      last_cmd_valid = 1'b0;
+      last_wr_valid = 1'b0;
+      flush_wait = 0;
+      cmd_ready <= 1'b0;
+      wr_ready <= 1'b0;
+    end else begin
+      // the engine's side of the valid/ready rules
+      if (last_cmd_valid === 1'b1 && last_cmd_ready !== 1'b1) begin
+        if (cmd_valid !== 1'b1 || cmd_write !== last_cmd_write || cmd_addr !== last_cmd_addr) begin
+          fail($sformatf("cycle %0d ch%0d_cmd: valid dropped or payload changed before the transfer", cycle, channel),
+               "channel cmd stability");
+        end
       end
-    end
-    if (last_wr_valid === 1'b1 && last_wr_ready !== 1'b1) begin
-      if (wr_valid !== 1'b1 || wr_data !== last_wr_data) begin
-        fail($sformatf("cycle %0d ch%0d_wr: valid dropped or beat changed before the transfer", cycle, channel),
-             "channel wr stability");
+      if (last_wr_valid === 1'b1 && last_wr_ready !== 1'b1) begin
+        if (wr_valid !== 1'b1 || wr_data !== last_wr_data) begin
+          fail($sformatf("cycle %0d ch%0d_wr: valid dropped or beat changed before the transfer", cycle, channel),
+               "channel wr stability");
+        end
       end
-    end
-    if (cmd_valid === 1'b1 && $isunknown({cmd_write, cmd_addr})) begin
-      fail($sformatf("cycle %0d ch%0d_cmd: unknown payload while valid", cycle, channel));
-    end
-    if (check_reset_quiet && (cmd_valid === 1'b1 || wr_valid === 1'b1)) begin
-      fail($sformatf("cycle %0d ch%0d: cmd_valid %b wr_valid %b during core reset", cycle, channel, cmd_valid,
-                     wr_valid), "channel valid in reset");
-    end
-    if ((flush_req === 1'b1 || flush_ack === 1'b1) && cmd_valid === 1'b1) begin
-      fail($sformatf("cycle %0d ch%0d_cmd: command offered during the flush handshake (req %b ack %b)", cycle,
-                     channel, flush_req, flush_ack), "command in flush");
-    end
-    last_cmd_valid = cmd_valid;
-    last_cmd_ready = cmd_ready;
-    last_cmd_write = cmd_write;
-    last_cmd_addr = cmd_addr;
-    last_wr_valid = wr_valid;
-    last_wr_ready = wr_ready;
-    last_wr_data = wr_data;
+      if (cmd_valid === 1'b1 && $isunknown({cmd_write, cmd_addr})) begin
+        fail($sformatf("cycle %0d ch%0d_cmd: unknown payload while valid", cycle, channel));
+      end
+      if (check_reset_quiet && (cmd_valid === 1'b1 || wr_valid === 1'b1)) begin
+        fail($sformatf("cycle %0d ch%0d: cmd_valid %b wr_valid %b during core reset", cycle, channel, cmd_valid,
+                       wr_valid), "channel valid in reset");
+      end
+      if ((flush_req === 1'b1 || flush_ack === 1'b1) && cmd_valid === 1'b1) begin
+        fail($sformatf("cycle %0d ch%0d_cmd: command offered during the flush handshake (req %b ack %b)", cycle,
+                       channel, flush_req, flush_ack), "command in flush");
+      end
+      last_cmd_valid = cmd_valid;
+      last_cmd_ready = cmd_ready;
+      last_cmd_write = cmd_write;
+      last_cmd_addr = cmd_addr;
+      last_wr_valid = wr_valid;
+      last_wr_ready = wr_ready;
+      last_wr_data = wr_data;
 
-    // write beats, then commands, in arrival order
-    if (wr_valid === 1'b1 && wr_ready === 1'b1) begin
-      write_beats.push_back(wr_data);
-    end
-    while (write_addresses.size() > 0 && write_beats.size() >= 2) begin
-      logic [43:0] address;
-      logic [287:0] beat0;
-      logic [287:0] beat1;
-      address = write_addresses.pop_front();
-      beat0 = write_beats.pop_front();
-      beat1 = write_beats.pop_front();
-      writes_completed++;
-      channel_store.store(address, {beat1, beat0});
-      merc_model::model.channel_write_done(channel, address, beat0, beat1, cycle);
-      take_snapshots();
-    end
-    if (cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
-      if (cmd_write) begin
-        write_addresses.push_back(cmd_addr);
-        writes_commanded++;
-        if (channel_store.write_commands.exists(cmd_addr)) begin
-          channel_store.write_commands[cmd_addr]++;
-        end else begin
-          channel_store.write_commands[cmd_addr] = 1;
-        end
-        while (write_addresses.size() > 0 && write_beats.size() >= 2) begin
-          logic [43:0] address;
-          logic [287:0] beat0;
-          logic [287:0] beat1;
-          address = write_addresses.pop_front();
-          beat0 = write_beats.pop_front();
-          beat1 = write_beats.pop_front();
-          writes_completed++;
-          channel_store.store(address, {beat1, beat0});
-          merc_model::model.channel_write_done(channel, address, beat0, beat1, cycle);
-          take_snapshots();
-        end
-      end else begin
-        entry.address = cmd_addr;
-        entry.writes_before = writes_commanded;
-        entry.due = cycle + latency;
-        entry.ready = 0;
-        entry.line = '0;
-        reads.push_back(entry);
+      // write beats, then commands, in arrival order
+      if (wr_valid === 1'b1 && wr_ready === 1'b1) begin
+        write_beats.push_back(wr_data);
+      end
+      while (write_addresses.size() > 0 && write_beats.size() >= 2) begin
+        logic [43:0] address;
+        logic [287:0] beat0;
+        logic [287:0] beat1;
+        address = write_addresses.pop_front();
+        beat0 = write_beats.pop_front();
+        beat1 = write_beats.pop_front();
+        writes_completed++;
+        channel_store.store(address, {beat1, beat0});
+        merc_model::model.channel_write_done(channel, address, beat0, beat1, cycle);
         take_snapshots();
-        if (channel_store.read_commands.exists(cmd_addr)) begin
-          channel_store.read_commands[cmd_addr]++;
+      end
+      if (cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
+        if (cmd_write) begin
+          write_addresses.push_back(cmd_addr);
+          writes_commanded++;
+          if (channel_store.write_commands.exists(cmd_addr)) begin
+            channel_store.write_commands[cmd_addr]++;
+          end else begin
+            channel_store.write_commands[cmd_addr] = 1;
+          end
+          while (write_addresses.size() > 0 && write_beats.size() >= 2) begin
+            logic [43:0] address;
+            logic [287:0] beat0;
+            logic [287:0] beat1;
+            address = write_addresses.pop_front();
+            beat0 = write_beats.pop_front();
+            beat1 = write_beats.pop_front();
+            writes_completed++;
+            channel_store.store(address, {beat1, beat0});
+            merc_model::model.channel_write_done(channel, address, beat0, beat1, cycle);
+            take_snapshots();
+          end
         end else begin
-          channel_store.read_commands[cmd_addr] = 1;
+          entry.address = cmd_addr;
+          entry.writes_before = writes_commanded;
+          entry.due = cycle + latency;
+          entry.ready = 0;
+          entry.line = '0;
+          reads.push_back(entry);
+          take_snapshots();
+          if (channel_store.read_commands.exists(cmd_addr)) begin
+            channel_store.read_commands[cmd_addr]++;
+          end else begin
+            channel_store.read_commands[cmd_addr] = 1;
+          end
         end
       end
-    end
 
-    // read beats: beat 0 'latency' cycles after its command, beat 1 next (or later with gaps), reads in order;
-    // rd_hold keeps the next read back for as long as it is high
-    rd_valid <= 1'b0;
-    if (beat1_next) begin
-      if (!(beat_gaps && random.chance(30))) begin
+      // read beats: beat 0 'latency' cycles after its command, beat 1 next (or later with gaps), reads in order;
+      // rd_hold keeps the next read back for as long as it is high
+      rd_valid <= 1'b0;
+      if (beat1_next) begin
+        if (!(beat_gaps && random.chance(30))) begin
+          rd_valid <= 1'b1;
+          rd_data <= beat1_data;
+          beat1_next = 0;
+        end
+      end else if (rd_hold !== 1'b1 && reads.size() > 0 && reads[0].ready && cycle + 1 >= reads[0].due &&
+                   !(beat_gaps && random.chance(30))) begin
+        entry = reads.pop_front();
         rd_valid <= 1'b1;
-        rd_data <= beat1_data;
-        beat1_next = 0;
+        rd_data <= entry.line[287:0];
+        beat1_data = entry.line[575:288];
+        beat1_next = 1;
       end
-    end else if (rd_hold !== 1'b1 && reads.size() > 0 && reads[0].ready && cycle + 1 >= reads[0].due &&
-                 !(beat_gaps && random.chance(30))) begin
-      entry = reads.pop_front();
-      rd_valid <= 1'b1;
-      rd_data <= entry.line[287:0];
-      beat1_data = entry.line[575:288];
-      beat1_next = 1;
-    end
 
-    // flush handshake: old reads keep coming until ack; at ack every pending read and incomplete write is gone
-    if (flush_req === 1'b1 && flush_ack === 1'b0) begin
-      if (flush_wait == 0) begin
-        flush_delay = 20 + random.below(60);
-      end
-      flush_wait++;
-      if (flush_wait >= flush_delay) begin
-        reads.delete();
-        beat1_next = 0;
-        rd_valid <= 1'b0;
-        writes_completed = writes_completed + write_addresses.size();
-        writes_commanded = writes_completed;
-        write_addresses.delete();
-        write_beats.delete();
-        flush_ack <= 1'b1;
+      // flush handshake: old reads keep coming until ack; at ack every pending read and incomplete write is gone
+      if (flush_req === 1'b1 && flush_ack === 1'b0) begin
+        if (flush_wait == 0) begin
+          flush_delay = 20 + random.below(60);
+        end
+        flush_wait++;
+        if (flush_wait >= flush_delay) begin
+          reads.delete();
+          beat1_next = 0;
+          rd_valid <= 1'b0;
+          writes_completed = writes_completed + write_addresses.size();
+          writes_commanded = writes_completed;
+          write_addresses.delete();
+          write_beats.delete();
+          flush_ack <= 1'b1;
+          flush_wait = 0;
+        end
+      end else if (flush_req === 1'b0 && flush_ack === 1'b1) begin
+        flush_ack <= 1'b0;
+        flush_done <= 1'b1;
+      end else if (flush_req !== 1'b1) begin
         flush_wait = 0;
       end
-    end else if (flush_req === 1'b0 && flush_ack === 1'b1) begin
-      flush_ack <= 1'b0;
-      flush_done <= 1'b1;
-    end else if (flush_req !== 1'b1) begin
-      flush_wait = 0;
+      cmd_ready <= !cmd_stall;
+      wr_ready <= !wr_stall;
     end
 
     channel_store.pending_commands = write_addresses.size();
     channel_store.pending_beats = write_beats.size();
     channel_store.pending_reads = reads.size() + int'(beat1_next);
-    cmd_ready <= !cmd_stall;
-    wr_ready <= !wr_stall;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module merc_host_driver (
   input  logic bisnp_stall,
   input  logic abort,
   input  logic capture,
+  input  logic judge,
 
   output logic host_req_valid,
   input  logic host_req_ready,
@@ -126,90 +127,94 @@ module merc_host_driver (
       birsp_current = null;
     end
 
-    // S2M: a valid stays up with a stable payload until its transfer
-    if (last_drs_valid === 1'b1 && last_drs_ready !== 1'b1) begin
-      if (host_drs_valid !== 1'b1 || host_drs_tag !== last_drs_tag || host_drs_data !== last_drs_data ||
-          host_drs_poison !== last_drs_poison) begin
-        fail($sformatf("cycle %0d host_drs: valid dropped or payload changed before the transfer (tag %h)", cycle,
-                       last_drs_tag));
+    // S2M outputs are judged only once the engine's reset has acted
+    if (judge) begin
+      // a valid stays up with a stable payload until its transfer
+      if (last_drs_valid === 1'b1 && last_drs_ready !== 1'b1) begin
+        if (host_drs_valid !== 1'b1 || host_drs_tag !== last_drs_tag || host_drs_data !== last_drs_data ||
+            host_drs_poison !== last_drs_poison) begin
+          fail($sformatf("cycle %0d host_drs: valid dropped or payload changed before the transfer (tag %h)", cycle,
+                         last_drs_tag));
+        end
       end
-    end
-    if (last_ndr_valid === 1'b1 && last_ndr_ready !== 1'b1) begin
-      if (host_ndr_valid !== 1'b1 || host_ndr_tag !== last_ndr_tag || host_ndr_opcode !== last_ndr_opcode) begin
-        fail($sformatf("cycle %0d host_ndr: valid dropped or payload changed before the transfer (tag %h)", cycle,
-                       last_ndr_tag));
+      if (last_ndr_valid === 1'b1 && last_ndr_ready !== 1'b1) begin
+        if (host_ndr_valid !== 1'b1 || host_ndr_tag !== last_ndr_tag || host_ndr_opcode !== last_ndr_opcode) begin
+          fail($sformatf("cycle %0d host_ndr: valid dropped or payload changed before the transfer (tag %h)", cycle,
+                         last_ndr_tag));
+        end
       end
-    end
-    if (last_bisnp_valid === 1'b1 && last_bisnp_ready !== 1'b1) begin
-      if (host_bisnp_valid !== 1'b1 || host_bisnp_addr !== last_bisnp_addr || host_bisnp_id !== last_bisnp_id ||
-          host_bisnp_opcode !== last_bisnp_opcode) begin
-        fail($sformatf("cycle %0d host_bisnp: valid dropped or payload changed before the transfer", cycle));
+      if (last_bisnp_valid === 1'b1 && last_bisnp_ready !== 1'b1) begin
+        if (host_bisnp_valid !== 1'b1 || host_bisnp_addr !== last_bisnp_addr || host_bisnp_id !== last_bisnp_id ||
+            host_bisnp_opcode !== last_bisnp_opcode) begin
+          fail($sformatf("cycle %0d host_bisnp: valid dropped or payload changed before the transfer", cycle));
+        end
       end
-    end
 
-    if (host_drs_valid === 1'b1) begin
-      if ($isunknown({host_drs_tag, host_drs_poison})) begin
-        fail($sformatf("cycle %0d host_drs: unknown tag or poison while valid", cycle));
-      end else begin
-        if (!(last_drs_valid === 1'b1 && last_drs_ready !== 1'b1) && m.reads.exists(host_drs_tag)) begin
-          m.reads[host_drs_tag].first_valid = cycle;
-        end
-        if (host_drs_ready && capture) begin
-          drs_record record;
-          record = new();
-          record.tag = host_drs_tag;
-          record.data = host_drs_data;
-          record.poison = host_drs_poison;
-          record.cycle = cycle;
-          m.drs_captured.push_back(record);
-        end else if (host_drs_ready) begin
-          m.drs(host_drs_tag, host_drs_data, host_drs_poison, cycle);
-        end
-      end
-    end
-    if (host_ndr_valid === 1'b1) begin
-      if ($isunknown({host_ndr_tag, host_ndr_opcode})) begin
-        fail($sformatf("cycle %0d host_ndr: unknown tag or opcode while valid", cycle));
-      end else begin
-        if (!(last_ndr_valid === 1'b1 && last_ndr_ready !== 1'b1)) begin
-          m.ndr_valid(host_ndr_tag, host_ndr_opcode, cycle);
-          if (m.updates.exists(host_ndr_tag)) begin
-            m.updates[host_ndr_tag].first_valid = cycle;
+      if (host_drs_valid === 1'b1) begin
+        if ($isunknown({host_drs_tag, host_drs_poison})) begin
+          fail($sformatf("cycle %0d host_drs: unknown tag or poison while valid", cycle));
+        end else begin
+          if (!(last_drs_valid === 1'b1 && last_drs_ready !== 1'b1) && m.reads.exists(host_drs_tag)) begin
+            m.reads[host_drs_tag].first_valid = cycle;
+          end
+          if (host_drs_ready && capture) begin
+            drs_record record;
+            record = new();
+            record.tag = host_drs_tag;
+            record.data = host_drs_data;
+            record.poison = host_drs_poison;
+            record.cycle = cycle;
+            m.drs_captured.push_back(record);
+          end else if (host_drs_ready) begin
+            m.drs(host_drs_tag, host_drs_data, host_drs_poison, cycle);
           end
         end
-        if (host_ndr_ready) begin
-          m.ndr(host_ndr_tag, host_ndr_opcode, cycle);
+      end
+      if (host_ndr_valid === 1'b1) begin
+        if ($isunknown({host_ndr_tag, host_ndr_opcode})) begin
+          fail($sformatf("cycle %0d host_ndr: unknown tag or opcode while valid", cycle));
+        end else begin
+          if (!(last_ndr_valid === 1'b1 && last_ndr_ready !== 1'b1)) begin
+            m.ndr_valid(host_ndr_tag, host_ndr_opcode, cycle);
+            if (m.updates.exists(host_ndr_tag)) begin
+              m.updates[host_ndr_tag].first_valid = cycle;
+            end
+          end
+          if (host_ndr_ready) begin
+            m.ndr(host_ndr_tag, host_ndr_opcode, cycle);
+          end
         end
       end
-    end
-    if (host_bisnp_valid === 1'b1) begin
-      if ($isunknown({host_bisnp_addr, host_bisnp_id, host_bisnp_opcode})) begin
-        fail($sformatf("cycle %0d host_bisnp: unknown payload while valid", cycle));
-      end else if (host_bisnp_ready) begin
-        bisnp_event event_record;
-        event_record = new();
-        event_record.address = host_bisnp_addr;
-        event_record.id = host_bisnp_id;
-        event_record.opcode = host_bisnp_opcode;
-        event_record.cycle = cycle;
-        m.bisnp_seen.push_back(event_record);
-        if ($test$plusargs("trace_snoop")) begin
-          $display("TRACE cycle %0d BISnp addr %h id %0d opcode %b", cycle, host_bisnp_addr, host_bisnp_id,
-                   host_bisnp_opcode);
+      if (host_bisnp_valid === 1'b1) begin
+        if ($isunknown({host_bisnp_addr, host_bisnp_id, host_bisnp_opcode})) begin
+          fail($sformatf("cycle %0d host_bisnp: unknown payload while valid", cycle));
+        end else if (host_bisnp_ready) begin
+          bisnp_event event_record;
+          event_record = new();
+          event_record.address = host_bisnp_addr;
+          event_record.id = host_bisnp_id;
+          event_record.opcode = host_bisnp_opcode;
+          event_record.cycle = cycle;
+          m.bisnp_seen.push_back(event_record);
+          if ($test$plusargs("trace_snoop")) begin
+            $display("TRACE cycle %0d BISnp addr %h id %0d opcode %b", cycle, host_bisnp_addr, host_bisnp_id,
+                     host_bisnp_opcode);
+          end
         end
       end
+
     end
 
-    last_drs_valid = host_drs_valid;
+    last_drs_valid = judge && host_drs_valid;
     last_drs_ready = host_drs_ready;
     last_drs_tag = host_drs_tag;
     last_drs_data = host_drs_data;
     last_drs_poison = host_drs_poison;
-    last_ndr_valid = host_ndr_valid;
+    last_ndr_valid = judge && host_ndr_valid;
     last_ndr_ready = host_ndr_ready;
     last_ndr_tag = host_ndr_tag;
     last_ndr_opcode = host_ndr_opcode;
-    last_bisnp_valid = host_bisnp_valid;
+    last_bisnp_valid = judge && host_bisnp_valid;
     last_bisnp_ready = host_bisnp_ready;
     last_bisnp_addr = host_bisnp_addr;
     last_bisnp_id = host_bisnp_id;

@@ -130,6 +130,8 @@ module merc_tb;
   logic beat_gaps;
   logic rd_hold[4];
   logic reset_quiet;
+  logic reset_acted;
+  logic outputs_judged;
 
   merc_top dut (
     .clk(clk),
@@ -250,6 +252,7 @@ module merc_tb;
     .bisnp_stall(bisnp_stall),
     .abort(host_abort),
     .capture(drs_capture),
+    .judge(outputs_judged),
     .host_req_valid(host_req_valid),
     .host_req_ready(host_req_ready),
     .host_req_opcode(host_req_opcode),
@@ -292,6 +295,7 @@ module merc_tb;
       .beat_gaps(beat_gaps),
       .rd_hold(rd_hold[n]),
       .check_reset_quiet(reset_quiet),
+      .judge(outputs_judged),
       .cmd_valid(ch_cmd_valid[n]),
       .cmd_ready(ch_cmd_ready[n]),
       .cmd_write(ch_cmd_write[n]),
@@ -760,6 +764,18 @@ module merc_tb;
   localparam int QUIET_FROM = 4;
 
   assign reset_quiet = (rst_low_cycles >= QUIET_FROM);
+
+  // from a random start nothing the engine sends means anything until its first reset has acted
+  always @(posedge clk) begin
+    if (reset_quiet) begin
+      if (reset_acted !== 1'b1) begin
+        $asserton;
+      end
+      reset_acted <= 1'b1;
+    end
+  end
+
+  assign outputs_judged = reset_acted || reset_quiet;
 
   // host ports closed in core reset and until every channel reached step 3 of its flush handshake
   always @(posedge clk) begin
@@ -1727,6 +1743,59 @@ module merc_tb;
     wait_quiet(3000);
   endtask
 
+  // a snoop with flush in read-lane entry 'ahead' (reads held ahead of it take the lower entries): its line is
+  // written back, then a write with no byte enabled arrives before BIRsp; the line stays clean, so the snoop
+  // must complete at BIRsp with no second write-back
+  task automatic snoop_after_empty_write(int slice, int ahead);
+    logic [45:0] line;
+    host_request request;
+    host_request reads[$];
+    bisnp_event snoop;
+    birsp_request response;
+    logic [31:0] value;
+    int count;
+    int writes_before;
+    int waited;
+
+    line = fresh_address(slice);
+    snoop_done_count(count, value);
+    @(posedge clk);
+    rd_hold[slice] <= 1'b1;
+    request = push_write(line, random.line(), 64'h0000_0000_00FF_FF00);
+    wait_done(request, 300);
+    for (int i = 0; i < ahead; i++) begin
+      reads.push_back(push_read(fresh_address(slice)));
+    end
+    foreach (reads[i]) begin
+      wait_accepted(reads[i], 300);
+    end
+    wait_cycles(8);
+    writes_before = channel_writes_of(line);
+    post_snoop(line, BISNP_DATA, 1);
+    expect_bisnp(line, 4'd0, BISNP_DATA, snoop);
+    @(posedge clk);
+    rd_hold[slice] <= 1'b0;
+    waited = 0;
+    while (channel_writes_of(line) == writes_before && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (channel_writes_of(line) == writes_before) begin
+      fail($sformatf("cycle %0d: no write-back of line %h for the snoop with flush behind %0d reads", cycle, line,
+                     ahead));
+    end
+    wait_cycles(4);
+    request = push_write(line, random.line(), 64'h0);
+    wait_accepted(request, 300);
+    send_birsp(4'd0, 2'd0, response);
+    count++;
+    wait_snoop_count(count, value);
+    foreach (reads[i]) begin
+      wait_done(reads[i], 500);
+    end
+    wait_quiet(3000);
+  endtask
+
   task automatic run_snoops();
     logic [45:0] address;
     logic [45:0] targets[16];
@@ -1880,6 +1949,9 @@ module merc_tb;
       snoop_writeback_credit(2, ahead);
     end
     snoop_writeback_back_to_back(3);
+    for (int ahead = 0; ahead < RD_ENTRIES; ahead++) begin
+      snoop_after_empty_write(ahead % 4, ahead);
+    end
     snoop_done_count(done, value);
 
     // snoops with back-pressure on BISnp, under traffic
@@ -3133,7 +3205,9 @@ module merc_tb;
     wait_quiet();
   endtask
 
+  // the design's own assertions are left off until its first reset has acted
   initial begin
+    $assertoff;
     m = new();
     merc_model::model = m;
     seed = 1;
@@ -3154,7 +3228,35 @@ module merc_tb;
     x_check_tap = 0;
     rst_low_cycles = 0;
     axi_rst_low_cycles = 0;
+    reset_acted = 1'b0;
     flush_pending = 4'b1111;
+    flush_acked = 4'b0000;
+    measuring = 0;
+    req_stalls = 0;
+    rwd_stalls = 0;
+    read_count = 0;
+    write_count = 0;
+    traffic_kind = TRAFFIC_ROTATE;
+    traffic_pool = 0;
+    read_percent = 0;
+    write_percent = 0;
+    flush_percent = 0;
+    full_write_percent = 0;
+    poison_percent = 0;
+    hot_percent = 0;
+    auto_writeback_percent = 0;
+    birsp_delay_max = 0;
+    for (int n = 0; n < 4; n++) begin
+      read_order[n] = 0;
+      write_order[n] = 0;
+      req_stalls_by_slice[n] = 0;
+      rwd_stalls_by_slice[n] = 0;
+      most_reads_out[n] = 0;
+      most_updates_out[n] = 0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      hot_lines[i] = '0;
+    end
     $display("NOTE run %s, seed %0d", test_name, seed);
     model_self_test();
     if (test_name == "model") begin
