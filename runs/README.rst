@@ -119,3 +119,14 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 1,148
      - 
      - top_route.rst
+   * - slice-signoff-1
+     - slice
+     - 9b8a7a3 / 6f25aa2
+     - whole sign-off
+     - +42.6
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 (DRC pass)
+     - 11,356
+     - slice_signoff_1.rst
