@@ -4,9 +4,9 @@ SHELL := /bin/bash
 BUILD ?= build
 LEVELS := merc_slice merc_top
 
--include tools/tools.mk
--include flow/flow.mk
--include flow/post.mk
+include tools/tools.mk
+include flow/flow.mk
+include flow/post.mk
 -include model/model.mk
 
 .PHONY: help unit bench early ci check signoff xcheck ci-function ci-early ci-floorplan ci-placed \
