@@ -9,7 +9,7 @@ include flow/flow.mk
 include flow/post.mk
 -include model/model.mk
 
-.PHONY: help unit bench early ci check signoff xcheck ci-function ci-early ci-floorplan ci-placed \
+.PHONY: help unit bench early ci check signoff handoff xcheck ci-function ci-early ci-floorplan ci-placed \
 	signoff-merc_slice signoff-merc_top own-scan own-flat own-ir own-targets own-slew own-xcheck
 
 help:
@@ -87,3 +87,18 @@ own-slew:
 
 own-xcheck: route-merc_slice route-merc_top
 	bash scripts/xcheck.sh netlist
+
+# hand-off views of each level for chip integration: GDS, LEF, Liberty per corner, netlist, SDC by mode,
+# and the parasitics that the sign-off run extracted
+HANDOFF := $(BUILD)/handoff
+handoff: route-merc_slice views-merc_slice route-merc_top
+	mkdir -p $(HANDOFF)/merc_slice $(HANDOFF)/merc_top
+	cp $(BUILD)/merc_slice/final/merc_slice.{gds,lef,v,def} $(BUILD)/merc_slice/final/merc_slice_*.lib $(HANDOFF)/merc_slice/
+	cp $(BUILD)/merc_top/final/merc_top.{gds,v,def} $(HANDOFF)/merc_top/
+	cp -r constraints/merc_slice $(HANDOFF)/merc_slice/sdc
+	cp -r constraints/merc_top $(HANDOFF)/merc_top/sdc
+	for level in merc_slice merc_top; do \
+		ls $(BUILD)/signoff/$$level/parasitics/*.spef >/dev/null 2>&1 \
+			|| { echo "no parasitics for $$level: run its sign-off first"; exit 1; }; \
+		cp $(BUILD)/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/; \
+	done
