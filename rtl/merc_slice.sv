@@ -60,6 +60,7 @@ module merc_slice
   output logic csr_evt_crc,
   output logic csr_evt_poison,
   output logic idle,
+  output logic flushed,
 
   // channel port
   output logic ch_cmd_valid,
@@ -546,6 +547,7 @@ module merc_slice
     .ch_flush_req(ch_flush_req),
     .ch_flush_ack(ch_flush_ack),
     .open(channel_open),
+    .flushed(flushed),
     .fill_pick_valid(fill_pick_valid),
     .fill_pick_line(fill_pick_line),
     .fill_pick_take(fill_pick_take),

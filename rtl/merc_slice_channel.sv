@@ -18,6 +18,7 @@ module merc_slice_channel
   output logic ch_flush_req,
   input  logic ch_flush_ack,
   output logic open,
+  output logic flushed,
 
   // fill picks
   input  logic fill_pick_valid,
@@ -102,6 +103,16 @@ module merc_slice_channel
   end
 
   assign open = flush_state == FLUSH_OPEN;
+
+  // the handshake has ended with request and acknowledge both low; a register, so that the top reads it on the
+  // slice's north face rather than from the channel pins on the die's south edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flushed <= 1'b0;
+    end else begin
+      flushed <= open && !ack;
+    end
+  end
 
   // command register
   assign load = open && (!ch_cmd_valid || ch_cmd_ready);

@@ -230,20 +230,17 @@ module merc_top
   logic [SLICES-1:0] slice_bist_done;
   logic [SLICES-1:0] slice_bist_fail;
   logic [SLICE_MACROS-1:0] slice_bist_macro_fail [SLICES];
-  logic [SLICES-1:0] flush_req;
-  logic [SLICES-1:0] flush_ack;
+  logic [SLICES-1:0] slice_flushed;
   logic [SLICES-1:0] flush_done;
 
-  // a channel is flushed once its request and acknowledge are both low after the core reset; the
-  // request comes from a slice register that is high during the slice's reset
-  assign flush_req = {ch3_flush_req, ch2_flush_req, ch1_flush_req, ch0_flush_req};
-  assign flush_ack = {ch3_flush_ack, ch2_flush_ack, ch1_flush_ack, ch0_flush_ack};
-
+  // a channel is flushed once its request and acknowledge are both low after the core reset. The slice
+  // reports that from its own registers on its north face (low during its reset), so that the channel pins,
+  // which sit on the die's south edge, wire only to their slice
   always_ff @(posedge clk) begin
     if (!core_rst_n[RST_CONTROL]) begin
       flush_done <= '0;
     end else begin
-      flush_done <= flush_done | (~flush_req & ~flush_ack);
+      flush_done <= flush_done | slice_flushed;
     end
   end
 
@@ -850,6 +847,7 @@ module merc_top
     .csr_evt_crc(slice_evt_crc[0]),
     .csr_evt_poison(slice_evt_poison[0]),
     .idle(slice_idle[0]),
+    .flushed(slice_flushed[0]),
     .ch_cmd_valid(ch0_cmd_valid),
     .ch_cmd_ready(ch0_cmd_ready),
     .ch_cmd_write(ch0_cmd_write),
@@ -912,6 +910,7 @@ module merc_top
     .csr_evt_crc(slice_evt_crc[1]),
     .csr_evt_poison(slice_evt_poison[1]),
     .idle(slice_idle[1]),
+    .flushed(slice_flushed[1]),
     .ch_cmd_valid(ch1_cmd_valid),
     .ch_cmd_ready(ch1_cmd_ready),
     .ch_cmd_write(ch1_cmd_write),
@@ -974,6 +973,7 @@ module merc_top
     .csr_evt_crc(slice_evt_crc[2]),
     .csr_evt_poison(slice_evt_poison[2]),
     .idle(slice_idle[2]),
+    .flushed(slice_flushed[2]),
     .ch_cmd_valid(ch2_cmd_valid),
     .ch_cmd_ready(ch2_cmd_ready),
     .ch_cmd_write(ch2_cmd_write),
@@ -1036,6 +1036,7 @@ module merc_top
     .csr_evt_crc(slice_evt_crc[3]),
     .csr_evt_poison(slice_evt_poison[3]),
     .idle(slice_idle[3]),
+    .flushed(slice_flushed[3]),
     .ch_cmd_valid(ch3_cmd_valid),
     .ch_cmd_ready(ch3_cmd_ready),
     .ch_cmd_write(ch3_cmd_write),

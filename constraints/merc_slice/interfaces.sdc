@@ -28,7 +28,7 @@ set_input_delay {*}$core_outside -max [expr {$north_share * $core_period}] $nort
 set_input_delay {*}$core_outside -min 0 $north_in
 
 # read returns, completions, credits, events and BIST status to the top
-set north_out [get_ports {crd_* rsp_valid rsp_last rsp_data* rsp_index* rsp_tag* rsp_poison cpl_valid cpl_tag* cpl_opcode snp_done_* csr_evt_* idle bist_done bist_fail bist_macro_fail*}]
+set north_out [get_ports {crd_* rsp_valid rsp_last rsp_data* rsp_index* rsp_tag* rsp_poison cpl_valid cpl_tag* cpl_opcode snp_done_* csr_evt_* idle flushed bist_done bist_fail bist_macro_fail*}]
 set_output_delay {*}$core_outside -max [expr {$north_share * $core_period}] $north_out
 set_output_delay {*}$core_outside -min 0 $north_out
 

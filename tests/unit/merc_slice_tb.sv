@@ -43,6 +43,7 @@ module merc_slice_tb;
   logic csr_evt_crc;
   logic csr_evt_poison;
   logic idle;
+  logic flushed;
   logic ch_cmd_valid;
   logic ch_cmd_ready = 1;
   logic ch_cmd_write;
@@ -74,7 +75,7 @@ module merc_slice_tb;
     .snp_birsp_valid(snp_birsp_valid), .snp_birsp_id(snp_birsp_id), .snp_done_valid(snp_done_valid),
     .snp_done_id(snp_done_id),
     .csr_ecc_check(1'b1), .csr_crc_check(1'b1), .csr_evt_ce(csr_evt_ce), .csr_evt_ue(csr_evt_ue),
-    .csr_evt_crc(csr_evt_crc), .csr_evt_poison(csr_evt_poison), .idle(idle),
+    .csr_evt_crc(csr_evt_crc), .csr_evt_poison(csr_evt_poison), .idle(idle), .flushed(flushed),
     .ch_cmd_valid(ch_cmd_valid), .ch_cmd_ready(ch_cmd_ready), .ch_cmd_write(ch_cmd_write), .ch_cmd_addr(ch_cmd_addr),
     .ch_wr_valid(ch_wr_valid), .ch_wr_ready(ch_wr_ready), .ch_wr_data(ch_wr_data),
     .ch_rd_valid(ch_rd_valid), .ch_rd_data(ch_rd_data), .ch_flush_req(ch_flush_req), .ch_flush_ack(ch_flush_ack),
@@ -373,9 +374,12 @@ module merc_slice_tb;
 
     // reset, then the flush handshake
     repeat (16) @(negedge clk);
+    check(!flushed, "flushed low in reset");
     rst_n = 1;
     wait (!ch_flush_req);
+    check(!flushed, "flushed low until the acknowledge drops");
     idle_cycles(4);
+    check(flushed, "flushed once request and acknowledge are low");
 
     // case 1: full write then read, read after the write's completion hits with latency 4 and 5
     a = 44'h100;
