@@ -70,28 +70,53 @@ set leaf_drivers {}
 foreach net [tree_leaf_nets $clock_port] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lappend leaf_drivers [list $net {*}[[$iterm getInst] getLocation]]
+      lappend leaf_drivers [list [$iterm getInst] {*}[[$iterm getInst] getLocation]]
     }
   }
 }
+
+# Each macro gets a leaf buffer of its own, a copy of the nearest leaf driver fed from that driver's input net, so it
+# sits at the same depth of the tree. Hung on the leaf net itself, the macro's clock pins and the wire to them slowed
+# the edge at that leaf's registers past the clock-path slew limit.
+set macro_pins {}
 foreach iterm $macro_clock_iterms {
-  set box [$iterm getBBox]
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+set macro_count 0
+dict for {macro iterms} $macro_pins {
+  set box [[lindex $iterms 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
   foreach leaf $leaf_drivers {
-    lassign $leaf net lx ly
+    lassign $leaf driver lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock tree: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [um $best_distance]]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$macro_count]
+  set net [odb::dbNet_create $block clknet_macro_$macro_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  # beside the macro's clock pins, outside its west edge; detailed placement legalizes it
+  set macro_box [$macro getBBox]
+  $buffer setLocation [expr {[$macro_box xMin] - [dbu 2.0]}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s on its own leaf buffer %s, a copy of %s (%s), %.1f um away" [$macro getName] \
+    [$buffer getName] [$best getName] [[$best getMaster] getName] [um $best_distance]]
+  incr macro_count
 }
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+detailed_placement
 
 # port budgets count from the registers' mean clock arrival once the tree stands
 set ::clock_tree_built 1

@@ -46,6 +46,34 @@ foreach index {0 1 2 3} {
   puts "place: $members return band cells of slice $index above its face"
 }
 
+# Each slice's reset register stands in the band right above that slice's rst_n pin. The four copies are loaded
+# together from the synchronizer, and left free the placer put one far down the central gap, 400 um of wire from its
+# slice (top route of the first full pass: setup -112 ps at SS on the slice's reset).
+set reset_box 8.0
+foreach index {0 1 2 3} {
+  set slice [$block findInst [format $slice_pattern $index]]
+  set pin [[$slice findITerm rst_n] getBBox]
+  set face [$slice getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set bottom [expr {[$face yMax] + [dbu $north_face_keepout]}]
+  set left [expr {max([$face xMin], $x - [dbu [expr {$reset_box / 2}]])}]
+  set region [odb::dbRegion_create $block slice_reset$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $bottom [expr {$left + [dbu $reset_box]}] [expr {$bottom + [dbu $reset_box]}]
+  set group [odb::dbGroup_create $region slice_reset$index]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq "u_reset.slice_rst_n\[$index\]\$_DFF_P_"} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members != 1} {
+    error "place: slice $index's reset register not found"
+  }
+  puts "place: slice $index's reset register above its rst_n pin"
+}
+
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
