@@ -15,15 +15,35 @@ module fakeregfile_64x64 (
   reg fault;
   string pattern;
   string path;
+  string part;
+  int position;
+  int start;
+  bit found;
 
-  // +sram_fault=NAME holds bit 0 of word 1 at 1 in every instance whose path contains NAME
+  // +sram_fault=NAME holds bit 0 of word 1 at 1 in every instance whose path holds the dot-separated parts of NAME
+  // in order, each within one part of the path. A netlist keeps a flattened block's hierarchy in escaped names,
+  // which a flattening step may prefix (u_slice1.\u_u_buffer.u_valid_sram.u_macro for u_slice1.u_buffer.u_valid_sram).
   initial begin
     fault = 1'b0;
     path = $sformatf("%m");
     if ($value$plusargs("sram_fault=%s", pattern)) begin
-      for (int i = 0; i + pattern.len() <= path.len(); i++) begin
-        if (path.substr(i, i + pattern.len() - 1) == pattern) begin
-          fault = 1'b1;
+      fault = 1'b1;
+      position = 0;
+      start = 0;
+      for (int i = 0; i <= pattern.len(); i++) begin
+        if (i == pattern.len() || pattern[i] == "." ) begin
+          part = pattern.substr(start, i - 1);
+          found = 0;
+          for (int j = position; j + part.len() <= path.len() && !found; j++) begin
+            if (path.substr(j, j + part.len() - 1) == part) begin
+              found = 1;
+              position = j + part.len();
+            end
+          end
+          if (!found) begin
+            fault = 1'b0;
+          end
+          start = i + 1;
         end
       end
     end
