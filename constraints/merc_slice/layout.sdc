@@ -10,8 +10,10 @@ source [file join [file dirname [info script]] test.sdc]
 set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
-# Hold margin on the channel outputs. Each goes straight to a top pin with no top cell between, and the top's
-# port constraint counts from its own registers' mean clock arrival, which its tree sets after the slice's
-# registers by up to about 20 ps at the fast corner (top route of the first full pass: hold -19 ps on these
-# ports). Only the slice can add that delay, so its repair works to 40 ps of external hold here.
+# Hold margins on the channel ports. Each goes straight to a top pin with no top cell between, and the top's
+# port constraints count from its own registers' mean clock arrival, which differs from the slice's registers
+# by up to about 20 ps at the fast corner (top route of the first full pass: hold -19 ps on the outputs; the
+# next top layout: -5.6 ps on ch_rd_data inputs). Only the slice can add that delay, so its repair works to
+# 40 ps of external hold on the outputs and to inputs that may change 25 ps early.
 set_output_delay {*}$core_outside -min -40 $channel_out
+set_input_delay {*}$core_outside -min -25 $channel_in

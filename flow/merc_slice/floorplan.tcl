@@ -54,17 +54,25 @@ set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space 0
 source $platform/openRoad/make_tracks.tcl
 
-# The first and last rows have their outer rail on the die edge, under the port pins, where the grid
-# drops its vias to the rails. Cells there were fed along the thin rails alone and dropped 24% of the
-# supply, so those two rows are removed.
+# A row whose outer rail runs under the port pins or within a via pad's spacing of them gets no via
+# from the straps there, since the grid drops those that would meet a pin. Cells in such rows were fed
+# along the thin rails alone and dropped 24% of the supply (slice sign-off, on the first layout with the
+# rail on the die edge, and again on one with the rail 54 nm below the north pins), so every row within
+# the pins' depth and 0.3 um more of the north or south edge is removed.
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set edge_clearance 0.3
+set north_keepout [dbu [expr {[tcl::mathfunc::max {*}[dict values $north_pin_lengths]] + $edge_clearance}]]
+set south_keepout [dbu [expr {$south_pin_depth + $edge_clearance}]]
+set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+  if {[$box yMin] < [$die yMin] + $south_keepout || [$box yMax] > [$die yMax] - $north_keepout} {
     odb::dbRow_destroy $row
+    incr removed
   }
 }
+puts "floorplan: $removed rows near the north and south pins removed"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # the top reads the band it was sized for from these lines

@@ -16,6 +16,8 @@ set pdn_pin_layer M6
 # M4 reaches its M3 pins
 set north_pin_lengths {M3 0.180 M5 0.216}
 set north_access_depth 0.240
+# the channel pins' depth on the south face, the router's default M5 pin
+set south_pin_depth 0.084
 
 # keep-out around the macros
 set macro_halo 2.0
