@@ -7,7 +7,10 @@ source [file join [file dirname [info script]] interfaces.sdc]
 source [file join [file dirname [info script]] test.sdc]
 source [file join [file dirname [info script]] tap.sdc]
 
-# scan_en is driven on the shift clock. Timed as a synchronous input, it gets a buffer tree that reaches
-# every scan flop and clock gate within one core period
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports scan_en]
+# scan_en is held in every mode that sign-off times (0 in func and bist, 1 in shift) and changes only
+# between shift and capture. Layout gives it a buffer tree that reaches every scan flop and clock gate
+# within one core period of the registers' mean clock arrival. With 40% of the period taken outside,
+# as for a mission input, the divider's clock gate, which sits near the root of the tree, asked for
+# 330 ps that no mode needs (top layout after the first full pass).
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]

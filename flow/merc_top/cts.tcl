@@ -41,6 +41,12 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_clock_iterms] macro clock pins taken off the clock net"
 
+# The AXI divider's clock gate drives the AXI tree and, across the die, the forwarded clock pin axi_clk. A single-width
+# gate left 0.6 ns of slew on that net at SS (top sign-off after the first full pass), so it takes the four-wide cell,
+# and the pin gets a buffer of its own beside the gate once the tree stands.
+set axi_gate [$block findInst u_clk_div.u_gate.u_icg]
+$axi_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -max_slew $clock_max_slew
 
@@ -120,6 +126,19 @@ dict for {macro iterms} $macro_pins {
     [$buffer getName] [$best getName] [[$best getMaster] getName] [um $best_distance]]
   incr macro_count
 }
+set axi_port [$block findBTerm axi_clk]
+set axi_net [$axi_port getNet]
+set port_net [odb::dbNet_create $block axi_clk_pin]
+$port_net setSigType CLOCK
+$axi_port connect $port_net
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_axi_clk_pin]
+[$port_buffer findITerm A] connect $axi_net
+[$port_buffer findITerm Y] connect $port_net
+lassign [$axi_gate getLocation] gx gy
+$port_buffer setLocation $gx $gy
+$port_buffer setPlacementStatus PLACED
+puts "clock tree: axi_clk driven by [$port_buffer getName] beside the AXI clock gate"
+
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect

@@ -15,6 +15,47 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage routed
 report_corners
 
+# Hold buffers on a path that misses setup, where the endpoint keeps its hold margin at every corner without them. The
+# earlier stages' hold repair left up to six on some slice-to-band paths that met hold by 55 ps at FF with none, and
+# those paths then missed setup at SS (top sign-off after the first full pass: -29 ps on 18 return-band registers).
+proc spare_hold_buffers {margin} {
+  global corners
+  set spare {}
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    set chain {}
+    foreach point [get_property $end points] {
+      if {[regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> name]} {
+        lappend chain $name
+      }
+    }
+    if {![llength $chain]} {
+      continue
+    }
+    set endpoint [get_property $end endpoint]
+    set keeps 1
+    foreach corner $corners {
+      set min_end [find_timing_paths -path_delay min -corner $corner -to $endpoint]
+      set delay 0.0
+      set previous 0.0
+      foreach point [get_property $min_end points] {
+        set arrival [get_property $point arrival]
+        if {[regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> name] && $name in $chain} {
+          set delay [expr {$delay + $arrival - $previous}]
+        }
+        set previous $arrival
+      }
+      if {[get_property $min_end slack] - $delay < $margin} {
+        set keeps 0
+        break
+      }
+    }
+    if {$keeps} {
+      lappend spare {*}$chain
+    }
+  }
+  return [lsort -unique $spare]
+}
+
 # Nothing to mend leaves the routed database as it is. The timer's slacks are in seconds.
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -22,6 +63,11 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   # the fillers give way to the repair's cells, and come back once those are legal
   remove_fillers
   global_route -start_incremental
+  set spare [spare_hold_buffers $hold_margin]
+  puts "eco: [llength $spare] hold buffers on paths that miss setup are not needed for hold"
+  if {[llength $spare]} {
+    remove_buffers {*}$spare
+  }
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

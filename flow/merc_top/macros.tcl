@@ -63,6 +63,25 @@ foreach name $rrb {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# The buffer macros' pins are 24 nm wide M4 stubs at the pin edge, with the macro's M4 supply stripes 48 nm inside.
+# Where an M5 track crosses the stubs, the router drops onto them from M5, and the via's M4 enclosure breaks the end of
+# line and corner rules against the stripes: in the top route of the first full pass, the two columns placed so had
+# 590 of the 614 markers and the third column, with its stubs between M5 tracks, none. Each macro moves by less than
+# one M5 pitch so that its stubs lie midway between two tracks, where the router joins them on M4 from outside.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin - m5_step
+foreach name $rrb {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set stub [expr {[$inst getOrient] eq "MY" ? [$box xMax] - [dbu 0.024] : [$box xMin]}]
+  set shift [expr {($m5_step / 4) - (($stub - $m5_origin) % $m5_step)}]
+  lassign [$inst getLocation] lx ly
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$lx + $shift}] $ly
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %s moved %d nm so that its pin stubs lie between M5 tracks" $name $shift]
+}
+
 # keep-outs around the slices and macros
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

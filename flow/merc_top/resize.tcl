@@ -11,8 +11,55 @@ constrain_stage
 estimate_parasitics -placement
 report_stage scan_stitch
 
-# The ports are not buffered here: the channel ports run straight to the slices' own pins on the die edge, below
-# which the top has no rows, and the host ports meet their skid registers at the south end of the centre column
+# Every port that reaches logic other than a buffer gets a buffer of its own beside the pin. The channel ports are left
+# out: they run straight to the slices' own pins on the die edge, below which the top has no rows. The clock ports are
+# the tree's: clk and tck drive its root buffers, and axi_clk gets its buffer with the tree.
+proc buffer_bare_ports {cell skip} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $skip} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+      continue
+    }
+    set bare 0
+    foreach iterm $iterms {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master port_buffer_$name]
+    set port_net [odb::dbNet_create $block port_net_$name]
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "resize: $count ports buffered"
+}
+buffer_bare_ports BUFx4_ASAP7_75t_R {clk tck axi_clk}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+detailed_placement
+
 repair_design
 detailed_placement
 estimate_parasitics -placement
