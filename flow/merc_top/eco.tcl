@@ -4,7 +4,9 @@ source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/merc_top/timing.tcl
 
 set setup_margin 5
-set hold_margin 8
+# The router's hold at FF was within 3 ps of sign-off's; a wider margin put hundreds of hold buffers into the
+# crowded north band and left router markers there
+set hold_margin 2
 
 open_stage route
 set ::clock_tree_built 1
@@ -56,6 +58,13 @@ proc spare_hold_buffers {margin} {
   return [lsort -unique $spare]
 }
 
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
 # Nothing to mend leaves the routed database as it is. The timer's slacks are in seconds.
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -87,11 +96,24 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
 
   detailed_route -output_drc [file join $::env(BUILD_DIR) eco_drc.rpt] \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+  # An ECO that leaves more router markers than the route did is dropped, and the routed database stands
+  set markers [llength [regexp -all -inline {violation type:} [read_text [file join $::env(BUILD_DIR) eco_drc.rpt]]]]
+  set routed [llength [regexp -all -inline {violation type:} [read_text [file join $::env(BUILD_DIR) route_drc.rpt]]]]
+  puts "eco: $markers router markers after the ECO, $routed after the route"
+  set drop_eco [expr {$markers > $routed}]
 } else {
   puts "eco: setup met and hold over $hold_margin ps on the routed top; nothing changed"
 }
 
 save_stage eco
+if {[info exists drop_eco] && $drop_eco} {
+  foreach suffix {odb def} {
+    file copy -force [file join $::env(BUILD_DIR) route.$suffix] [file join $::env(BUILD_DIR) eco.$suffix]
+  }
+  puts "eco: the ECO is dropped; the routed database stands"
+  exit
+}
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_clock_skew
