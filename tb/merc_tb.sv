@@ -1390,12 +1390,46 @@ module merc_tb;
     end
   endtask
 
+  // Lines whose addresses differ from a buffered line in one bit, in each quarter of the line address. The
+  // buffered lines are the first written after reset, and every read must tell the written line from its
+  // neighbours while the buffer holds it. The write port is not stalled here, because the channel model
+  // returns no read commanded after a write whose beats are still missing.
+  task automatic lookup_aliases();
+    logic [45:0] lines[$];
+    logic [45:0] address;
+    host_request writes[$];
+    host_request reads[$];
+
+    for (int i = 0; i < 8; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        address = {44'h5_5000_0000 + 44'(i), 2'(s)};
+        lines.push_back(address);
+        writes.push_back(push_write(address, random.line(), (i % 2) ? ALL_BYTES : partial_enables()));
+      end
+    end
+    foreach (writes[i]) begin
+      wait_done(writes[i], 1000);
+    end
+    foreach (lines[i]) begin
+      reads.push_back(push_read(lines[i]));
+      for (int position = 5; position < LINE_ADDR_W; position += 11) begin
+        reads.push_back(push_read(lines[i] ^ (46'd1 << (position + 2))));
+      end
+    end
+    foreach (reads[i]) begin
+      wait_done(reads[i], 3000);
+    end
+    wait_quiet();
+  endtask
+
   task automatic run_errors();
     logic [45:0] address;
     logic [575:0] line;
     host_request request;
     host_request requests[$];
     logic [45:0] addresses[$];
+
+    lookup_aliases();
 
     // single and double flips on every bit of both beats
     for (int beat = 0; beat < 2; beat++) begin
@@ -1796,6 +1830,116 @@ module merc_tb;
     wait_quiet(3000);
   endtask
 
+  // the next BISnp, which must be for this line
+  task automatic next_bisnp(logic [45:0] address, output bisnp_event snoop);
+    int waited;
+    waited = 0;
+    snoop = null;
+    while (m.bisnp_seen.size() == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (m.bisnp_seen.size() == 0) begin
+      fail($sformatf("cycle %0d: no BISnp for the snoop posted to line %h", cycle, address));
+      return;
+    end
+    snoop = m.bisnp_seen.pop_front();
+    if (snoop.address !== address) begin
+      fail($sformatf("cycle %0d host_bisnp: addr %h id %0d, expected addr %h", cycle, snoop.address, snoop.id,
+                     address));
+    end
+  endtask
+
+  // A snoop with flush that reaches the slice together with a MemWr to its line must still wait for that
+  // write on the channel. The slice's read lane is full (reads held at the channel below 'entry', snoops
+  // above it), so the snoop waits in the tracker until the host answers the snoop in 'entry'; the cycle in
+  // which it reaches the slice then follows that BIRsp, and the MemWr is swept over the cycles around it.
+  task automatic snoop_races_write(int slice, int entry, int first_offset, int last_offset);
+    host_request reads[$];
+    host_request write;
+    bisnp_event snoop;
+    bisnp_event tails[$];
+    bisnp_event tail;
+    birsp_request response;
+    birsp_request release_response;
+    logic [45:0] line;
+    logic [45:0] holder_line;
+    logic [31:0] value;
+    int count;
+    int need;
+    longint start;
+
+    snoop_done_count(count, value);
+    @(posedge clk);
+    rd_hold[slice] <= 1'b1;
+    wr_stall[slice] <= 1'b1;
+    for (int i = 0; i < entry; i++) begin
+      reads.push_back(push_read(fresh_address(slice)));
+    end
+    foreach (reads[i]) begin
+      wait_accepted(reads[i], 500);
+    end
+    wait_cycles(8);
+    holder_line = fresh_address(slice);
+    post_snoop(holder_line, BISNP_DATA, 0);
+    next_bisnp(holder_line, snoop);
+    for (int i = entry + 1; i < RD_ENTRIES; i++) begin
+      line = fresh_address(slice);
+      post_snoop(line, BISNP_DATA, 0);
+      next_bisnp(line, tail);
+      tails.push_back(tail);
+    end
+
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      line = fresh_address(slice);
+      post_snoop(line, BISNP_INV, 1);
+      wait_cycles(4);
+      start = cycle + 4;
+      release_response = new();
+      release_response.id = snoop.id;
+      release_response.opcode = 2'd0;
+      release_response.not_before = start;
+      m.birsp_queue.push_back(release_response);
+      write = push_write(line, random.line(), ALL_BYTES, 0, start + offset);
+      next_bisnp(line, snoop);
+      wait_accepted(write, 300);
+      send_birsp(snoop.id, 2'd3, response);
+      count++;
+      snoop_count_stays(count, 120, $sformatf("the write-back of line %h, written %0d cycles after the BIRsp that let its snoop into read-lane entry %0d, is held at ch%0d_wr",
+                                              line, write.accepted - release_response.accepted, entry, slice));
+      @(posedge clk);
+      wr_stall[slice] <= 1'b0;
+      count++;
+      wait_snoop_count(count, value);
+      need = m.lines[line].writes.size();
+      if (m.lines[line].written_by(cycle) < need) begin
+        fail($sformatf("cycle %0d: snoop with flush of line %h completed before a channel write of its %0d writes",
+                       cycle, line, need));
+      end
+      wait_done(write, 300);
+      @(posedge clk);
+      wr_stall[slice] <= 1'b1;
+      if (offset < last_offset) begin
+        holder_line = fresh_address(slice);
+        post_snoop(holder_line, BISNP_DATA, 0);
+        next_bisnp(holder_line, snoop);
+      end
+    end
+
+    @(posedge clk);
+    wr_stall[slice] <= 1'b0;
+    rd_hold[slice] <= 1'b0;
+    foreach (tails[i]) begin
+      send_birsp(tails[i].id, 2'd0, response);
+      count++;
+    end
+    wait_snoop_count(count, value);
+    foreach (reads[i]) begin
+      wait_done(reads[i], 500);
+    end
+    wait_quiet(3000);
+  endtask
+
   task automatic run_snoops();
     logic [45:0] address;
     logic [45:0] targets[16];
@@ -1952,6 +2096,8 @@ module merc_tb;
     for (int ahead = 0; ahead < RD_ENTRIES; ahead++) begin
       snoop_after_empty_write(ahead % 4, ahead);
     end
+    snoop_races_write(0, 12, 0, 19);
+    snoop_races_write(2, 5, 4, 15);
     snoop_done_count(done, value);
 
     // snoops with back-pressure on BISnp, under traffic

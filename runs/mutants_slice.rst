@@ -1,0 +1,144 @@
+Mutant draw on the slice: survivors answered at the ports
+=========================================================
+
+The slice's mutant check draws 30 mutants over all its modules and 20 more in control logic, and runs the
+top-level testbench on each (the slice stands there as ``dut.u_slice0`` to ``dut.u_slice3``). The draw was
+rerun after the slice gained its ``flushed`` output, from the project's root:
+
+.. code-block:: text
+
+   signoff run signoff/merc_slice.toml --only lock,design,bench,mutants -j 4 --out build/mut_h/run1
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 374 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+The control draw caught 16 of 20 (80%, against 70%) and passed. The six survivors of the main draw were
+numbers 1, 6, 7, 17, 20 and 22. An earlier draw had also left the r_dirty update of read-lane entry 12
+(``hit_snapshot[12]`` stuck at 0); in this draw it is number 26 and the snoops run catches it, through the
+snoop with an empty MemWr before its BIRsp.
+
+Survivors and what they change
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Mutant
+     - What changes at the ports
+     - Answer
+   * - 7
+     - ``merc_slice_matrix.sv:42``, bit 1 of the constant in ``rd_slot == RD_W'(k)`` inverted for k = 12
+     - Row 12 is compared with slot 14, which does not exist, so a request in read-lane entry 12 never
+       gets its row. A snoop with flush there does not wait for a MemWr to its line that reaches the slice
+       in the same cycle, and completes before that write is on the channel. The specification (Snoops)
+       requires every MemWr accepted before the BIRsp to be in the line written to the channel.
+     - New case in the snoops run (below). Caught.
+   * - 20
+     - ``merc_slice_directory.sv``, bit 4 of the write address of ``rd_early`` inverted (line 4 writes
+       line 20's entry)
+     - The read lane's compare of buffer line 4 keeps its start value in address bits [32:22]. From the
+       all-ones start of the draw, a read of a line that differs from line 4's address only in those bits
+       hits line 4 and returns its data. From zeros, a read of line 4's own address misses and reads the
+       channel.
+     - New case at the start of the errors run (below). Caught.
+   * - 1
+     - ``merc_slice_writeback.sv:107``, ``out_valid && !out_second`` stuck at 1 in ``out_first_taken``
+     - The output beat register also loads when ``ch_wr_ready`` is high and no beat 0 is waiting, so
+       ``chN_wr_data`` changes only in cycles where ``chN_wr_valid`` is low or beat 1 has just been taken.
+       Every offered beat and every transfer are unchanged. The specification (Handshakes) holds the
+       payload stable only while valid is high, so no port check can see it.
+     - None: not visible.
+   * - 6
+     - ``merc_sram_64x64.sv:40``, ``bist_re`` stuck at 1 in data macro 4's read enable
+     - The macro reads in every BIST cycle. The March C- controller compares read data only in the cycle
+       after its own read, and that read is unchanged (a read and a write of one word in one cycle return
+       the old word). Functional reads after the next core reset load new data before it is used.
+     - None: only extra macro reads, no effect on data, ``bist_fail`` or the fail bits.
+   * - 17
+     - ``merc_slice_buffer.sv:58``, ``bytes != 8'd0`` stuck at 1 in data macro 7's write enable
+     - The macro is written with an all-zero bit mask when a merge enables no byte of it, which changes
+       no stored bit. The test bypass register takes the write data every cycle either way.
+     - None: not visible.
+   * - 22
+     - ``merc_slice_entries.sv:538``, bit 49 of ``referenced`` stuck at 1
+     - Buffer line 49, once used, is never evicted, and it never counts as a busy line without an entry
+       in the retirement hold. The first only changes which clean line a miss evicts, which the
+       specification leaves to the design. The second could matter only when a miss finds no free line,
+       and the retirement hold keeps a margin of six lines for the two-cycle-old count, so losing one line
+       was not reached by any run, including the all-channel stalls.
+     - None: not reached. A stress case with every line busy was not written.
+
+New cases
+---------
+
+``snoop_races_write`` (snoops run) fills the read lane of one slice: reads held at the channel below the
+chosen entry, a snoop without flush in that entry, and snoops above it. A snoop with flush posted next
+waits in the tracker for a credit. The host then answers the snoop in the chosen entry and sends a full
+MemWr to the new snoop's line a swept number of cycles later, so that in one step of the sweep the two
+reach the slice in the same cycle. With the channel's write port stalled the snoop's count must not move
+for 120 cycles after its BIRsp, and after the stall it must complete with the write on the channel. It
+runs for entry 12 of slice 0 (offsets 0 to 19) and entry 5 of slice 2 (offsets 4 to 15). On mutant 7 it
+fails at the matching offset:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 10220: SNP_DONE count 61, expected 60 while the write-back of line 0020000003c8,
+   written 7 cycles after the BIRsp that let its snoop into read-lane entry 12, is held at ch0_wr
+
+``lookup_aliases`` (errors run, first after reset) writes eight fresh lines in each slice, half of them
+partially, so that they take buffer lines 0 to 7, and then reads each line and four lines that differ from
+it in one address bit (bits 5, 16, 27 and 38 of the 44-bit channel address, one in each quarter). The
+reference model checks every read. A first version stalled the channel's write port to keep the lines
+dirty, and hung on the unmodified RTL, because the channel model returns no read commanded after a write
+whose beats are missing. The stall was taken out.
+
+Neither case changes the run list: the bench already has twelve runs, the most that the check allows.
+
+After
+-----
+
+.. code-block:: text
+
+   signoff run signoff/merc_slice.toml --only lock,design,bench,mutants -j 4 --out build/mut_h/run2
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 137 s
+   FAIL  mutants      2 of 3 items passed, 425 s
+           fail pending/all: nothing fails under the pending row merc_slice:mutants:all: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (run1)
+     - After (run2)
+     - Bar
+   * - all modules
+     - 24 of 30 (80%)
+     - 26 of 30 (86.7%)
+     - 85%
+   * - control logic
+     - 16 of 20 (80%)
+     - 16 of 20 (80%)
+     - 70%
+
+Both draws now pass. The only failure left is the pending row for the slice's mutants, which must now be
+removed from the pending list. Mutant 20 fails the errors run in its first alias reads:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 353 host_drs tag 0053 line 001560000010 (read accepted 333): data/poison match no
+   allowed prefix k in [0,0] (matches k=-1)
+
+Survivors 1, 6, 17 and 22 remain, for the reasons in the table above. The control draw's survivors (93,
+103, 104 and 105) were not worked on. The mutant runs start the design from all ones, so case 20's other
+polarity (a miss on line 4's own address) was not run. Gate-level simulation was not rerun.
+
+The top's bench (``signoff run signoff/merc_top.toml --only lock,design,bench --out build/mut_h/bench``)
+passes all twelve runs, and the slice's coverage check (``signoff run signoff/merc_slice.toml --only
+lock,design,bench,coverage --out build/mut_h/cov``) passes with 619 of 619 lines (100%) and 279 of 280
+branches (99.6%). The branch not reached is the else arm at ``merc_slice_channel.sv:88``.
