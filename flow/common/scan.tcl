@@ -369,10 +369,24 @@ proc buffer_scan_enable {port leaf_fanout leaf_buffer trunk_buffer root_buffer t
       }
     }
   }
+  # Every scan flop's SE, and the SE of each clock gate that synthesis inferred, which it tied low: in shift those
+  # gates must pass the clock whatever their enable, or the flops behind them hold their state and break the chain
   set loads {}
+  set ties {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
       lappend loads [$inst findITerm SE]
+    } elseif {[string match ICG* $master]} {
+      set se [$inst findITerm SE]
+      set net [$se getNet]
+      set driver [expr {$net eq "NULL" ? "" : [output_iterm $net]}]
+      if {$driver ne "" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        lappend loads $se
+        lappend ties [$driver getInst]
+      } elseif {$net eq "NULL" || ([llength [$net getBTerms]] == 0 && $driver eq "")} {
+        lappend loads $se
+      }
     }
   }
 
@@ -440,6 +454,17 @@ proc buffer_scan_enable {port leaf_fanout leaf_buffer trunk_buffer root_buffer t
   [$root findITerm A] connect $enable
   [$root findITerm Y] connect $root_net
   place_at $root {*}[centroid $trunks]
+
+  set gate_ties 0
+  foreach tie [lsort -unique $ties] {
+    set net [[$tie findITerm L] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr gate_ties
+    }
+  }
+  puts "scan enable: [llength $ties] clock gates' SE taken off their tie cells, $gate_ties tie cells removed"
 
   set removed 0
   foreach buffer [lreverse $old_buffers] {
