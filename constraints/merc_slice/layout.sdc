@@ -17,3 +17,6 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # 40 ps of external hold on the outputs and to inputs that may change 25 ps early.
 set_output_delay {*}$core_outside -min -40 $channel_out
 set_input_delay {*}$core_outside -min -25 $channel_in
+# and the channel inputs' setup 30 ps inside their budget, since the top can't buffer those nets either
+# (top sign-off on the layout after the port buffers: setup -9.7 ps at SS from ch0_wr_ready into the slice)
+set_input_delay {*}$core_outside -max [expr {$channel_share * $core_period + 30}] $channel_in
