@@ -78,6 +78,12 @@ lef = "build/merc_slice/final/merc_slice.lef"
 gds = "build/merc_slice/final/merc_slice.gds"
 lib = { slow = "build/merc_slice/final/merc_slice_SS.lib", typical = "build/merc_slice/final/merc_slice_TT.lib", fast = "build/merc_slice/final/merc_slice_FF.lib" }
 
+# AXI4-Lite registers are 32 bits at word addresses (interface specification, control registers)
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is 32 bits at a word address, so the two low address bits are ignored"
+
 # the workload's steady window for power
 [power]
 from_ns = "workload_window_start_ns"

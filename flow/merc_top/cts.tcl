@@ -126,14 +126,18 @@ dict for {macro iterms} $macro_pins {
     [$buffer getName] [$best getName] [[$best getMaster] getName] [um $best_distance]]
   incr macro_count
 }
+# the pin keeps its net, whose name is the port's; the gate and the tree move to a net of their own
 set axi_port [$block findBTerm axi_clk]
 set axi_net [$axi_port getNet]
-set port_net [odb::dbNet_create $block axi_clk_pin]
-$port_net setSigType CLOCK
-$axi_port connect $port_net
+set gate_net [odb::dbNet_create $block clk_axi_gated]
+$gate_net setSigType CLOCK
+foreach iterm [$axi_net getITerms] {
+  $iterm disconnect
+  $iterm connect $gate_net
+}
 set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_axi_clk_pin]
-[$port_buffer findITerm A] connect $axi_net
-[$port_buffer findITerm Y] connect $port_net
+[$port_buffer findITerm A] connect $gate_net
+[$port_buffer findITerm Y] connect $axi_net
 lassign [$axi_gate getLocation] gx gy
 $port_buffer setLocation $gx $gy
 $port_buffer setPlacementStatus PLACED

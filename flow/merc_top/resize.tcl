@@ -36,16 +36,20 @@ proc buffer_bare_ports {cell skip} {
     if {!$bare} {
       continue
     }
+    # the port keeps its net, whose name is the port's; the logic moves to a new net behind the buffer
     set name [string map {[ _ ] _} [$bterm getName]]
     set buffer [odb::dbInst_create $block $master port_buffer_$name]
-    set port_net [odb::dbNet_create $block port_net_$name]
-    $bterm connect $port_net
+    set inner [odb::dbNet_create $block port_inner_$name]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
-    } else {
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
