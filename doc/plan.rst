@@ -437,6 +437,11 @@ run on the 55,000-cell slice netlist (ENTRIES = 20) and the 33,500-cell top netl
      - 177 (clock, resets, AXI4-Lite, test, TAP) above slice 3
      - about 10 um of the 200
 
+Die outline at RTL freeze. The layout's floorplan stage, run on the frozen RTL (layout of commit
+2391352), gives slices of 96.50 x 208.98 um at the 53.0% start utilization (one more north-face pin
+and whole rows at both faces), a north band of 34.56 um and a die of 487.08 x 243.54 um, 118,624
+um2 (0.119 mm2). That outline is the goal that later layouts are held to.
+
 Pin order on the south edge, west to east, is ``ch0_``, ``ch1_``, host, ``ch2_``, ``ch3_``, which
 is the fabric neighbour's order. Within a group the buses follow the port order of ``merc_top``
 and each bus is in ascending bit order from west to east. A channel group is 628 pins (35 um) and

@@ -103,3 +103,44 @@ The remaining markers sit in the north band near x 320 to 346 um, y 220 to 237 u
 router's tightest area) and at a VDD M4 shape near x 266.5 um; the ECO stage's repair added about
 630 of them. The next fixes are the slice reset's fan-out from one top register, hold on the channel
 output ports now that their wires are short, and the flush nets' drive. IR, DRC and LVS were not run.
+
+Third round: runs s3 to t9
+--------------------------
+
+Each run below is the whole top flow, from the top's synthesis to GDS (about four to five minutes
+with four threads), against the routed slice's views of the same commit. Sign-off figures come
+from ``signoff run`` with ``--only slack,electrical,routing`` on that layout, in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Router markers (route, ECO)
+     - Sign-off
+   * - s3 (aff58d5)
+     - slice ``flushed`` port, so the flush pins wire only to their slice; reset registers above the
+       slices' rst_n pins; own leaf buffer per macro clock; 40 ps of output hold margin in the slice
+     - 392, 614
+     - setup -29.2 ps at SS on 18 slice-to-band paths, each through six hold buffers (about 530 ps at
+       SS) that hold at FF did not need: without them the path met hold by 55 ps; hold met. Slew 0.615 ns
+       on axi_clk (the divider's single-width gate driving the pin across the die). Routing: 590 of the
+       markers at the return buffer's pin stubs (x 219.2 and 266.5 um)
+   * - t4, t7 (8b32952 less the port buffers)
+     - macros moved so their pin stubs lie between M5 tracks; scan_en timed from the mean arrival with
+       no outside share; the ECO removes spare hold buffers on setup paths
+     - 3, 0
+     - routing passed; setup met; hold -5.6 ps at FF on 74 ``chN_rd_data`` inputs into the slices;
+       electrical: 2,544 ports without a buffer, slew up to 0.39 ns on 10 pins
+   * - t8 (39cadd7 slice)
+     - slice rows kept off the pins (IR); top ECO at 8 ps of hold margin
+     - 15, 204
+     - not run: the ECO's 755 hold buffers in the north band made the markers; the ECO now runs at 2 ps
+       and is dropped when it leaves more markers than the route
+   * - t9 (3d0d48d)
+     - the inferred clock gates' SE on the scan enable tree; 65 ports buffered
+     - 0, 0
+     - see below
+
+A try with scan_en under a maximum delay from an input at 0 ns (not kept) put every scan enable
+in a hold miss of up to 515 ps, since the registers' clocks arrive about 800 ps after the root.
