@@ -118,9 +118,9 @@ dict for {macro iterms} $macro_pins {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  # beside the macro's clock pins, outside its west edge; detailed placement legalizes it
-  set macro_box [$macro getBBox]
-  $buffer setLocation [expr {[$macro_box xMin] - [dbu 2.0]}] $y
+  # beside the leaf driver that it copies, where the rows are whole: set at the macro's pin edge, in the short rows of
+  # the macro's halo, the buffer dropped 0.90% of VSS there (slice IR at f2f5a39); detailed placement legalizes it
+  $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
   puts [format "clock tree: %s on its own leaf buffer %s, a copy of %s (%s), %.1f um away" [$macro getName] \
     [$buffer getName] [$best getName] [[$best getMaster] getName] [um $best_distance]]
