@@ -24,7 +24,11 @@ set pdn_strap_width 1.6
 set band_m8_width 2.0
 set band_m9_width 3.2
 set pdn_strap_spacing 2.4
-set pdn_m8_pitch 25.0
+# M8 and M9 carry only the supply. At a 25 um M8 pitch and M9 under the bump columns alone, the top dropped 9.1% at
+# the return buffer's macros in the centre column, whose current all came down through one M7 and one M8 strap a macro
+# (top IR on run t12); M8 now runs at half that pitch and M9 has a pair midway between the bump columns.
+set pdn_m8_pitch 12.5
+set pdn_m9_pitch 25.0
 set bump_pitch 50.0
 set bump_keepout 40.0
 set bump_size 16.0
@@ -56,7 +60,7 @@ for {set column 0} {$column < $columns} {incr column} {
 # each bump column gets a VDD and a VSS strap on M9 under its pad, and every bump row and the rows between a pair on M8
 set pair [expr {2 * $pdn_strap_width + $pdn_strap_spacing}]
 set m9_offset [expr {$bump_west - $pair / 2}]
-set m8_offset [expr {fmod($bump_south, $pdn_m8_pitch) - $pair / 2}]
+set m8_offset [expr {fmod(fmod($bump_south, $pdn_m8_pitch) - $pair / 2 + $pdn_m8_pitch, $pdn_m8_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -followpins
@@ -69,7 +73,7 @@ add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacin
   -offset $pdn_m7_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $pdn_strap_width -spacing $pdn_strap_spacing -pitch $pdn_m8_pitch \
   -offset $m8_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $pdn_strap_width -spacing $pdn_strap_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M9 -width $pdn_strap_width -spacing $pdn_strap_spacing -pitch $pdn_m9_pitch \
   -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -81,21 +85,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_m8_m9_cut_pitch
 # slices join the M7 straps from their M6 pins; the buffer macros join the M5 straps from their M4 pins
 define_pdn_grid -name slices -macro -cells $slice_cell -halo $block_halo -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
+# The buffer macros take their supply through their M4 pins, which met only one or two of the core's M5 straps at the
+# 5.4 um pitch: they dropped 10.4% (top IR on run t11). As in the slice, their own grid has M5 straps at a fifth of the
+# core's pitch, joined to the M6 straps above.
+set pdn_macro_m5_pitch 1.08
 define_pdn_grid -name buffers -macro -cells $macro_cells -halo $block_halo -voltage_domains CORE
+add_pdn_stripe -grid buffers -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing -pitch $pdn_macro_m5_pitch \
+  -offset $pdn_m5_offset
 add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen
 
 # Bump-free band along the interface edge. The channel and host port registers sit there with no bump above them, so
 # their current comes sideways from the first bump row. In the band the M8 and M9 straps are wider (M8 at its widest
-# allowed strap), M8 has a pair between each of its pairs, and M7 a pair between each of its pairs over the slices and
+# allowed strap), and M7 a pair between each of its pairs over the slices and
 # channels, which doubles the M7 to M6 vias there. The centre column keeps its M7 pitch, since its M7 tracks carry the
 # host pins.
 set band_top [dbu $bump_keepout]
 set band_extra [dict create M8 [dbu [expr {$band_m8_width - $pdn_strap_width}]] \
   M9 [dbu [expr {$band_m9_width - $pdn_strap_width}]]]
 set m7_shift [dbu [expr {$pdn_m7_pitch / 2}]]
-set m8_shift [dbu [expr {$pdn_m8_pitch / 2}]]
 set centre_west [[[$block findInst [format $slice_pattern 1]] getBBox] xMax]
 set centre_east [[[$block findInst [format $slice_pattern 2]] getBBox] xMin]
 set band_boxes 0
@@ -119,7 +129,7 @@ foreach name {VDD VSS} {
         if {[$box yMax] > $band_top} {
           continue
         }
-        foreach shift [list [expr {-$m8_shift}] 0 $m8_shift] {
+        foreach shift {0} {
           set y1 [expr {[$box yMin] + $shift + min(0, $grow)}]
           set y2 [expr {[$box yMax] + $shift + max(0, $grow)}]
           if {$y1 > [[$block getCoreArea] yMin] && $y1 < $band_top} {
