@@ -90,8 +90,11 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 # core's pitch, joined to the M6 straps above.
 set pdn_macro_m5_pitch 1.08
 define_pdn_grid -name buffers -macro -cells $macro_cells -halo $block_halo -voltage_domains CORE
+# the straps keep 0.84 um from the macro's edges, where the router's wires onto the pins turn (a V5 spacing marker at
+# the pin edge with the first strap 0.3 um in)
+set pdn_macro_m5_offset 0.84
 add_pdn_stripe -grid buffers -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing -pitch $pdn_macro_m5_pitch \
-  -offset $pdn_m5_offset
+  -offset $pdn_macro_m5_offset
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
 
