@@ -1,0 +1,27 @@
+name,figure,value
+merc_slice,bench_cycles,2964
+merc_slice,bench_groups_window_end_ns,3566
+merc_slice,bench_groups_window_start_ns,2231
+merc_slice,bench_host_lines_per_kcycle,1000
+merc_slice,bench_random_bits_window_end_ns,5011
+merc_slice,bench_random_bits_window_start_ns,3899
+merc_slice,bench_random_order_lines_per_kcycle,1000
+merc_slice,bench_random_slice_lines_per_kcycle,736
+merc_slice,bench_rotation_lines_per_kcycle,1000
+merc_slice,bench_rotation_window_end_ns,1898
+merc_slice,bench_rotation_window_start_ns,563
+merc_slice,bench_workload_window_end_ns,2898
+merc_slice,bench_workload_window_start_ns,674
+merc_slice,cell_area_um2,11352.6
+merc_slice,core_area_um2,20061.9
+merc_slice,die_area_um2,20166.2
+merc_slice,excepted_endpoints,4736
+merc_slice,exceptions,9
+merc_slice,hold_slack_ns,0.008523
+merc_slice,max_delays_ns,10
+merc_slice,period_ns,1.111
+merc_slice,power_mw,78.1424
+merc_slice,setup_slack_ns,0.065258
+merc_slice,synth_cells,55961
+merc_slice,timed_endpoints,82000
+merc_slice,wire_length_um,740008
