@@ -145,7 +145,14 @@ module merc_top_bist
     end
   end
 
-  assign busy = requested & ~done;
+  // a register, since the TAP reads it through a synchronizer, which takes one signal into each first stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= requested & ~done;
+    end
+  end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_fail
     assign macro_fail[TOP_MACROS + SLICE_MACROS*s +: SLICE_MACROS] = macro_fail_q[s];
