@@ -84,6 +84,58 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register is 32 bits at a word address, so the two low address bits are ignored"
 
+# Crossings and asynchronous inputs, from the specification's reset, BIST and TAP sections
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "set once per test session, never moved while clk runs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.meta_q"]
+reason = "the core reset enters merc_reset_sync, which synchronizes both edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_reset.u_axi_sync.meta_q"]
+reason = "the AXI reset enters merc_reset_sync, which synchronizes both edges"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "rst_axi_n"]
+reason = "the test-mode bypass of the reset synchronizers: with test_mode at 1 the tester moves the reset pins only between patterns; in mission test_mode is 0 and the bypass is idle"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP's own asynchronous reset (IEEE 1149.1 TRST), which clears and presets the TAP registers directly and is released with tck idle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+to = ["u_bist.u_pin_sync.meta_q"]
+reason = "the BIST start pin enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.*", "u_tap.u_request.*"]
+reason = "BIST status to the TAP and the TAP's BIST request to the core, each bit through a two-flop synchronizer, each held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.csr_evt_ce[1]", "u_slice*.csr_evt_ue[1]"]
+reason = "bit 1 of each slice's event counts is constant 0 (the slice reports at most one beat a cycle), so its timing view has no arc for it"
+
+# scan is stitched in the layout: the RTL has the scan ports, but its chains are not in the
+# synthesized netlist
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
 # the workload's steady window for power
 [power]
 from_ns = "workload_window_start_ns"

@@ -8,6 +8,19 @@ set setup_margin 10
 open_stage scan_stitch
 constrain_stage
 
+# The placement regions of the return-band registers and the slices' reset registers have done their work once the
+# global placement stands; kept, they made the repair's buffers that legalization put inside them illegal (top
+# sign-off, placement: 7 hold buffers in a region of which they are no member)
+set block [ord::get_db_block]
+set regions [llength [$block getRegions]]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "resize: $regions placement regions released"
+
 estimate_parasitics -placement
 report_stage scan_stitch
 
