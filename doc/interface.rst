@@ -611,7 +611,8 @@ handshake on ``chN_flush_req`` and ``chN_flush_ack`` clears it:
    and raises it again only in answer to a new rise of req.
 
 Writes received whole before the flush are performed. The host ports open once every channel has
-reached step 3.
+finished the handshake with request and acknowledge both low; each slice reports that from its own
+registers as ``flushed`` on its north face, so the top never wires the channel pins themselves.
 
 Clocks and resets
 -----------------

@@ -130,3 +130,69 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0 (DRC pass)
      - 11,356
      - slice_signoff_1.rst
+   * - s3
+     - top
+     - aff58d5
+     - GDS; slack, electrical, routing
+     - -29.2 (sign-off)
+     - 
+     - met (sign-off)
+     - 0
+     - 614
+     - 
+     - top_route.rst
+   * - t7
+     - top
+     - 8b32952 less port buffers
+     - GDS; slack, electrical, routing
+     - met (sign-off)
+     - 0
+     - -5.6 (sign-off, FF)
+     - 0
+     - 0
+     - 
+     - top_route.rst
+   * - t11
+     - top
+     - 5f4942d
+     - GDS; structure, slack, electrical, routing; IR
+     - met (sign-off, all modes)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0
+     - 
+     - top_route.rst, ir/t11
+   * - t13
+     - top
+     - cb2186c
+     - GDS; IR
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - top_route.rst, ir/t13
+   * - slice-signoff-2
+     - slice
+     - f2f5a39
+     - whole sign-off (FAIL: ir 0.90%)
+     - +44.8
+     - 0
+     - met
+     - 0
+     - 0 (DRC pass)
+     - 
+     - slice_signoff_2.rst
+   * - slice-signoff-3
+     - slice
+     - 8057a6c
+     - whole sign-off, PASS
+     - +65.3
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 (DRC pass)
+     - 11,353
+     - slice_signoff_2.rst

@@ -140,7 +140,37 @@ from ``signoff run`` with ``--only slack,electrical,routing`` on that layout, in
    * - t9 (3d0d48d)
      - the inferred clock gates' SE on the scan enable tree; 65 ports buffered
      - 0, 0
-     - see below
+     - structure failed: a port buffer left a net named like its port behind it (50 ports with two
+       drivers); fixed by keeping the port's net (t10)
+   * - t11 (5f4942d)
+     - the slice's channel inputs 30 ps inside their setup budget
+     - 0, 0
+     - structure, slack (all 63 items) and routing pass; electrical fails on the 2,512 channel ports
+       without a buffer and on slew at 16 pins (up to 0.488 ns at SS at hold buffers far from their
+       return-band registers). IR 10.4%
+   * - t12, t13 (cb2186c)
+     - M5 straps over the buffer macros (t12: IR 9.1%); M8 at 12.5 um and M9 pairs between the bump
+       columns (t13)
+     - 0, 0
+     - IR 6.1% on VDD and 6.4% on VSS, at the centre column
+   * - t14 (fd0089d)
+     - the buffer macros' M5 straps 0.84 um in from their edges (a V5 marker at the pin edge)
+     - 23, 0
+     - the layout of the first whole top sign-off
+   * - t15 (not kept)
+     - scan shift paths without setup in the layout constraints
+     - 855, 55
+     - sign-off's func mode times the scan ports into the slices at a nominal 10%, and missed by 420 ps
+       there: those paths are not only shift paths at the top, so the change was dropped
+   * - t16 (not kept)
+     - M7 doubled in the centre column above the band
+     - 0, 0
+     - IR 11.9% on VDD, worse than t13; dropped, not explained yet
+
+The ECO stage removed up to 3,040 hold buffers that sat on paths missing setup and were not needed
+for hold; its setup repair on the router's own timing rebuilt up to 13,000 cells chasing the scan
+ports' paths, and in two runs it left 98,452 and 181 markers, when the safety rule dropped it and
+the routed database stood.
 
 A try with scan_en under a maximum delay from an input at 0 ns (not kept) put every scan enable
 in a hold miss of up to 515 ps, since the registers' clocks arrive about 800 ps after the root.
