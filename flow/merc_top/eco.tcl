@@ -109,7 +109,10 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
 save_stage eco
 if {[info exists drop_eco] && $drop_eco} {
   foreach suffix {odb def} {
-    file copy -force [file join $::env(BUILD_DIR) route.$suffix] [file join $::env(BUILD_DIR) eco.$suffix]
+    set copy [file join $::env(BUILD_DIR) eco.$suffix]
+    file copy -force [file join $::env(BUILD_DIR) route.$suffix] $copy
+    # the copy keeps the route's date to the second, which would leave it older than its input for make
+    file mtime $copy [clock seconds]
   }
   puts "eco: the ECO is dropped; the routed database stands"
   exit
