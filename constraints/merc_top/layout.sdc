@@ -3,6 +3,10 @@
 set core_period 1111
 set axi_edges {1 2 5}
 source [file join [file dirname [info script]] clocks.sdc]
+# The scan ports take the at-speed modes' nominal share, as sign-off times them in func and bist. Left at the shift
+# share of 40% of the core period, they missed by up to 138 ps in layout, and the routed top's repair put 9,505
+# buffers on them (top ECO after the first full pass), where sign-off saw them pass.
+set scan_share 0.10
 source [file join [file dirname [info script]] interfaces.sdc]
 source [file join [file dirname [info script]] test.sdc]
 source [file join [file dirname [info script]] tap.sdc]
