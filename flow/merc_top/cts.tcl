@@ -143,6 +143,28 @@ $port_buffer setLocation $gx $gy
 $port_buffer setPlacementStatus PLACED
 puts "clock tree: axi_clk driven by [$port_buffer getName] beside the AXI clock gate"
 
+# Each slice's clock pin gets one buffer more than the tree gives it, which offsets the channel port buffer on the
+# slice's channel inputs. Those met setup with 30 ps in hand in the slice's own layout, and missed by 16.7 ps at SS
+# behind the port buffers (top route t17), while the slice's paths out to the band and the channel, which the offset
+# takes from, met setup by 120 ps and more. The buffer stands in the first row above the pin.
+set slice_clock_cell BUFx4_ASAP7_75t_R
+foreach index {0 1 2 3} {
+  set slice [$block findInst [format $slice_pattern $index]]
+  set iterm [$slice findITerm clk]
+  set tree_net [$iterm getNet]
+  set offset_net [odb::dbNet_create $block clk_slice_offset$index]
+  $offset_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $offset_net
+  set offset_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $slice_clock_cell] clkbuf_slice_offset$index]
+  [$offset_buffer findITerm A] connect $tree_net
+  [$offset_buffer findITerm Y] connect $offset_net
+  set pin [$iterm getBBox]
+  $offset_buffer setLocation [$pin xMin] [expr {[[$slice getBBox] yMax] + [dbu $north_face_keepout]}]
+  $offset_buffer setPlacementStatus PLACED
+}
+puts "clock tree: each slice's clk pin behind one more $slice_clock_cell"
+
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect

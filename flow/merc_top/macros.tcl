@@ -20,8 +20,9 @@ set core [$block getCoreArea]
 set slice_width [um [[[ord::get_db] findMaster $slice_cell] getWidth]]
 set slice_height [um [[[ord::get_db] findMaster $slice_cell] getHeight]]
 
-# slices stand just above the south die edge, with their channel pins over the top's; slices 0 and 1 from the west edge, 2 and 3 to the east edge, each pair with its channel; x on a common step of
-# the site and the M3 and M5 tracks, so that the slices' pins stay on the top's tracks
+# slices in a row with their channel pins over the top's, 0 and 1 from the west edge, 2 and 3 to the east edge, each
+# pair with its channel; x on a common step of the site and the M3 and M5 tracks, so that the slices' pins stay on the
+# top's tracks
 set west [um [$core xMin]]
 set east [um [$core xMax]]
 set x0 [expr {ceil($west / $slice_grid) * $slice_grid}]
@@ -29,12 +30,18 @@ set x1 [expr {floor(($x0 + $slice_width + $slice_channel) / $slice_grid) * $slic
 set x3 [expr {floor(($east - $slice_width) / $slice_grid) * $slice_grid}]
 set x2 [expr {ceil(($x3 - $slice_channel - $slice_width) / $slice_grid) * $slice_grid}]
 set slice_x [list $x0 $x1 $x2 $x3]
-# The gap below the slices lets the top join each channel port to the slice pin above it by a short M5 wire: a port
-# shape that lies inside the slice pin stops extraction (ODB-0420). It is a multiple of the M4 and M6 pitches, so that
-# the slices' north pins stay on the top's tracks.
-set slice_south_gap 0.192
-set slice_y [expr {[um [[$block getDieArea] yMin]] + $slice_south_gap}]
-# the slices stand below the core's south edge, where the macro placer refuses them, so they are set on the database
+# Port-buffer strip: the top's lowest rows, below the slices, hold one buffer for each channel port under the slice pin
+# that it serves. The slices stand just above it, at a multiple of the M4 and M6 pitches, so that their north pins stay
+# on the top's tracks. Their M6 straps then keep between the top's M6 pairs, which run over them at 5.4 um.
+set port_strip_rows 6
+set row_height [um [[[lindex [$block getRows] 0] getBBox] dy]]
+set strip_top [expr {[um [$core yMin]] + $port_strip_rows * $row_height}]
+# With the slices 0.18 um above the strip, the wires from the buffers up to the slice pins jogged on M6 under the face
+# and left end-of-line markers there (top route t17); 0.3 um leaves the router M4 tracks for the jogs
+set slice_step 0.192
+set strip_clearance 0.3
+set slice_y [expr {ceil(($strip_top + $strip_clearance) / $slice_step - 1e-6) * $slice_step}]
+# set on the database, since the slices overhang the core's east and west edges, where the macro placer refuses them
 foreach index {0 1 2 3} x $slice_x {
   set inst [$block findInst [format $slice_pattern $index]]
   $inst setOrient R0
@@ -82,18 +89,6 @@ foreach name $rrb {
   puts [format "macros: %s moved %d nm so that its pin stubs lie between M5 tracks" $name $shift]
 }
 
-# keep-outs around the slices and macros
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set halo [dbu $block_halo]
-  odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
-    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
-}
-# A strip above each pair's north faces, the channel included, holds no cells, so that the band's wires can turn down
-# onto the pins there. Its rows are cut rather than blocked, so that the taps keep to the rows that remain.
 proc cut_rows {x1 y1 x2 y2} {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
@@ -118,6 +113,58 @@ proc cut_rows {x1 y1 x2 y2} {
     }
   }
 }
+
+# keep-outs around the slices and macros
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [dbu $block_halo]
+  set bottom [expr {[[$inst getMaster] getName] eq $slice_cell ? [$box yMin] : max([$box yMin] - $halo, [$core yMin])}]
+  odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$core xMin])}] $bottom \
+    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
+# The port-buffer strip's fixed buffers and taps would break a hard blockage, so the strip has a soft one, which keeps
+# the placer's cells out
+set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [dbu $strip_top]]
+$strip setSoft
+# The slices' M5 supply straps end on their north and south faces. The deck keeps other M5 40 nm from such a line end,
+# more than the router's rules ask, so the top routes no M5 that close outside those ends (top sign-off after the first
+# full pass: M5.S.2 at slice 2's north face).
+set strap_end_keepout 0.048
+set m5 [[ord::get_db_tech] findLayer M5]
+set end_keepouts 0
+foreach index {0 1 2 3} {
+  set inst [$block findInst [format $slice_pattern $index]]
+  lassign [$inst getLocation] lx ly
+  set height [[$inst getMaster] getHeight]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $m5} {
+          continue
+        }
+        if {[$shape yMin] == 0} {
+          odb::dbObstruction_create $block $m5 [expr {$lx + [$shape xMin]}] [expr {$ly - [dbu $strap_end_keepout]}] \
+            [expr {$lx + [$shape xMax]}] $ly
+          incr end_keepouts
+        } elseif {[$shape yMax] == $height} {
+          odb::dbObstruction_create $block $m5 [expr {$lx + [$shape xMin]}] [expr {$ly + $height}] \
+            [expr {$lx + [$shape xMax]}] [expr {$ly + $height + [dbu $strap_end_keepout]}]
+          incr end_keepouts
+        }
+      }
+    }
+  }
+}
+puts "macros: $end_keepouts M5 keep-outs beyond the slices' supply strap ends"
+
+# A strip above each pair's north faces, the channel included, holds no cells, so that the band's wires can turn down
+# onto the pins there. Its rows are cut rather than blocked, so that the taps keep to the rows that remain.
 foreach pair {{0 1} {2 3}} {
   set west [[$block findInst [format $slice_pattern [lindex $pair 0]]] getBBox]
   set east [[$block findInst [format $slice_pattern [lindex $pair 1]]] getBBox]
@@ -131,24 +178,39 @@ foreach pair {{0 1} {2 3}} {
   create_blockage -region [list [um [$west xMin]] [expr {[um [$west yMax]] + $north_face_keepout}] [um [$east xMax]] \
     [um [$core yMax]]] -max_density $band_max_density
 }
+# Rows within the keep-out of the slices and macros go before the taps, except the port-buffer strip's under the
+# slices, which stays whole and gets taps like any other row
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [dbu $block_halo]
+  set bottom [expr {[[$inst getMaster] getName] eq $slice_cell ? [$box yMin] : [$box yMin] - $halo}]
+  cut_rows [expr {[$box xMin] - $halo}] $bottom [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+set tap_halo_y 0.1
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $block_halo -halo_width_y $block_halo
+  -halo_width_x $block_halo -halo_width_y $tap_halo_y
 
-# the channels between slices 0 and 1 and between 2 and 3 keep only wires: their row pieces and taps go
+# the channels between slices 0 and 1 and between 2 and 3 keep only wires: their row pieces and taps go, except in the
+# port-buffer strip
 foreach pair {{0 1} {2 3}} {
   set left [[$block findInst [format $slice_pattern [lindex $pair 0]]] getBBox]
   set right [[$block findInst [format $slice_pattern [lindex $pair 1]]] getBBox]
-  set channel [list [$left xMax] [$core yMin] [$right xMin] [expr {[$left yMax] + [dbu $block_halo]}]]
+  set channel [list [$left xMax] [dbu $strip_top] [$right xMin] [expr {[$left yMax] + [dbu $block_halo]}]]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} &&
-        [$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 2] && [$box yMax] <= [lindex $channel 3]} {
+        [$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 2] && [$box yMin] >= [lindex $channel 1] &&
+        [$box yMax] <= [lindex $channel 3]} {
       odb::dbInst_destroy $inst
     }
   }
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 2] && [$box yMax] <= [lindex $channel 3]} {
+    if {[$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 2] && [$box yMin] >= [lindex $channel 1] &&
+        [$box yMax] <= [lindex $channel 3]} {
       odb::dbRow_destroy $row
     }
   }

@@ -28,6 +28,99 @@ foreach name [ordered_ports $order $pin_channel_ports] {
     -force_to_die_boundary
 }
 
+# Port buffers: one for each channel port in the strip below the slices, right under the slice pin that it serves. The
+# ports take the strip's rows in turn from west to east, so that neighbouring buffers stand a row apart.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set buffer_width [$buffer_master getWidth]
+set slice_bottom [tcl::mathfunc::min {*}[lmap index {0 1 2 3} {
+  [[$block findInst [format $slice_pattern $index]] getBBox] yMin
+}]]
+set strip_rows [lmap row [$block getRows] {
+  expr {[[$row getBBox] yMax] <= $slice_bottom ? $row : [continue]}
+}]
+set strip_levels [lsort -integer -unique [lmap row $strip_rows {[$row getBBox] yMin}]]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc free_spot {row x width taken} {
+  set box [$row getBBox]
+  set step [$row getSpacing]
+  set x [expr {[$box xMin] + (($x - [$box xMin]) / $step) * $step}]
+  set spans [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]
+  for {set offset 0} {$offset < 200} {incr offset} {
+    foreach candidate [list [expr {$x + $offset * $step}] [expr {$x - $offset * $step}]] {
+      if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $spans {
+        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $candidate
+      }
+    }
+  }
+  return {}
+}
+
+set channel_ports [lsort -real -index 0 [lmap name [ordered_ports $order $pin_channel_ports] {
+  set box [[$block findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] $name
+}]]
+set count 0
+foreach port $channel_ports {
+  lassign $port x name
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set level [lindex $strip_levels [expr {$count % [llength $strip_levels]}]]
+  set row {}
+  foreach candidate $strip_rows {
+    set box [$candidate getBBox]
+    if {[$box yMin] == $level && [$box xMin] <= $x && [$box xMax] >= $x} {
+      set row $candidate
+    }
+  }
+  if {$row eq {}} {
+    error "pins: no strip row under $name"
+  }
+  set spot [free_spot $row [expr {$x - $buffer_width / 2}] $buffer_width $taken]
+  if {$spot eq {}} {
+    error "pins: no room in the port-buffer strip for $name"
+  }
+
+  # the port keeps its net; the slice pin moves to a new net behind the buffer
+  set flat [string map {[ _ ] _} $name]
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$flat]
+  set inner [odb::dbNet_create $block port_inner_$flat]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $spot [[$row getBBox] yMin]
+  $buffer setPlacementStatus FIRM
+  dict lappend taken [[$row getBBox] yMin] [list $spot [expr {$spot + $buffer_width}]]
+  incr count
+}
+puts "pins: $count channel port buffers in [llength $strip_levels] strip rows"
+
 # host ports between slices 1 and 2, in port order from west to east
 set host_west [um [[[$block findInst [format $slice_pattern 1]] getBBox] xMax]]
 set host_east [um [[[$block findInst [format $slice_pattern 2]] getBBox] xMin]]

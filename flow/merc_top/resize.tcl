@@ -24,9 +24,9 @@ puts "resize: $regions placement regions released"
 estimate_parasitics -placement
 report_stage scan_stitch
 
-# Every port that reaches logic other than a buffer gets a buffer of its own beside the pin. The channel ports are left
-# out: they run straight to the slices' own pins on the die edge, below which the top has no rows. The clock ports are
-# the tree's: clk and tck drive its root buffers, and axi_clk gets its buffer with the tree.
+# Every port that reaches logic other than a buffer gets a buffer of its own beside the pin. The channel ports have
+# theirs in the strip under the slices already. The clock ports are the tree's: clk and tck drive its root buffers, and
+# axi_clk gets its buffer with the tree.
 proc buffer_bare_ports {cell skip} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]

@@ -27,30 +27,58 @@ foreach corner $corners {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# A channel port and the slice pin that it feeds stand on the same spot of the die edge, with no rows near: a buffer
-# between them would pull both wires out through the narrow strip below the slice, which the router can't fill. So
-# these nets stay as they are, and their timing is the slice's own.
+# The channel ports' buffers stand in the strip right under the slice pins, placed with the pins. Repair leaves them,
+# and their nets, as they are.
 proc keep_channel_nets {} {
-  global slice_cell
   set kept 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![string match ch*_* [$bterm getName]]} {
       continue
     }
     set net [$bterm getNet]
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq $slice_cell &&
-        [llength [$net getBTerms]] == 1} {
-      $net setDoNotTouch 1
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match port_buffer_* [$inst getName]]} {
+        continue
+      }
+      $inst setDoNotTouch 1
+      foreach other [$inst getITerms] {
+        if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getNet] getSigType] eq "SIGNAL"} {
+          [$other getNet] setDoNotTouch 1
+        }
+      }
       incr kept
     }
   }
-  puts "channel nets: $kept between a port and a slice pin kept as they are"
+  puts "channel nets: $kept port buffers kept as placed"
+}
+
+# The slices' return outputs to the band registers are left to the hold repair of the routed top. On global-route
+# estimates the band registers' deep gated tree read up to 130 ps later than on the extracted layout, and hold repair
+# there put chains of up to eight delay cells on these paths, which then missed setup by 89 ps, where the extracted
+# layout met hold by 59 ps at FF without them (top route t17).
+proc keep_return_nets {keep} {
+  global slice_cell
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_cell} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match rsp_* [[$iterm getMTerm] getName]] && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch $keep
+        incr kept
+      }
+    }
+  }
+  puts "return nets: $kept [expr {$keep ? {kept out of repair} : {open to repair}}]"
 }
 
 proc constrain_stage {} {
   global platform dont_use_cells hold_cells min_routing_layer max_routing_layer
   keep_channel_nets
+  keep_return_nets 1
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
