@@ -9,7 +9,7 @@ include flow/flow.mk
 include flow/post.mk
 -include model/model.mk
 
-.PHONY: help unit bench early ci check signoff handoff xcheck ci-function ci-early ci-floorplan ci-placed \
+.PHONY: help unit bench early ci check signoff handoff xcheck bump-sources ci-function ci-early ci-floorplan ci-placed \
 	signoff-merc_slice signoff-merc_top own-scan own-flat own-ir own-targets own-slew own-xcheck
 
 help:
@@ -66,7 +66,12 @@ signoff-merc_slice: route-merc_slice views-merc_slice
 	signoff run signoff/merc_slice.toml -j 4
 
 signoff-merc_top: route-merc_top
+	python3 scripts/bump_sources.py $(BUILD)/merc_top/bumps.csv signoff/merc_top.toml --check
 	signoff run signoff/merc_top.toml -j 4
+
+# the top's feed points in its sign-off configuration, from the bump plan of its grid
+bump-sources: $(BUILD)/merc_top/pdn.odb
+	python3 scripts/bump_sources.py $(BUILD)/merc_top/bumps.csv signoff/merc_top.toml
 
 own-scan: route-merc_slice route-merc_top
 	bash scripts/scan_shift.sh merc_slice $(BUILD)/scan/merc_slice $(BUILD)/merc_slice/final/merc_slice.v

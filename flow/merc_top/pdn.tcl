@@ -19,16 +19,17 @@ set pdn_m7_pitch 10.8
 set pdn_m7_offset 2.0
 set pdn_m6_m7_cut_pitch 0.078
 set pdn_m8_m9_cut_pitch 0.114
-set pdn_strap_width 1.6
-# M8 at its widest allowed strap
+# M8 and M9 carry only the supply, at close pitches, since the bumps of one rail stand 70 um apart on the diagonal. With
+# 1.6 um straps at 12.5 um on M8 and 25 um on M9, most of the centre column's drop was in those two layers (top IR on
+# the bump pads, run t17 before this grid). M8 is at its widest allowed strap, and wide straps keep 1 um apart.
+set pdn_m8_width 2.0
+set pdn_m8_spacing 1.0
+set pdn_m8_pitch 6.25
+set pdn_m9_width 3.2
+set pdn_m9_spacing 1.0
+set pdn_m9_pitch 12.5
 set band_m8_width 2.0
-set band_m9_width 3.2
-set pdn_strap_spacing 2.4
-# M8 and M9 carry only the supply. At a 25 um M8 pitch and M9 under the bump columns alone, the top dropped 9.1% at
-# the return buffer's macros in the centre column, whose current all came down through one M7 and one M8 strap a macro
-# (top IR on run t12); M8 now runs at half that pitch and M9 has a pair midway between the bump columns.
-set pdn_m8_pitch 12.5
-set pdn_m9_pitch 25.0
+set band_m9_width 4.8
 set bump_pitch 50.0
 set bump_keepout 40.0
 set bump_size 16.0
@@ -57,10 +58,10 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
-# each bump column gets a VDD and a VSS strap on M9 under its pad, and every bump row and the rows between a pair on M8
-set pair [expr {2 * $pdn_strap_width + $pdn_strap_spacing}]
-set m9_offset [expr {$bump_west - $pair / 2}]
-set m8_offset [expr {fmod(fmod($bump_south, $pdn_m8_pitch) - $pair / 2 + $pdn_m8_pitch, $pdn_m8_pitch)}]
+# Each bump row and column has a VDD and VSS pair centred under it, on M8 and M9; a strap's offset is its centre line
+set m9_offset [expr {fmod($bump_west - ($pdn_m9_width + $pdn_m9_spacing) / 2, $pdn_m9_pitch)}]
+set m8_offset [expr {fmod($bump_south - ($pdn_m8_width + $pdn_m8_spacing) / 2 - [um [[$block getCoreArea] yMin]], \
+  $pdn_m8_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -followpins
@@ -71,9 +72,9 @@ add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacin
   -offset $pdn_m6_offset
 add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing -pitch $pdn_m7_pitch \
   -offset $pdn_m7_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width $pdn_strap_width -spacing $pdn_strap_spacing -pitch $pdn_m8_pitch \
+add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing $pdn_m8_spacing -pitch $pdn_m8_pitch \
   -offset $m8_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $pdn_strap_width -spacing $pdn_strap_spacing -pitch $pdn_m9_pitch \
+add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing $pdn_m9_spacing -pitch $pdn_m9_pitch \
   -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -82,8 +83,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_m8_m9_cut_pitch
 
-# slices join the M7 straps from their M6 pins; the buffer macros join the M5 straps from their M4 pins
-define_pdn_grid -name slices -macro -cells $slice_cell -halo $block_halo -voltage_domains CORE
+# Slices join the M7 straps from their M6 pins; the buffer macros join the M5 straps from their M4 pins. Below the
+# slices the core's straps come up past the port-buffer strip's top rail, halfway to the face, so that the strip has
+# its own.
+set slice_bottom [[[$block findInst [format $slice_pattern 0]] getBBox] yMin]
+set strip_top 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= $slice_bottom} {
+    set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
+  }
+}
+set slice_pdn_halo [list $block_halo [um [expr {($slice_bottom - $strip_top) / 2}]] $block_halo $block_halo]
+define_pdn_grid -name slices -macro -cells $slice_cell -halo $slice_pdn_halo -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 # The buffer macros take their supply through their M4 pins, which met only one or two of the core's M5 straps at the
 # 5.4 um pitch: they dropped 10.4% (top IR on run t11). As in the slice, their own grid has M5 straps at a fifth of the
@@ -106,8 +117,8 @@ pdngen
 # channels, which doubles the M7 to M6 vias there. The centre column keeps its M7 pitch, since its M7 tracks carry the
 # host pins.
 set band_top [dbu $bump_keepout]
-set band_extra [dict create M8 [dbu [expr {$band_m8_width - $pdn_strap_width}]] \
-  M9 [dbu [expr {$band_m9_width - $pdn_strap_width}]]]
+set band_extra [dict create M8 [dbu [expr {$band_m8_width - $pdn_m8_width}]] \
+  M9 [dbu [expr {$band_m9_width - $pdn_m9_width}]]]
 set m7_shift [dbu [expr {$pdn_m7_pitch / 2}]]
 set centre_west [[[$block findInst [format $slice_pattern 1]] getBBox] xMax]
 set centre_east [[[$block findInst [format $slice_pattern 2]] getBBox] xMin]
@@ -188,7 +199,7 @@ define_pdn_grid -name band -existing
 add_pdn_connect -grid band -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 add_pdn_connect -grid band -layers {M7 M8}
 add_pdn_connect -grid band -layers {M8 M9} -cut_pitch $pdn_m8_m9_cut_pitch
-define_pdn_grid -name slices -macro -cells $slice_cell -halo $block_halo -voltage_domains CORE
+define_pdn_grid -name slices -macro -cells $slice_cell -halo $slice_pdn_halo -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 pdngen
 
@@ -202,13 +213,23 @@ foreach pair {M6-M7 M7-M8 M8-M9} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# feed points for the supply analysis: each bump on the M9 strap of its net under the pad
+# Feed points for the supply analysis: each bump's pad covers its own net's M9 strap over the pad's height, so the
+# points stand on that strap across its width and along the pad
+set pad_points_x 3
+set pad_points_y 9
 set file [open [file join $::env(BUILD_DIR) bumps.csv] w]
 puts $file "net,layer,x,y"
 foreach bump $bumps {
   lassign $bump net x y
-  set strap_x [expr {$net eq "VDD" ? $x - ($pdn_strap_width + $pdn_strap_spacing) / 2 : $x + ($pdn_strap_width + $pdn_strap_spacing) / 2}]
-  puts $file [format "%s,M9,%.3f,%.3f" $net $strap_x $y]
+  set half_pair [expr {($pdn_m9_width + $pdn_m9_spacing) / 2}]
+  set strap_x [expr {$net eq "VDD" ? $x - $half_pair : $x + $half_pair}]
+  for {set i 0} {$i < $pad_points_x} {incr i} {
+    for {set j 0} {$j < $pad_points_y} {incr j} {
+      set px [expr {$strap_x + ($i - ($pad_points_x - 1) / 2.0) * 0.75 * $pdn_m9_width / ($pad_points_x - 1)}]
+      set py [expr {$y + ($j - ($pad_points_y - 1) / 2.0) * $bump_size / ($pad_points_y - 1)}]
+      puts $file [format "%s,M9,%.3f,%.3f" $net $px $py]
+    }
+  }
 }
 close $file
 puts "bumps: [llength $bumps] in $columns columns, the southmost row at [format %.1f $bump_south] um"
