@@ -196,3 +196,47 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0 (DRC pass)
      - 11,353
      - slice_signoff_2.rst
+   * - top-signoff-2
+     - top
+     - 5325cb5
+     - whole sign-off (FAIL: drc M5.S.2, levels; open: electrical, slack, ir)
+     - -12.0
+     - -16.8
+     - +11.7 (FF)
+     - 
+     - 2 (M5.S.2)
+     - 9,163
+     - top_layout_2.rst, excerpts/merc_top_signoff_2.txt
+   * - slice-signoff-4
+     - slice
+     - 5325cb5
+     - whole sign-off, PASS (again after the top BIST change)
+     - +65.3
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 (DRC pass)
+     - 11,353
+     - excerpts/merc_slice_signoff_4.txt
+   * - t17
+     - top
+     - 34b1bfb without the slice clock offset, the return-net rule and the 0.3 um strip clearance
+     - route, ECO dropped
+     - -89.4
+     - -12,568
+     - +6.4
+     - 7,295 edges over the adjusted capacity
+     - 72
+     - 
+     - top_layout_2.rst
+   * - t18
+     - top
+     - 34b1bfb
+     - route and ECO
+     - +7.5 (router's timer)
+     - 0
+     - +14.7
+     - 7,623 edges over the adjusted capacity
+     - 1
+     - 
+     - top_layout_2.rst
