@@ -236,7 +236,9 @@ report_stage clock_tree
 report_corners
 
 repair_timing -setup -setup_margin $setup_margin
+keep_return_nets 1
 repair_timing -hold -hold_margin $hold_margin
+keep_return_nets 0
 detailed_placement
 check_placement
 

@@ -11,7 +11,6 @@ set hold_margin 2
 open_stage route
 set ::clock_tree_built 1
 constrain_stage
-keep_return_nets 0
 set_propagated_clock [all_clocks]
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -25,7 +25,9 @@ report_stage global_route
 report_corners
 
 repair_timing -setup -setup_margin $setup_margin
+keep_return_nets 1
 repair_timing -hold -hold_margin $hold_margin
+keep_return_nets 0
 
 # the repair's new and resized cells are legalised and their nets routed again
 global_route -start_incremental

@@ -179,14 +179,15 @@ foreach pair {{0 1} {2 3}} {
     [um [$core yMax]]] -max_density $band_max_density
 }
 # Rows within the keep-out of the slices and macros go before the taps, except the port-buffer strip's under the
-# slices, which stays whole and gets taps like any other row
+# slices, which stays whole and gets taps like any other row. A row between the strip and the slices goes too: its top
+# rail lay beyond the core's straps, and its buffers dropped 6.95% of VDD (top IR on t18).
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   set halo [dbu $block_halo]
-  set bottom [expr {[[$inst getMaster] getName] eq $slice_cell ? [$box yMin] : [$box yMin] - $halo}]
+  set bottom [expr {[[$inst getMaster] getName] eq $slice_cell ? [dbu $strip_top] : [$box yMin] - $halo}]
   cut_rows [expr {[$box xMin] - $halo}] $bottom [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 set tap_halo_y 0.1

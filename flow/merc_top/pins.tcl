@@ -39,7 +39,24 @@ set slice_bottom [tcl::mathfunc::min {*}[lmap index {0 1 2 3} {
 set strip_rows [lmap row [$block getRows] {
   expr {[[$row getBBox] yMax] <= $slice_bottom ? $row : [continue]}
 }]
-set strip_levels [lsort -integer -unique [lmap row $strip_rows {[$row getBBox] yMin}]]
+# a level of the strip runs under every slice
+set strip_levels {}
+foreach level [lsort -integer -unique [lmap row $strip_rows {[$row getBBox] yMin}]] {
+  set under 0
+  foreach index {0 1 2 3} {
+    set slice_box [[$block findInst [format $slice_pattern $index]] getBBox]
+    foreach row $strip_rows {
+      set box [$row getBBox]
+      if {[$box yMin] == $level && [$box xMin] <= [$slice_box xMin] && [$box xMax] >= [$slice_box xMax]} {
+        incr under
+        break
+      }
+    }
+  }
+  if {$under == 4} {
+    lappend strip_levels $level
+  }
+}
 set taken [dict create]
 foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {

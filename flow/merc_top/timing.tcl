@@ -54,7 +54,8 @@ proc keep_channel_nets {} {
   puts "channel nets: $kept port buffers kept as placed"
 }
 
-# The slices' return outputs to the band registers are left to the hold repair of the routed top. On global-route
+# The slices' return outputs to the band registers are left out of hold repair until the routed top; slew and load
+# repair still serve them. On global-route
 # estimates the band registers' deep gated tree read up to 130 ps later than on the extracted layout, and hold repair
 # there put chains of up to eight delay cells on these paths, which then missed setup by 89 ps, where the extracted
 # layout met hold by 59 ps at FF without them (top route t17).
@@ -78,7 +79,6 @@ proc keep_return_nets {keep} {
 proc constrain_stage {} {
   global platform dont_use_cells hold_cells min_routing_layer max_routing_layer
   keep_channel_nets
-  keep_return_nets 1
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
