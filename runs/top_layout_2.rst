@@ -83,5 +83,26 @@ t18 ECO                         +7.5          +14.7         1 (V6 cut spacing)
 ==============================  ============  ============  ======================
 
 t18's remaining misses before the ECO were inside the top (reset into ``u_bist.requested``, the
-snoop tracker's done counter, the NDR skid buffers), 22 endpoints. Sign-off's own figures for t18
-are in the next section where they were taken; the whole sign-off has not been run on it.
+snoop tracker's done counter, the NDR skid buffers), 22 endpoints.
+
+Sign-off on t18, four checks
+----------------------------
+
+``signoff run --only slack,electrical,routing,ir -j 8`` on t18 (no whole sign-off was run on it):
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   FAIL  electrical   4 of 19 items passed
+           fail slew/func/SS: 79 pins over; worst rebuffer3104/A 0.6277 ns (at most 0.32), u_slice2/rsp_last 0.6225 ns
+           fail capacitance/func/SS: 12 pins over; worst u_slice2/rsp_data[199] 30.25 fF (at most 23.04)
+   FAIL  routing      fail rules/Lef58CutSpacingTable/V6: 1 ... net12402 at 337.200 205.520 um
+   FAIL  ir           fail drop/VDD: 6.9503 % (at most 1.6), 48.7 mV at port_buffer_ch0_cmd_addr_3_ (12.069, 2.97)
+                      fail drop/VSS: 1.6379 % (at most 1.6), 11.5 mV at hold27906 (236.358, 73.98)
+   figures: setup_slack_ns=0.025268 hold_slack_ns=0.009505
+
+Slack passes in every mode and corner, with setup +25.3 ps and hold +9.5 ps. The electrical misses
+are on the return nets, which t18 kept out of every repair, slew and load repair included; the
+flow now keeps them out of hold repair alone. The VDD miss is a seventh strip row that fitted
+between the strip and the slices: the core's M5 straps stop below its top rail. That row is now
+cut with the slices' keep-out. VSS, at 1.64%, is at the centre column as in t17.
