@@ -240,3 +240,14 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 1
      - 
      - top_layout_2.rst
+   * - t20
+     - top
+     - 72496db
+     - route and ECO; signoff --only slack, electrical, routing, ir
+     - +25.0 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 
+     - 0
+     - 
+     - top_layout_2.rst

@@ -106,3 +106,24 @@ are on the return nets, which t18 kept out of every repair, slew and load repair
 flow now keeps them out of hold repair alone. The VDD miss is a seventh strip row that fitted
 between the strip and the slices: the core's M5 straps stop below its top rail. That row is now
 cut with the slices' keep-out. VSS, at 1.64%, is at the centre column as in t17.
+
+Layout t20
+----------
+
+Commit 72496db opens the return nets to slew and load repair and cuts the row between the strip
+and the slices. Its route had no marker, and the ECO left none. ``signoff run --only
+slack,electrical,routing,ir -j 8`` on it:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed
+           fail slew/func/SS: 1 pins over; worst remap27838/A 0.356 ns (at most 0.32)
+   PASS  slack        63 of 63 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 1.737 % (at most 1.6), 12.2 mV at rebuffer2348 (236.331, 94.77)
+   figures: setup_slack_ns=0.024952 hold_slack_ns=0.012037
+
+The one slew miss is the same in every mode and corner. The VDD drop is at the centre column, where
+the read-return buffer's macros and the logic between them draw most of the top's own current. DRC,
+LVS and the other checks were not run on t20.
