@@ -58,6 +58,66 @@ proc spare_hold_buffers {margin} {
   return [lsort -unique $spare]
 }
 
+# Pins over their slew or load limit on the extracted wires. A slice's output can't be resized, and the router's
+# repair_design would also buffer thousands of nets over the slices for crosstalk, which no limit asks for (30,086
+# buffers at global route on layout t21). So each missed net gets one buffer halfway from its driver to the missed pin,
+# or at the pin where halfway lies over a slice (top sign-off of layout t20: 0.356 ns at remap27838/A, 197 um from
+# slice 3's csr_evt_ue[1], against the 0.32 ns limit).
+proc buffer_slew_misses {} {
+  global slice_cell
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  set slices [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $slice_cell ? [$inst getBBox] : [continue]}
+  }]
+  set buffered {}
+  foreach pin [lsort -unique $pins] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: slew miss at $pin, which is no cell pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getName] in $buffered} {
+      continue
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    lassign [$iterm getAvgXY] - x y
+    if {$driver ne "NULL" && $driver ne $iterm} {
+      lassign [$driver getAvgXY] - driver_x driver_y
+      set middle_x [expr {($x + $driver_x) / 2}]
+      set middle_y [expr {($y + $driver_y) / 2}]
+      set inside 0
+      foreach box $slices {
+        if {$middle_x >= [$box xMin] && $middle_x <= [$box xMax] && $middle_y >= [$box yMin] && $middle_y <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        set x $middle_x
+        set y $middle_y
+      }
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location [list [um $x] [um $y]] \
+      -buffer_name eco_slew -net_name eco_slew
+    lappend buffered [$net getName]
+    puts "eco: $pin over its slew or load limit, net [$net getName] buffered at ([format %.1f [um $x]], [format %.1f [um $y]])"
+  }
+  return [llength $buffered]
+}
+
 proc read_text {path} {
   set file [open $path]
   set text [read $file]
@@ -68,7 +128,10 @@ proc read_text {path} {
 # Nothing to mend leaves the routed database as it is. The timer's slacks are in seconds.
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-if {$setup_slack < 0 || $hold_slack < $hold_margin} {
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: $slew_misses slew and $cap_misses load misses on the extracted wires"
+if {$setup_slack < 0 || $hold_slack < $hold_margin || $slew_misses || $cap_misses} {
   # the fillers give way to the repair's cells, and come back once those are legal
   remove_fillers
   global_route -start_incremental
@@ -76,6 +139,10 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   puts "eco: [llength $spare] hold buffers on paths that miss setup are not needed for hold"
   if {[llength $spare]} {
     remove_buffers {*}$spare
+  }
+  # slew and load first, so that timing repair sees the buffers
+  if {$slew_misses || $cap_misses} {
+    buffer_slew_misses
   }
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin

@@ -21,15 +21,15 @@ set pdn_m6_m7_cut_pitch 0.078
 set pdn_m8_m9_cut_pitch 0.114
 # M8 and M9 carry only the supply, at close pitches, since the bumps of one rail stand 70 um apart on the diagonal. With
 # 1.6 um straps at 12.5 um on M8 and 25 um on M9, most of the centre column's drop was in those two layers (top IR on
-# the bump pads, run t17 before this grid). M8 is at its widest allowed strap, and wide straps keep 1 um apart.
+# the bump pads, run t17 before this grid). Both are at the kit's widest strap of 2 um, and wide straps keep 1 um
+# apart. The kit's deck flags only straps over 4 um, so the 3.2 um M9 straps of layout t20 broke the rule unseen (and
+# its 4.8 um ones in the band would have failed); at the same pitch as M8 the 2 um straps carry more metal.
 set pdn_m8_width 2.0
 set pdn_m8_spacing 1.0
 set pdn_m8_pitch 6.25
-set pdn_m9_width 3.2
+set pdn_m9_width 2.0
 set pdn_m9_spacing 1.0
-set pdn_m9_pitch 12.5
-set band_m8_width 2.0
-set band_m9_width 4.8
+set pdn_m9_pitch 6.25
 set bump_pitch 50.0
 set bump_keepout 40.0
 set bump_size 16.0
@@ -112,46 +112,26 @@ add_pdn_connect -grid buffers -layers {M5 M6}
 pdngen
 
 # Bump-free band along the interface edge. The channel and host port registers sit there with no bump above them, so
-# their current comes sideways from the first bump row. In the band the M8 and M9 straps are wider (M8 at its widest
-# allowed strap), and M7 a pair between each of its pairs over the slices and
-# channels, which doubles the M7 to M6 vias there. The centre column keeps its M7 pitch, since its M7 tracks carry the
-# host pins.
+# their current comes sideways from the first bump row. In the band M7 gets a pair between each of its pairs over the
+# slices and channels, which doubles the M7 to M6 vias there. The centre column keeps its M7 pitch in the band, since
+# its M7 tracks carry the host pins.
+#
+# Rows that end at a read-return macro's keep-out are fed there from one side only. Their ends held the worst drop of
+# the top, 1.74% of VDD, 0.27% of it along the last 4 um of rail from the nearest M5 strap (top IR on layout t20), so
+# an M5 pair runs down each side of each macro column just inside the row ends.
 set band_top [dbu $bump_keepout]
-set band_extra [dict create M8 [dbu [expr {$band_m8_width - $pdn_m8_width}]] \
-  M9 [dbu [expr {$band_m9_width - $pdn_m9_width}]]]
 set m7_shift [dbu [expr {$pdn_m7_pitch / 2}]]
 set centre_west [[[$block findInst [format $slice_pattern 1]] getBBox] xMax]
 set centre_east [[[$block findInst [format $slice_pattern 2]] getBBox] xMin]
 set band_boxes 0
 foreach name {VDD VSS} {
   set swire [lindex [[$block findNet $name] getSWires] 0]
-  # the pair starts with VDD, so each strap widens away from its partner
-  set sign [expr {$name eq "VDD" ? -1 : 1}]
   foreach box [$swire getWires] {
     if {[$box isVia]} {
       continue
     }
     set layer [$box getTechLayer]
-    set grow [expr {[dict exists $band_extra [$layer getName]] ? $sign * [dict get $band_extra [$layer getName]] : 0}]
     switch [$layer getName] {
-      M9 {
-        odb::dbSBox_create $swire $layer [expr {[$box xMin] + min(0, $grow)}] [$box yMin] \
-          [expr {[$box xMax] + max(0, $grow)}] $band_top STRIPE
-        incr band_boxes
-      }
-      M8 {
-        if {[$box yMax] > $band_top} {
-          continue
-        }
-        foreach shift {0} {
-          set y1 [expr {[$box yMin] + $shift + min(0, $grow)}]
-          set y2 [expr {[$box yMax] + $shift + max(0, $grow)}]
-          if {$y1 > [[$block getCoreArea] yMin] && $y1 < $band_top} {
-            odb::dbSBox_create $swire $layer [$box xMin] $y1 [$box xMax] $y2 STRIPE
-            incr band_boxes
-          }
-        }
-      }
       M7 {
         set x1 [expr {[$box xMin] + $m7_shift}]
         set x2 [expr {[$box xMax] + $m7_shift}]
@@ -164,7 +144,62 @@ foreach name {VDD VSS} {
     }
   }
 }
-puts "band: $band_boxes straps added below [format %.1f [um $band_top]] um"
+puts "band: $band_boxes M7 straps added below [format %.1f [um $band_top]] um"
+
+# row-end straps: VDD nearer the row end, VSS beside it, each left out where a core strap already stands that near
+set row_end_inset 0.3
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_straps {}
+foreach name {VDD VSS} {
+  foreach box [[lindex [[$block findNet $name] getSWires] 0] getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $m5} {
+      lappend m5_straps [list $name [$box xMin] [$box xMax]]
+    }
+  }
+}
+set macro_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_cells} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key [$box xMin]
+  if {[dict exists $macro_columns $key]} {
+    lassign [dict get $macro_columns $key] x1 y1 x2 y2
+    dict set macro_columns $key [list $x1 [expr {min($y1, [$box yMin])}] $x2 [expr {max($y2, [$box yMax])}]]
+  } else {
+    dict set macro_columns $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set row_end_boxes 0
+set halo [dbu $block_halo]
+set width [dbu $pdn_m5_width]
+set pair_step [dbu [expr {$pdn_m5_width + $pdn_m5_spacing}]]
+dict for {key column} $macro_columns {
+  lassign $column x1 y1 x2 y2
+  foreach {side row_end} [list west [expr {$x1 - $halo}] east [expr {$x2 + $halo}]] {
+    set sign [expr {$side eq "west" ? -1 : 1}]
+    foreach name {VDD VSS} offset [list 0 $pair_step] {
+      set centre [expr {$row_end + $sign * ([dbu $row_end_inset] + $offset)}]
+      set low [expr {$centre - $width / 2}]
+      set high [expr {$low + $width}]
+      set near 0
+      foreach strap $m5_straps {
+        lassign $strap - strap_low strap_high
+        if {$strap_high > $low - $pair_step - $width && $strap_low < $high + $pair_step + $width} {
+          set near 1
+        }
+      }
+      if {$near} {
+        continue
+      }
+      odb::dbSBox_create [lindex [[$block findNet $name] getSWires] 0] $m5 $low [expr {$y1 - $halo}] $high \
+        [expr {$y2 + $halo}] STRIPE
+      incr row_end_boxes
+    }
+  }
+}
+puts "row ends: $row_end_boxes M5 straps added beside [dict size $macro_columns] macro columns"
 
 # supply vias by layer pair below a height
 proc via_counts {top} {
@@ -191,11 +226,13 @@ proc via_count {pair counts} {
 }
 set vias_before [via_counts $band_top]
 
-# vias for the band's straps: the grid built so far is taken as it stands and joined where the new straps cross it,
+# vias for the added straps: the grid built so far is taken as it stands and joined where the new straps cross it,
 # and the slices' M6 pins join the new M7 straps
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name band -existing
+add_pdn_connect -grid band -layers {M2 M5}
+add_pdn_connect -grid band -layers {M5 M6}
 add_pdn_connect -grid band -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 add_pdn_connect -grid band -layers {M7 M8}
 add_pdn_connect -grid band -layers {M8 M9} -cut_pitch $pdn_m8_m9_cut_pitch
@@ -205,7 +242,7 @@ pdngen
 
 set vias_band [via_counts $band_top]
 set vias_all [via_counts [[$block getDieArea] yMax]]
-foreach pair {M6-M7 M7-M8 M8-M9} {
+foreach pair {M5-M6 M6-M7 M7-M8 M8-M9} {
   puts [format "band: %s vias in the band %d before its straps, %d after; %d in all" $pair \
     [via_count $pair $vias_before] [via_count $pair $vias_band] [via_count $pair $vias_all]]
 }
@@ -213,22 +250,34 @@ foreach pair {M6-M7 M7-M8 M8-M9} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Feed points for the supply analysis: each bump's pad covers its own net's M9 strap over the pad's height, so the
-# points stand on that strap across its width and along the pad
+# Feed points for the supply analysis: each bump's pad covers those of its own net's M9 straps that lie wholly under
+# it, so the points stand on each such strap across its width and along the pad
 set pad_points_x 3
 set pad_points_y 9
+set half_pair [expr {($pdn_m9_width + $pdn_m9_spacing) / 2}]
 set file [open [file join $::env(BUILD_DIR) bumps.csv] w]
 puts $file "net,layer,x,y"
 foreach bump $bumps {
   lassign $bump net x y
-  set half_pair [expr {($pdn_m9_width + $pdn_m9_spacing) / 2}]
-  set strap_x [expr {$net eq "VDD" ? $x - $half_pair : $x + $half_pair}]
-  for {set i 0} {$i < $pad_points_x} {incr i} {
-    for {set j 0} {$j < $pad_points_y} {incr j} {
-      set px [expr {$strap_x + ($i - ($pad_points_x - 1) / 2.0) * 0.75 * $pdn_m9_width / ($pad_points_x - 1)}]
-      set py [expr {$y + ($j - ($pad_points_y - 1) / 2.0) * $bump_size / ($pad_points_y - 1)}]
-      puts $file [format "%s,M9,%.3f,%.3f" $net $px $py]
+  set first_strap [expr {$net eq "VDD" ? $x - $half_pair : $x + $half_pair}]
+  set reach [expr {($bump_size - $pdn_m9_width) / 2}]
+  set straps 0
+  for {set k [expr {-int(ceil($bump_size / $pdn_m9_pitch))}]} {$k <= int(ceil($bump_size / $pdn_m9_pitch))} {incr k} {
+    set strap_x [expr {$first_strap + $k * $pdn_m9_pitch}]
+    if {abs($strap_x - $x) > $reach} {
+      continue
     }
+    incr straps
+    for {set i 0} {$i < $pad_points_x} {incr i} {
+      for {set j 0} {$j < $pad_points_y} {incr j} {
+        set px [expr {$strap_x + ($i - ($pad_points_x - 1) / 2.0) * 0.75 * $pdn_m9_width / ($pad_points_x - 1)}]
+        set py [expr {$y + ($j - ($pad_points_y - 1) / 2.0) * $bump_size / ($pad_points_y - 1)}]
+        puts $file [format "%s,M9,%.3f,%.3f" $net $px $py]
+      }
+    }
+  }
+  if {!$straps} {
+    error "bump $net at ([format %.2f $x], [format %.2f $y]) covers no strap of its net"
   }
 }
 close $file
