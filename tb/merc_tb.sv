@@ -2720,6 +2720,78 @@ module merc_tb;
     hot_percent = percent_pool;
   endtask
 
+  // Reads that one slice takes while its fills are held at the channel, counted up to the first read that
+  // waits 40 cycles at host_req. That read stays queued and is answered once the hold ends.
+  task automatic read_lane_depth(int slice, output int depth);
+    host_request request;
+    int waited;
+
+    @(posedge clk);
+    rd_hold[slice] <= 1'b1;
+    depth = 0;
+    for (int i = 0; i < 2 * RD_ENTRIES; i++) begin
+      request = push_read(fresh_address(slice));
+      waited = 0;
+      while (request.accepted < 0 && waited < 40) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (request.accepted < 0) begin
+        break;
+      end
+      depth++;
+    end
+    @(posedge clk);
+    rd_hold[slice] <= 1'b0;
+    wait_quiet(2000);
+  endtask
+
+  // rst_n while every slice has a full read lane of reads waiting for fills. The reset drops them, so each
+  // slice must take as many reads afterwards as it did before.
+  task automatic reset_with_read_lanes_full();
+    int depth_before[4];
+    int depth_after[4];
+    host_request reads[$];
+
+    for (int s = 0; s < 4; s++) begin
+      read_lane_depth(s, depth_before[s]);
+      if (depth_before[s] < RD_ENTRIES) begin
+        fail($sformatf("cycle %0d: slice %0d took %0d reads with its fills held, fewer than its %0d read-lane entries",
+                       cycle, s, depth_before[s], RD_ENTRIES));
+      end
+    end
+
+    @(posedge clk);
+    for (int s = 0; s < 4; s++) begin
+      rd_hold[s] <= 1'b1;
+    end
+    for (int i = 0; i < RD_ENTRIES; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        reads.push_back(push_read(fresh_address(s)));
+      end
+    end
+    foreach (reads[i]) begin
+      wait_accepted(reads[i], 500);
+    end
+    wait_cycles(20);
+    core_reset(16);
+    @(posedge clk);
+    for (int s = 0; s < 4; s++) begin
+      rd_hold[s] <= 1'b0;
+    end
+    wait_host_ready();
+
+    for (int s = 0; s < 4; s++) begin
+      read_lane_depth(s, depth_after[s]);
+      if (depth_after[s] != depth_before[s]) begin
+        fail($sformatf("cycle %0d: after a core reset that dropped a full read lane, slice %0d took %0d reads with its fills held, %0d before the reset",
+                       cycle, s, depth_after[s], depth_before[s]));
+      end
+    end
+    note($sformatf("read-lane depth at host_req per slice: %0d %0d %0d %0d, the same after a reset with every lane full",
+                   depth_before[0], depth_before[1], depth_before[2], depth_before[3]));
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     logic [63:0] data_out;
@@ -2759,6 +2831,9 @@ module merc_tb;
     void'(push_write(pool_address(3, 1024), random.line(), partial_enables()));
     wait_host_ready();
     wait_quiet();
+
+    // rst_n with every read lane full
+    reset_with_read_lanes_full();
 
     // rst_axi_n alone in mid-traffic: core traffic goes on, CTRL back to its reset value
     set_ctrl(0, 0);
