@@ -31,7 +31,8 @@ case $check in
   *) echo "MISS: unknown CHECK $check"; exit 1 ;;
 esac
 
-# every Vt flavour of the kit's cells at the corner, then the macros' typical views
+# every Vt flavour of the kit's cells at the corner, then the macros' typical views. The kit ships a second
+# SIMPLE_RVT_FF library under the same library name, and only the first release is read, as in sign-off.
 corner_libs() {
   local name="LIBS_$1"
   if [ -n "${!name:-}" ]; then
@@ -41,15 +42,35 @@ corner_libs() {
   local vt group
   for vt in R L SL; do
     for group in AO INVBUF OA SIMPLE; do
-      ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_$1_nldm_*.lib*
+      ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_$1_nldm_*.lib* | head -n 1
     done
-    ls "$platform"/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_$1_nldm_*.lib
+    ls "$liberty"/asap7sc7p5t_SEQ_${vt}VT_$1_nldm_*.lib
   done
   ls "$platform"/lib/NLDM/fakeregfile_64x64.lib "$platform"/lib/NLDM/fakeregfile_128x64.lib
 }
 
 mkdir -p "$out"
 misses=0
+
+# The kit's clock gates have a CLK to GCLK rise arc without a condition and a fall arc whose condition scan_en=1
+# meets. With scan_en held at 1 the timer then finds no rising path through the gate to a generated clock on its
+# output, and clk_axi lost its latency up to the divider's gate in shift (hold -392 ps at SS). The fall arc's
+# condition is taken out of a copy of each sequential library, as in sign-off's own timing sessions.
+liberty=$(realpath "$out")/liberty
+mkdir -p "$liberty"
+for corner in $corners; do
+  for vt in R L SL; do
+    for file in "$platform"/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib; do
+      copy="$liberty/$(basename "$file")"
+      sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' "$file" > "$copy"
+      if [ "$(wc -l < "$file")" = "$(wc -l < "$copy")" ]; then
+        echo "MISS: no clock-gate arc condition taken out of $file"
+        misses=1
+      fi
+    done
+  done
+done
+
 for file in "$top_netlist" "$slice_netlist"; do
   if [ ! -f "$file" ]; then
     echo "MISS: no netlist $file"
@@ -93,10 +114,10 @@ run_session() {
   echo "$mode $corner $?" > "$out/$mode.$corner.status"
 }
 export -f run_session corner_libs
-export root out script report top top_netlist slice_netlist top_spef slice_spef slices sdc_pattern typical_only platform
+export root out liberty script report top top_netlist slice_netlist top_spef slice_spef slices sdc_pattern typical_only platform
 for name in $(compgen -v LIBS_); do export "$name"; done
 
-rm -f "$out"/*.status "$out"/*.log
+rm -f "$out"/*.status "$out"/*.log "$out"/*.unannotated.txt
 for mode in $modes; do
   for corner in $corners; do
     echo "$mode $corner"
