@@ -18,3 +18,9 @@ source [file join [file dirname [info script]] tap.sdc]
 # 330 ps that no mode needs (top layout after the first full pass).
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# The slices take bist_mode as static, so their timing views carry no arc from it, but the top drives it from the
+# BIST ownership register, and the slices' select muxes carry it to their macros in the same cycle. Flat timing of
+# layout t20 read -348.6 ps on that path at SS, with about 440 ps of it inside a slice and 800 ps of buffers in the
+# top. The top's part is held to the rest of the cycle here; the flat timing script checks the whole path.
+set_max_delay 350 -ignore_clock_latency -from [get_cells u_bist.owns*] -to [get_pins u_slice*/bist_mode]

@@ -125,13 +125,33 @@ proc read_text {path} {
   return $text
 }
 
-# Nothing to mend leaves the routed database as it is. The timer's slacks are in seconds.
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-puts "eco: $slew_misses slew and $cap_misses load misses on the extracted wires"
-if {$setup_slack < 0 || $hold_slack < $hold_margin || $slew_misses || $cap_misses} {
+# Nothing to mend leaves the routed database as it is. The timer's slacks are in seconds. A round's own hold buffers
+# can miss their slew limit once routed (layout t24: two of the 687 that its one round put in, at 0.40 ns), so the
+# rounds go on, up to three, while the extracted wires show a miss.
+proc eco_misses {} {
+  global hold_margin
+  set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d load misses on the extracted wires" $setup_slack \
+    $hold_slack $slew_misses $cap_misses]
+  return [expr {$setup_slack < 0 || $hold_slack < $hold_margin || $slew_misses || $cap_misses}]
+}
+
+set fill_cells {}
+foreach vt $cell_vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set routed [llength [regexp -all -inline {violation type:} [read_text [file join $::env(BUILD_DIR) route_drc.rpt]]]]
+set max_rounds 3
+set round 0
+set drop_eco 0
+while {$round < $max_rounds && [eco_misses]} {
+  incr round
+  puts "eco: round $round"
   # the fillers give way to the repair's cells, and come back once those are legal
   remove_fillers
   global_route -start_incremental
@@ -141,7 +161,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || $slew_misses || $cap_misse
     remove_buffers {*}$spare
   }
   # slew and load first, so that timing repair sees the buffers
-  if {$slew_misses || $cap_misses} {
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     buffer_slew_misses
   }
   repair_timing -setup -setup_margin $setup_margin
@@ -149,12 +169,6 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || $slew_misses || $cap_misse
   detailed_placement
   global_route -end_incremental
 
-  set fill_cells {}
-  foreach vt $cell_vts {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill_cells ${cell}_ASAP7_75t_$vt
-    }
-  }
   filler_placement $fill_cells
   add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -166,15 +180,19 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || $slew_misses || $cap_misse
 
   # An ECO that leaves more router markers than the route did is dropped, and the routed database stands
   set markers [llength [regexp -all -inline {violation type:} [read_text [file join $::env(BUILD_DIR) eco_drc.rpt]]]]
-  set routed [llength [regexp -all -inline {violation type:} [read_text [file join $::env(BUILD_DIR) route_drc.rpt]]]]
-  puts "eco: $markers router markers after the ECO, $routed after the route"
-  set drop_eco [expr {$markers > $routed}]
-} else {
-  puts "eco: setup met and hold over $hold_margin ps on the routed top; nothing changed"
+  puts "eco: $markers router markers after round $round, $routed after the route"
+  if {$markers > $routed} {
+    set drop_eco 1
+    break
+  }
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
+if {!$round} {
+  puts "eco: setup met, hold over $hold_margin ps and no slew or load miss on the routed top; nothing changed"
 }
 
 save_stage eco
-if {[info exists drop_eco] && $drop_eco} {
+if {$drop_eco} {
   foreach suffix {odb def} {
     set copy [file join $::env(BUILD_DIR) eco.$suffix]
     file copy -force [file join $::env(BUILD_DIR) route.$suffix] $copy

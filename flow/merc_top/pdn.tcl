@@ -21,15 +21,16 @@ set pdn_m6_m7_cut_pitch 0.078
 set pdn_m8_m9_cut_pitch 0.114
 # M8 and M9 carry only the supply, at close pitches, since the bumps of one rail stand 70 um apart on the diagonal. With
 # 1.6 um straps at 12.5 um on M8 and 25 um on M9, most of the centre column's drop was in those two layers (top IR on
-# the bump pads, run t17 before this grid). Both are at the kit's widest strap of 2 um, and wide straps keep 1 um
-# apart. The kit's deck flags only straps over 4 um, so the 3.2 um M9 straps of layout t20 broke the rule unseen (and
-# its 4.8 um ones in the band would have failed); at the same pitch as M8 the 2 um straps carry more metal.
+# the bump pads, run t17 before this grid). M8 is at the kit's widest strap of 2 um, and wide straps keep 1 um apart.
+# The kit's deck flags only straps over 4 um, so the 3.2 um M9 straps of layout t20 broke the rule unseen. M9 takes
+# straps just under 1 um, which keep only 0.5 um apart: for about the same metal as 2 um straps, a bump's pad then
+# covers five straps of its net instead of two, and the current spreads from more of them.
 set pdn_m8_width 2.0
 set pdn_m8_spacing 1.0
 set pdn_m8_pitch 6.25
-set pdn_m9_width 2.0
-set pdn_m9_spacing 1.0
-set pdn_m9_pitch 6.25
+set pdn_m9_width 0.98
+set pdn_m9_spacing 0.56
+set pdn_m9_pitch 3.125
 set bump_pitch 50.0
 set bump_keepout 40.0
 set bump_size 16.0
@@ -111,10 +112,11 @@ add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen
 
-# Bump-free band along the interface edge. The channel and host port registers sit there with no bump above them, so
-# their current comes sideways from the first bump row. In the band M7 gets a pair between each of its pairs over the
-# slices and channels, which doubles the M7 to M6 vias there. The centre column keeps its M7 pitch in the band, since
-# its M7 tracks carry the host pins.
+# M7 gets a pair between each of its pairs over the slices and channels, up to the slices' north faces, which doubles
+# the M7 to M6 vias into the slices and the bump-free band along the interface edge, whose port registers get their
+# current sideways from the first bump row. With the slices' own power in the analysis, halving M7's resistance
+# lowered the top's worst VSS drop from 1.70% to 1.59% (whole sign-off of layout t22). The centre column keeps its M7
+# pitch, since its M7 tracks carry the host pins and the return buses.
 #
 # Rows that end at a read-return macro's keep-out are fed there from one side only. Their ends held the worst drop of
 # the top, 1.74% of VDD, 0.27% of it along the last 4 um of rail from the nearest M5 strap (top IR on layout t20), so
@@ -123,6 +125,7 @@ set band_top [dbu $bump_keepout]
 set m7_shift [dbu [expr {$pdn_m7_pitch / 2}]]
 set centre_west [[[$block findInst [format $slice_pattern 1]] getBBox] xMax]
 set centre_east [[[$block findInst [format $slice_pattern 2]] getBBox] xMin]
+set slices_top [[[$block findInst [format $slice_pattern 0]] getBBox] yMax]
 set band_boxes 0
 foreach name {VDD VSS} {
   set swire [lindex [[$block findNet $name] getSWires] 0]
@@ -137,14 +140,14 @@ foreach name {VDD VSS} {
         set x2 [expr {[$box xMax] + $m7_shift}]
         if {[$box yMin] == [[$block getDieArea] yMin] && ($x2 < $centre_west || $x1 > $centre_east) &&
             $x2 < [[$block getCoreArea] xMax]} {
-          odb::dbSBox_create $swire $layer $x1 [$box yMin] $x2 $band_top STRIPE
+          odb::dbSBox_create $swire $layer $x1 [$box yMin] $x2 $slices_top STRIPE
           incr band_boxes
         }
       }
     }
   }
 }
-puts "band: $band_boxes M7 straps added below [format %.1f [um $band_top]] um"
+puts "band: $band_boxes M7 straps added below [format %.1f [um $slices_top]] um"
 
 # row-end straps: VDD nearer the row end, VSS beside it, each left out where a core strap already stands that near
 set row_end_inset 0.3
