@@ -251,3 +251,80 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0
      - 
      - top_layout_2.rst
+   * - t21
+     - top
+     - 64c57c6 without its row-end straps, with centre-column M6 pairs and repair_design at global route
+     - global route stopped (GRT-0232); without that repair, route and ECO dropped
+     - +53.6 (router, route)
+     - 0
+     - -1.2 (router, route)
+     - 
+     - 14 (route), 262 (ECO)
+     - 
+     - top_layout_3.rst
+   * - t22
+     - top
+     - 64c57c6
+     - route and ECO; signoff --only slack, electrical, routing, ir (without the slices' power)
+     - +14.4 (sign-off)
+     - 0
+     - +14.2 (sign-off)
+     - 
+     - 0
+     - 
+     - top_layout_3.rst
+   * - t23
+     - top
+     - 64c57c6 without its row-end straps
+     - route and ECO; signoff --only slack, electrical, routing, ir (without the slices' power)
+     - +24.8 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 
+     - 0
+     - 
+     - top_layout_3.rst
+   * - top-signoff-3
+     - top
+     - 64c57c6 (layout equal to t22)
+     - whole sign-off (FAIL: ir VSS 1.699%; stale pending rows for drc and electrical; record)
+     - +14.4
+     - 0
+     - +14.2 (FF)
+     - 
+     - 0 (DRC pass)
+     - 8,898
+     - top_layout_3.rst
+   * - t24
+     - top
+     - 5f68ee2 with one ECO round
+     - route and ECO; signoff --only slack, electrical, routing, power, ir
+     - +18.1 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 
+     - 0
+     - 
+     - top_layout_3.rst
+   * - t25
+     - top
+     - t24 with 2 um M9 straps
+     - route and ECO; signoff --only slack, electrical, routing, power, ir
+     - +18.1 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 
+     - 0
+     - 
+     - top_layout_3.rst
+   * - t26
+     - top
+     - 5f68ee2 (t24's route)
+     - ECO in two rounds
+     - +5.7 (router)
+     - 0
+     - +13.8 (router)
+     - 
+     - 0
+     - 
+     - top_layout_3.rst
