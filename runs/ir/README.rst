@@ -1,0 +1,16 @@
+IR drop records
+===============
+
+Each folder here is written by ``scripts/ir_maps.py`` from one sign-off run's IR results and the
+layouts' DEF files (``make own-ir`` for the current build, ``--label`` naming the folder): the
+maps of each level and rail, ``rails.csv`` with the worst drop of each level and of the top and
+each slice added, ``clock_cells.csv`` with the drop at every clock buffer and clock gate, and
+``summary.rst``.
+
+============== ============================================================================
+Folder         Grid and feed
+============== ============================================================================
+t11, t13       early top grids, fed at the M9 straps' ends on the die edge
+top-signoff-4  the signed-off top (commit bb2440b), fed at the bump pads with the slices'
+               own power
+============== ============================================================================
