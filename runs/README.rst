@@ -328,3 +328,25 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0
      - 
      - top_layout_3.rst
+   * - slice-signoff-5
+     - slice
+     - a4b3cbc
+     - whole sign-off, PASS (again after the testbench change)
+     - +65.3
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 (DRC pass)
+     - 11,353
+     - excerpts/merc_slice_signoff_5.txt
+   * - top-signoff-4
+     - top
+     - bb2440b (layout equal to t26)
+     - whole sign-off, PASS
+     - +18.1
+     - 0
+     - +9.8 (FF)
+     - 
+     - 0 (DRC pass)
+     - 9,336
+     - top_layout_3.rst, excerpts/merc_top_signoff_4.txt

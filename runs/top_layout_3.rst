@@ -144,3 +144,25 @@ t24 passes IR with 0.014 points to spare on VSS, at ``u_return.g_macro[2]``'s su
 (215.1, 142.9). Its two slew misses are hold buffers that the ECO's own hold repair put in after it
 had buffered the 48 misses of the route. The ECO now repeats its round, up to three times, while
 the extracted wires show a setup, hold, slew or load miss.
+
+Whole sign-off
+--------------
+
+The committed flow (bb2440b) rebuilt in the checkout gives t26's DEF byte for byte. Its whole
+sign-off, top-signoff-4, ends in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... cell_area_um2=9336.3 ... power_mw=408.27 period_ns=1.111 setup_slack_ns=0.018078 hold_slack_ns=0.009789
+   SIGNOFF PASS merc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+IR reads 1.491% on VDD and 1.586% on VSS, the same as t24, so VSS has 0.014 points in hand at
+``u_return.g_macro[2]``'s supply pin. ``scripts/ir_maps.py`` on the run (``runs/ir/top-signoff-4``)
+adds the slice's own drop: 1.816% at 1 x on the worst rail (2.270% at 1.25 x, within the 3%), and
+1.778% at the slices' ``clkbuf_macro_5`` (2.223% at 1.25 x), over the 2% for clock cells.
+
