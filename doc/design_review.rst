@@ -142,7 +142,8 @@ First review
        ``scan_en`` opens it.
      - test=control: core resets of 16 and 17 cycles released on each divider phase, each followed
        by reads and writes of ``ID``, ``CTRL`` and ``SNP_ADDR_LO``. Port timing against
-       ``clk_axi_out``: not covered yet, because sign-off timing has not been run on the routed top.
+       ``clk_axi_out``: sign-off's slack check on the routed top passes in every mode and corner
+       (top-signoff-4).
    * - L2
      - Channel read beats can't be stopped, but ``rsp_`` and channel writes can stall. A 48-cycle
        stall on all channels then a burst lost about 5 lines a slice.
@@ -185,9 +186,10 @@ First review
        cells, and the worst clock cells sit in the bump-free band.
      - high
      - Clock-cell budget split 1.1% top and 0.5% slice, and it sizes the band's straps.
-     - ``scripts/ir_maps.py`` on both levels' voltage maps, failing ``make signoff`` when over. It
-       was seen to fail on a spoiled input, but has not been run on the design, which has not been
-       routed or analysed for IR yet.
+     - ``scripts/ir_maps.py`` on both levels' voltage maps, failing ``make signoff`` when over (seen
+       to fail on a spoiled input). On top-signoff-4 it fails: 1.778% at the slices'
+       ``clkbuf_macro_5`` with the levels added (slice 0.683%, over its 0.5%), which is 2.223% at
+       1.25 x (``runs/ir/top-signoff-4``).
    * - B2
      - Two stacks of five 128x64 macros are 168 um tall, which with the host registers and the band
        exceeds the 200 um die.
@@ -299,7 +301,8 @@ were worked through in the same way, each from the failing case of the plan as i
      - ``scripts/check_floorplan.py`` traces every chain: the top's core chains hold 1,409 to 1,410
        flops and the AXI chain 175 (pass). The slice's chains hold 1,525 to 1,526, over the limit of
        1,500, and the top's check of the slices' chain starts misses too (see Open misses). The scan
-       shift simulation (``scripts/scan_shift.sh``) was not run on the latest stitching.
+       shift simulation (``scripts/scan_shift.sh``) passes on every chain of the routed netlists, 9 in
+       the slice and 45 at the top of bb2440b.
    * - C3
      - The top had its own register stage on each channel port, in front of the slice's channel
        registers a few micrometres away on the south edge. It cost 3,856 flops and one cycle each
@@ -309,8 +312,8 @@ were worked through in the same way, each from the failing case of the plan as i
        the slices' channel registers are the port registers.
      - ``scripts/check_floorplan.py``: the top's channel pins stand within 0.000 um of the slices'
        channel pins, on their layer (pass). The channel port budget of 560 ps for the paths that
-       pass logic in the slice: not covered yet, because sign-off timing has not been run on the
-       routed levels.
+       pass logic in the slice: sign-off's slack check passes on both routed levels
+       (slice-signoff-5, top-signoff-4).
    * - C4
      - The plan set ``ENTRIES`` to bring the slice nearest 27,000 cells. Every depth from 16 to 32
        came out at about twice that (49,865 to 62,214 cells), so the rule would pick 16, whose 12
