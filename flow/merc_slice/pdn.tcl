@@ -45,6 +45,84 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# Rows that end at a macro column's keep-out are fed there from one side only. The east column's row ends lie 4.8 um
+# from the nearest core M5 pair, and they held the slice's worst drop on both rails (0.615% VDD at a tap, 0.721% VSS at
+# a repair buffer) and its worst clock cells, the macro clock buffers beside the keep-out (0.683% on VSS against the
+# clock cells' 0.5% share, top-signoff-4). An M5 pair runs down each column's inner side just inside the row ends,
+# where no core pair already stands that near.
+set block [ord::get_db_block]
+set row_end_inset 0.3
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_straps {}
+foreach name {VDD VSS} {
+  foreach box [[lindex [[$block findNet $name] getSWires] 0] getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $m5} {
+      lappend m5_straps [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set macro_columns {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key [$box xMin]
+  if {[dict exists $macro_columns $key]} {
+    lassign [dict get $macro_columns $key] x1 y1 x2 y2
+    dict set macro_columns $key [list $x1 [expr {min($y1, [$box yMin])}] $x2 [expr {max($y2, [$box yMax])}]]
+  } else {
+    dict set macro_columns $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set die [$block getDieArea]
+set halo [dbu $macro_halo]
+set width [dbu $pdn_m5_width]
+set pair_step [dbu [expr {$pdn_m5_width + $pdn_m5_spacing}]]
+set row_end_boxes 0
+dict for {key column} $macro_columns {
+  lassign $column x1 y1 x2 y2
+  # the inner side only: the columns stand flush with the die's edges
+  if {$x1 == [$die xMin]} {
+    set row_end [expr {$x2 + $halo}]
+    set sign 1
+  } else {
+    set row_end [expr {$x1 - $halo}]
+    set sign -1
+  }
+  set centres [list [expr {$row_end + $sign * [dbu $row_end_inset]}] \
+    [expr {$row_end + $sign * ([dbu $row_end_inset] + $pair_step)}]]
+  set low [expr {min(0, $sign) * $pair_step + [lindex $centres 0] - $width / 2}]
+  set high [expr {$low + $pair_step + $width}]
+  set near 0
+  foreach strap $m5_straps {
+    lassign $strap strap_low strap_high
+    if {$strap_high > $low - $pair_step && $strap_low < $high + $pair_step} {
+      set near 1
+    }
+  }
+  if {$near} {
+    continue
+  }
+  foreach name {VDD VSS} centre $centres {
+    set low [expr {$centre - $width / 2}]
+    set high [expr {$low + $width}]
+    odb::dbSBox_create [lindex [[$block findNet $name] getSWires] 0] $m5 $low [expr {$y1 - $halo}] $high \
+      [expr {$y2 + $halo}] STRIPE
+    incr row_end_boxes
+  }
+}
+puts "row ends: $row_end_boxes M5 straps added beside [dict size $macro_columns] macro columns"
+
+# vias for the added straps, the grid built so far taken as it stands
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name row_ends -existing
+add_pdn_connect -grid row_ends -layers {M2 M5}
+add_pdn_connect -grid row_ends -layers {M5 M6}
+pdngen
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
