@@ -88,7 +88,7 @@ own-targets:
 	python3 scripts/targets.py
 
 own-slew:
-	bash scripts/clock_slew.sh $(BUILD)/clock_slew
+	CORNERS="SS TT FF" bash scripts/clock_slew.sh $(BUILD)/clock_slew
 
 own-xcheck: route-merc_slice route-merc_top
 	bash scripts/xcheck.sh netlist

@@ -248,6 +248,42 @@ first edge after the release acts normally.
 
 What a reset of one domain alone does is specified in the interface document.
 
+Clock trees
+~~~~~~~~~~~
+
+Every clock-network pin, at every corner and in every mode, is held to a transition of 100 ps
+(``set_max_transition -clock_path`` in each level's clock constraints). The kit's sequential cells
+are characterized to 320 ps of clock transition, so the limit is set by what a slow edge costs
+rather than by the tables' range. At SS, against a sink that sees 40 ps, an edge of 100 ps adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell and arc (SS, RVT)
+     - 40 ps
+     - 100 ps
+     - Cost
+   * - ``SDFHx1`` clock to ``QN`` (2.9 fF load)
+     - 103.4 ps
+     - 117.8 ps
+     - +14.4 ps
+   * - ``SDFHx1`` hold of ``D`` (20 ps data edge)
+     - 7.8 ps
+     - 22.7 ps
+     - +14.9 ps
+   * - ``ICGx1`` setup of ``ENA`` (20 ps enable edge)
+     - 66.7 ps
+     - 76.8 ps
+     - +10.1 ps
+
+Between two registers whose clock pins sit at the two ends of that range, clock to output and hold
+requirement differ by about 15 ps each. The timer accounts for it, but it comes on top of the tree's
+40 ps skew budget, so we keep it to that size. Past 100 ps every further 10 ps adds about 2 ps to
+each of the three. The limit is also 9% of the 1.111 ns period, near the
+customary tenth. The tree builder aims at 60 ps on register clock pins, so the limit binds mainly on
+the trunks: no tree wire runs longer than 80 um between two cells, since an unbuffered trunk across
+the slice reached 114 ps at SS.
+
 Modes and case analysis
 -----------------------
 

@@ -77,6 +77,7 @@ if {$over > 20} {
 set limits [expr {$given_limit ne "" ? "given" : [llength [dict keys $clock_path_limits]] ? "constraints" : "none"}]
 puts [format "RESULT %s clock_slew worst_ps %.2f limit %s pins %d over %d at %s" $label [expr {$worst * 1e12}] $limits $pins $over $worst_pin]
 if {$limits eq "none"} {
-  puts "NOTE $label: the constraints set no set_max_transition -clock_path, so the slews are recorded and not judged"
+  puts "MISS $label: the constraints set no set_max_transition -clock_path, so there is no limit to judge the slews by"
+  incr misses
 }
 exit [expr {$misses + $over > 0}]

@@ -18,6 +18,9 @@ create_clock -name clk_tck -period 20000 [get_ports tck]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock-path slew at every clock pin, from the plan (Clock trees)
+set_max_transition -clock_path 100 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

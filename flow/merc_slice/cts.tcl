@@ -8,6 +8,9 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_max_skew 40
 set clock_max_slew 60
+# Trunks of gated subtrees crossed the whole slice unbuffered and reached 114 ps at SS (flat clock-slew check on
+# the signed-off layouts), over the 100 ps clock-path limit: no tree wire runs longer than this between two cells
+set clock_buffer_distance 80
 set macro_clock_pins {rclk wclk}
 set setup_margin 10
 # the sign-off extraction read hold at the fast corner 3 to 4 ps below the router's own
@@ -36,7 +39,8 @@ foreach inst [$block getInsts] {
 puts "clock tree: [llength $macro_clock_iterms] macro clock pins taken off the clock net"
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew
+  -max_slew $clock_max_slew \
+  -distance_between_buffers $clock_buffer_distance
 
 # leaf nets of the ungated tree: reached from the port through buffers alone, and driving register clock pins
 proc tree_leaf_nets {port} {

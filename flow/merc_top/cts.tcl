@@ -9,7 +9,13 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_max_skew 40
 set clock_max_slew 60
+# Wires of the tree reached 127 ps at SS in the far band (flat clock-slew check on the signed-off layouts), over the
+# clock-path limit: no tree wire runs longer than this between two cells, nor does the forwarded clock's wire
+set clock_buffer_distance 80
 set macro_clock_pins {rclk wclk}
+# The read-return macros' two clock pins take 25 fF each, and a BUFx12f reached them at 114 ps at SS (flat clock-slew
+# check on the signed-off layouts), over the clock-path limit
+set macro_clock_buffer BUFx16f_ASAP7_75t_R
 set setup_margin 10
 # the slice's sign-off extraction read hold at the fast corner 3 to 4 ps below the router's own; the top keeps its margin
 set hold_margin 15
@@ -48,7 +54,7 @@ set axi_gate [$block findInst u_clk_div.u_gate.u_icg]
 $axi_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew
+  -max_slew $clock_max_slew -distance_between_buffers $clock_buffer_distance
 
 # leaf nets of the ungated tree: reached from the port through buffers alone, and driving register clock pins; a net
 # that drives only clock gates is a level above the registers behind them
@@ -88,7 +94,7 @@ foreach net [tree_leaf_nets $clock_port] {
   }
 }
 
-# Each macro gets a leaf buffer of its own, a copy of the nearest leaf driver fed from that driver's input net, so it
+# Each macro gets a leaf buffer of its own beside the nearest leaf driver, fed from that driver's input net, so it
 # sits at the same depth of the tree; hung on the leaf net itself, the macro's pins and the wire to them would slow
 # the edge at that leaf's registers.
 set macro_pins {}
@@ -110,7 +116,7 @@ dict for {macro iterms} $macro_pins {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$macro_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$macro_count]
   set net [odb::dbNet_create $block clknet_macro_$macro_count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -122,7 +128,7 @@ dict for {macro iterms} $macro_pins {
   # the macro's halo, the buffer dropped 0.90% of VSS there (slice IR at f2f5a39); detailed placement legalizes it
   $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s on its own leaf buffer %s, a copy of %s (%s), %.1f um away" [$macro getName] \
+  puts [format "clock tree: %s on its own leaf buffer %s beside %s (%s), %.1f um away" [$macro getName] \
     [$buffer getName] [$best getName] [[$best getMaster] getName] [um $best_distance]]
   incr macro_count
 }
@@ -142,6 +148,28 @@ lassign [$axi_gate getLocation] gx gy
 $port_buffer setLocation $gx $gy
 $port_buffer setPlacementStatus PLACED
 puts "clock tree: axi_clk driven by [$port_buffer getName] beside the AXI clock gate"
+
+# The pin stands on the east edge, about 220 um from the gate, and its edge reached the clock-path limit there
+# (top layout with the 100 ps limit): repeaters along the way keep each wire within that distance
+set pin_box [[lindex [$axi_port getBPins] 0] getBBox]
+set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set repeaters [expr {int(ceil(double(abs($px - $gx) + abs($py - $gy)) / [dbu $clock_buffer_distance])) - 1}]
+set driver $port_buffer
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set net [odb::dbNet_create $block clk_axi_pin$index]
+  $net setSigType CLOCK
+  [$driver findITerm Y] disconnect
+  [$driver findITerm Y] connect $net
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_axi_clk_pin$index]
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $axi_net
+  $repeater setLocation [expr {$gx + ($px - $gx) * $index / ($repeaters + 1)}] \
+    [expr {$gy + ($py - $gy) * $index / ($repeaters + 1)}]
+  $repeater setPlacementStatus PLACED
+  set driver $repeater
+}
+puts "clock tree: $repeaters repeaters from [$port_buffer getName] to the axi_clk pin"
 
 # Each slice's clock pin gets one buffer more than the tree gives it, which offsets the channel port buffer on the
 # slice's channel inputs. Those met setup with 30 ps in hand in the slice's own layout, and missed by 16.7 ps at SS
