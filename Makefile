@@ -57,17 +57,19 @@ ci-early: $(BUILD)/merc_slice/scan_stitch.odb $(BUILD)/merc_top/synth/merc_top.v
 	signoff run signoff/merc_top.toml --early $(BUILD)/merc_top/synth/merc_top.v --out $(BUILD)/signoff/early_top
 
 # Sign-off: every level from RTL to GDS, the sign-off command on the slice and then on the top, and the
-# project's own checks on the final layouts. Each step is a target, so that one failure leaves the rest.
+# project's own checks on the final layouts. Each step is a target, so that one failure leaves the rest. The
+# two sign-offs run one after the other with the machine to themselves, and record their figures in runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS := signoff-merc_slice signoff-merc_top own-scan own-flat own-ir own-targets own-slew own-xcheck
 signoff:
 	LOG_DIR=$(BUILD)/signoff_steps bash scripts/run_checks.sh $(SIGNOFF_STEPS)
 
 signoff-merc_slice: route-merc_slice views-merc_slice
-	signoff run signoff/merc_slice.toml -j 4
+	signoff run signoff/merc_slice.toml -j $(SIGNOFF_JOBS) --record
 
 signoff-merc_top: route-merc_top
 	python3 scripts/bump_sources.py $(BUILD)/merc_top/bumps.csv signoff/merc_top.toml --check
-	signoff run signoff/merc_top.toml -j 4
+	signoff run signoff/merc_top.toml -j $(SIGNOFF_JOBS) --record
 
 # the top's feed points in its sign-off configuration, from the bump plan of its grid
 bump-sources: $(BUILD)/merc_top/pdn.odb
