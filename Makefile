@@ -10,7 +10,7 @@ include flow/post.mk
 -include model/model.mk
 
 .PHONY: help unit bench early ci check signoff handoff xcheck bump-sources ci-function ci-early ci-floorplan ci-placed \
-	signoff-merc_slice signoff-merc_top own-scan own-flat own-ir own-targets own-slew own-xcheck
+	signoff-merc_slice signoff-merc_top own-scan own-flat own-ir own-targets own-slew own-xcheck bist-netlist
 
 help:
 	@echo "make unit      unit benches of the leaf units"
@@ -95,17 +95,16 @@ own-slew:
 own-xcheck: route-merc_slice route-merc_top
 	bash scripts/xcheck.sh netlist
 
-# hand-off views of each level for chip integration: GDS, LEF, Liberty per corner, netlist, SDC by mode,
-# and the parasitics that the sign-off run extracted
-HANDOFF := $(BUILD)/handoff
-handoff: route-merc_slice views-merc_slice route-merc_top
-	mkdir -p $(HANDOFF)/merc_slice $(HANDOFF)/merc_top
-	cp $(BUILD)/merc_slice/final/merc_slice.{gds,lef,v,def} $(BUILD)/merc_slice/final/merc_slice_*.lib $(HANDOFF)/merc_slice/
-	cp $(BUILD)/merc_top/final/merc_top.{gds,v,def} $(HANDOFF)/merc_top/
-	cp -r constraints/merc_slice $(HANDOFF)/merc_slice/sdc
-	cp -r constraints/merc_top $(HANDOFF)/merc_top/sdc
-	for level in merc_slice merc_top; do \
-		ls $(BUILD)/signoff/$$level/parasitics/*.spef >/dev/null 2>&1 \
-			|| { echo "no parasitics for $$level: run its sign-off first"; exit 1; }; \
-		cp $(BUILD)/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/; \
-	done
+# Hand-off: every view of each level into $(HANDOFF)/LEVEL (flow/post.mk), then each check of the views against the
+# layouts as a target of its own, so that one failure leaves the others' results
+handoff: handoff-views
+	LOG_DIR=$(HANDOFF_CHECKS)/logs bash scripts/run_checks.sh $(HANDOFF_CHECK_TARGETS) bist-netlist
+
+# memory BIST of all 45 macros on the routed netlists with the slow corner's delays: a start from the pins, the
+# TAP and AXI4-Lite, each on good macros and with one stuck bit, and the runs that must fail
+bist-netlist: route-merc_slice route-merc_top
+	TOP_NETLIST=$(BUILD)/merc_top/final/merc_top.v SLICE_NETLIST=$(BUILD)/merc_slice/final/merc_slice.v \
+		TOP_SPEF=$(BUILD)/signoff/merc_top/parasitics/SS.spef SLICE_SPEF=$(BUILD)/signoff/merc_slice/parasitics/SS.spef \
+		bash tests/bist_netlist/run.sh $(BUILD)/bist_netlist --negative
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/bist_netlist/summary.txt $(HANDOFF)/bist_netlist.txt

@@ -87,7 +87,7 @@ def read_def(path):
     section = text[text.index("\nPINS"):text.index("END PINS")]
     for block in section.split("\n    - ")[1:]:
         name = block.split()[0]
-        layer = re.search(r"\+ LAYER (\S+)", block)
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
         place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
         use = re.search(r"\+ USE (\w+)", block)
         pins[name] = {
@@ -95,6 +95,8 @@ def read_def(path):
             "x": int(place.group(2)) * scale if place else None,
             "y": int(place.group(3)) * scale if place else None,
             "use": use.group(1) if use else "SIGNAL",
+            "box": [int(place.group(2 + i % 2)) * scale + int(layer.group(2 + i)) * scale for i in range(4)]
+            if layer and place else None,
         }
     nets = {}
     section = text[text.index("\nNETS"):text.index("END NETS")]
@@ -207,6 +209,56 @@ def check_pin_order(check, design, names, edge, what):
     first = next(i for i, (a, b) in enumerate(zip(placed, names)) if a != b)
     check.miss(f"{what}: pin order along the {edge} edge breaks at position {first}: {placed[first]} stands where "
                f"{names[first]} belongs")
+
+
+def read_pin_order(path):
+    rows = []
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        edge, group, name, layer, offset, width, depth = line.split()
+        rows.append((edge, name, layer, float(offset), float(width), float(depth)))
+    return rows
+
+
+def check_pin_order_file(check, design, path):
+    """The placed pins of the south and east edges against the pin-order file given to the fabric neighbour."""
+    if not os.path.exists(path):
+        check.miss(f"no pin-order file {path}")
+        return
+    try:
+        rows = read_pin_order(path)
+    except ValueError as error:
+        check.miss(f"{path} has a line that does not read: {error}")
+        return
+    die = design["die"]
+    for edge, axis in (("south", 0), ("east", 1)):
+        wanted = [r for r in rows if r[0] == edge]
+        placed = []
+        for name, pin in design["pins"].items():
+            if pin["use"] != "SIGNAL" or pin["box"] is None or pin_side(pin, die) != edge:
+                continue
+            box = pin["box"]
+            placed.append((edge, name, pin["layer"], (box[axis] + box[axis + 2]) / 2 - die[axis],
+                           box[axis + 2] - box[axis], box[3 - axis] - box[1 - axis]))
+        placed.sort(key=lambda r: r[3])
+        names = [(r[1], r[2]) for r in placed]
+        expected = [(r[1], r[2]) for r in wanted]
+        if names != expected:
+            first = next((i for i, (a, b) in enumerate(zip(names, expected)) if a != b), min(len(names), len(expected)))
+            here = names[first] if first < len(names) else "nothing"
+            there = expected[first] if first < len(expected) else "nothing"
+            check.miss(f"{edge} edge against {os.path.basename(path)}: {len(names)} pins placed, {len(expected)} listed; "
+                       f"at position {first} {here} stands where the file has {there}")
+            continue
+        worst = max((max(abs(a[3] - b[3]), abs(a[4] - b[4]), abs(a[5] - b[5])) for a, b in zip(placed, wanted)),
+                    default=0.0)
+        if worst > 0.0015:
+            check.miss(f"{edge} edge against {os.path.basename(path)}: pins in order, but up to {worst:.3f} um off "
+                       f"the listed offsets or shapes")
+        else:
+            check.ok(f"{edge} edge: {len(names)} pins in the order, on the layers and at the offsets of "
+                     f"{os.path.basename(path)}")
 
 
 def trace_chains(check, design, macros, settings):
@@ -333,6 +385,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--def", dest="def_path", help="placed DEF; default BUILD/LEVEL/scan_stitch.def")
     parser.add_argument("--netlist", help="netlist whose port order the pins follow; default BUILD/LEVEL/synth/LEVEL.v")
+    parser.add_argument("--pin-order", help="pin-order file that the top's edges are held to; default doc/merc_top_pins.txt")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
     level = args.level
@@ -472,6 +525,9 @@ def main():
             check_pin_order(check, design, names, edge, what)
 
     if level == "merc_top":
+        root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+        check_pin_order_file(check, design, args.pin_order or os.path.join(root, "doc", "merc_top_pins.txt"))
+
         # interface layers and channel pins right below the slices' own
         layers = {pins[n]["layer"] for n in south}
         if not layers <= {"M5", "M7"}:

@@ -1,11 +1,17 @@
 # The routed slice as the top sees it: a timing view at one corner a session, and with the slow corner the LEF
 # abstract. With several corners loaded, every view would get the slow clock to output, which hides hold at the top.
+# The top's layout takes the views on the router's own extraction, in the final folder. The hand-off views are
+# written again from sign-off's parasitics (VIEW_SPEF) into VIEW_DIR, as VIEW_NAME, with no abstract.
 source $::env(FLOW_DIR)/merc_slice/settings.tcl
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/merc_slice/timing.tcl
 
 set corner [lindex $corners 0]
 set final [file join $::env(BUILD_DIR) final]
+set handoff [info exists ::env(VIEW_SPEF)]
+set views [expr {$handoff ? $::env(VIEW_DIR) : $final}]
+set name [expr {$handoff ? $::env(VIEW_NAME) : "merc_slice_$corner"}]
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 
 read_db [file join $final merc_slice.odb]
 
@@ -14,13 +20,39 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+if {$handoff} {
+  read_spef $::env(VIEW_SPEF)
+  set parasitics "the parasitics $::env(VIEW_SPEF)"
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set parasitics "the router's extraction"
+}
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -corner $corner -library_name merc_slice_$corner [file join $final merc_slice_$corner.lib]
+set lib [file join $views $name.lib]
+write_timing_model -corner $corner -library_name $name $lib
 
-if {$corner eq "SS"} {
+# what the view was written under, in the library's comment
+set conditions [join [list \
+  "merc_slice, mode $mode, corner $corner, from [file join $final merc_slice.odb] with $parasitics" \
+  "constraints $::env(VIEW_SDC): those of the mode without set_driving_cell, clocks propagated" \
+  "register files by their typical view" \
+  "delay arcs are nominal, for the reader to derate; setup and hold arcs hold the constraints' derates inside" \
+  "no clock uncertainty and no path exception"] "; "]
+set file [open $lib]
+set text [read $file]
+close $file
+set at [string first {comment : "";} $text]
+if {$at < 0} {
+  error "views: no empty comment in $lib"
+}
+set text [string replace $text $at [expr {$at + 12}] "comment : \"$conditions.\";"]
+set file [open $lib w]
+puts -nonewline $file $text
+close $file
+
+if {$corner eq "SS" && !$handoff} {
   set lef [file join $final merc_slice.lef]
   write_abstract_lef -bloat_occupied_layers $lef
   set file [open $lef]
