@@ -529,21 +529,31 @@ exactly there, in a line along the slices' north faces, and not at the host pins
      - power mesh from the bumps
 
 VDD and VSS bumps alternate on a 50 um grid, none within 40 um of the south edge, where the package
-escapes the signals. On the 482 x 241 um die that is 40 bumps, 20 of each supply, in rows at
-y = 75, 125, 175 and 225 um. The bumps are the top's only power sources. The densest flops, the
-channel and host port registers, sit in the bump-free band, and the CRC and ECC trees above them
-switch hard under the power virus. The M8 and M9 straps therefore widen over the band and the M7 to
-M6 vias are doubled there, and the clock buffers that feed those registers are spread rather than
-clustered. Straps there must cost neither timing nor routing, so the band's signal tracks on M5
-and M7 are counted before the straps widen.
+escapes the signals. On the 487.08 x 243.54 um die that is 40 bumps, 20 of each supply, in ten
+columns from x = 18.5 to 468.5 um and rows at y = 50, 100, 150 and 200 um. The bumps are the top's
+only power sources. The densest flops, the channel and host port registers, sit in the bump-free
+band, and the CRC and ECC trees above them switch hard under the power virus. The clock buffers
+that feed those registers are spread rather than clustered.
+
+The top's grid carries the bumps' current down as follows. M9 straps of 0.98 um run north to south
+in pairs at 3.125 um, five of each net under every bump pad, and M8 straps of 2 um (the kit's
+widest) run east to west at 6.25 um. M7 pairs at 10.8 um reach down to the slices' M6 pins and the
+top's own M6 straps, with a second pair between each two over the slices and channels up to the
+slices' north faces. The centre column's M6 gets a second pair between each two as well, between
+the macro columns, since its logic takes its current sideways there. M5 and M6 straps at 5.4 um
+serve the top's own rows, with an M5 pair at the row ends beside each macro column. Straps must
+cost neither timing nor routing, so none lies over the macros' pin edges, and the centre column's
+M7 keeps its pitch for the host pins and the return buses.
 
 Inside the slice, M1 and M2 rails follow the rows, M5 straps run north to south at a 5.4 um pitch
 and the M6 straps (the slice's supply pins) east to west at the same pitch. The rows that would lie
 on the slice's north and south edges are left out: their outer rail would sit under the port pins,
 where no via reaches it, and cells there dropped 24% in the first sign-off run. The data macros take
-their supply through their M4 pins from M5 straps at 1.08 um over each macro, joined to M6. With
-both, the slice's static drop is 0.574% at the workload's power (see the run record on the slice's
-IR drop).
+their supply through their M4 pins from M5 straps at 1.08 um over each macro, joined to M6. The rows
+that end at the east macro column's keep-out get an M5 pair there, since they were fed from one side
+only, 4.8 um away, and held the slice's worst drop and its worst clock cells. The west column's row
+ends have a core pair 0.7 um away. The run records on the slice's IR drop and on the clock-cell drop
+give the figures.
 
 Budgets
 -------

@@ -149,6 +149,60 @@ foreach name {VDD VSS} {
 }
 puts "band: $band_boxes M7 straps added below [format %.1f [um $slices_top]] um"
 
+# The centre column's M6 gets a pair between each of its pairs below the slices' north faces. Halving M6's resistance
+# lowered the top's worst VSS drop from 1.59% to 1.32% (what-if of the supply analysis on top-signoff-4), more than
+# any other layer, since the column's logic between the macro columns takes its current sideways on M6
+# They stay off the macro columns and their keep-outs, where the router's wires onto the macros' pins turn: straps
+# across them left 97 router markers there (top layout with the first version of these straps)
+set m6_shift [dbu [expr {$pdn_m6_pitch / 2}]]
+set spans [list [list [expr {$centre_west + [dbu $block_halo]}] [expr {$centre_east - [dbu $block_halo]}]]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_cells} {
+    continue
+  }
+  set keep_west [expr {[[$inst getBBox] xMin] - [dbu $block_halo]}]
+  set keep_east [expr {[[$inst getBBox] xMax] + [dbu $block_halo]}]
+  set cut {}
+  foreach span $spans {
+    lassign $span west east
+    if {$keep_east <= $west || $keep_west >= $east} {
+      lappend cut $span
+      continue
+    }
+    if {$keep_west > $west} {
+      lappend cut [list $west $keep_west]
+    }
+    if {$keep_east < $east} {
+      lappend cut [list $keep_east $east]
+    }
+  }
+  set spans $cut
+}
+# a span must cross M5 straps to be joined: the narrow ones beside the column's edges are left out
+set spans [lmap span $spans {
+  expr {[lindex $span 1] - [lindex $span 0] >= [dbu [expr {2 * $pdn_m5_pitch}]] ? $span : [continue]}
+}]
+set centre_boxes 0
+foreach name {VDD VSS} {
+  set swire [lindex [[$block findNet $name] getSWires] 0]
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box yMax] + $m6_shift >= $slices_top} {
+      continue
+    }
+    foreach span $spans {
+      lassign $span west east
+      set x1 [expr {max([$box xMin], $west)}]
+      set x2 [expr {min([$box xMax], $east)}]
+      if {$x2 > $x1} {
+        odb::dbSBox_create $swire [$box getTechLayer] $x1 [expr {[$box yMin] + $m6_shift}] $x2 \
+          [expr {[$box yMax] + $m6_shift}] STRIPE
+        incr centre_boxes
+      }
+    }
+  }
+}
+puts "centre: $centre_boxes M6 straps added below [format %.1f [um $slices_top]] um"
+
 # row-end straps: VDD nearer the row end, VSS beside it, each left out where a core strap already stands that near
 set row_end_inset 0.3
 set m5 [[ord::get_db_tech] findLayer M5]
