@@ -1,0 +1,173 @@
+Clock-cell drop, IR margin and the clock-path slew limit
+========================================================
+
+After top-signoff-4 and slice-signoff-5 both levels passed sign-off, but three things were open.
+The drop at the clock cells, levels added, was 1.778% at 1 x (2.223% at 1.25 x, against the
+specification's 2%), most of it in the slice's grid at its macro clock buffers. Top VSS stood at
+1.586% against its 1.6% share. The constraints set no clock-path slew limit, and the flat trees
+read 127.4 ps at SS. This record covers the layouts that answered them, all built from the
+commits named below with the slice's layout and views rebuilt first.
+
+Slice grid
+----------
+
+The slice's worst clock cells were ``clkbuf_macro_5`` and ``clkbuf_macro_8``, and its worst rail
+points a tap and a repair buffer, all at x = 84 to 86 um. That is where the rows end at the east
+macro column's keep-out (86.138 um). The nearest core M5 pair stood at 81.3 um, so the last 4.8 um
+of every such row was fed from its west end only, and the macro clock buffers, which sit beside the
+leaf driver nearest each macro, draw a large share of the current there. The west column's row ends
+have a core pair 0.7 um away and showed nothing of the kind.
+
+The grid now puts an M5 pair just inside each column's row ends where no core pair stands within a
+pair's width (flow/merc_slice/pdn.tcl, commit a929124). The first version also added a single VDD
+strap beside the west column, since it judged each strap on its own; the second skips the whole
+pair there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice layout
+     - VDD
+     - VSS
+     - Worst clock cell
+   * - slice-signoff-5 (a4b3cbc)
+     - 0.615%
+     - 0.721%
+     - 0.683% VSS, ``clkbuf_macro_5``
+   * - s27: east pair and a lone west VDD strap
+     - 0.340%
+     - 0.446%
+     - 0.434% VSS, ``clkbuf_leaf_208_clk``
+   * - s28: pairs only, with the clock-path limit below
+     - 0.400%
+     - 0.353%
+     - 0.400% VDD, ``clkbuf_leaf_147_clk``
+
+Figures are the sign-off's power and IR checks (``--only power,ir``) at 1 x the workload's power
+(78.0 mW). The worst VDD point of s28 moved to the west side, at 14.7 um, where s27's lone strap had
+helped. It is within the clock cells' 0.5% share and 0.4 points under the slice's 0.8%, so the
+pair-only version stands.
+
+Clock-path slew limit
+---------------------
+
+The plan (Clocks and resets, Clock trees) derives 100 ps from the slow corner's tables, and both
+levels' clocks.sdc now set it with ``set_max_transition -clock_path``. On the signed-off layouts 71
+clock pins were over it at SS, none of them a register or gate pin (those reached 93.6 ps):
+
+- in each slice, the trunks of gated subtrees, one buffer driving four others across the slice on
+  about 250 um of wire (114.2 ps at ``clkbuf_2_2__f__013325_/A``);
+- in the top, a trunk into the far west band (127.4 ps at ``clkbuf_4_0_0_clk/A``) and the
+  read-return macros' clock buffers, each a BUFx8 or BUFx12f driving two 25 fF clock pins
+  (114.4 ps at ``clkbuf_macro_5/Y``);
+- the forwarded ``axi_clk``, whose 220 um wire from the gate to the east edge broke the limit at the
+  pin once the limit was set (the top's ECO stopped on it, since a port can't be buffered).
+
+The tree builder now keeps every tree wire within 80 um (``-distance_between_buffers``), the top's
+macro clock buffers are BUFx16f, and ``axi_clk`` gets two repeaters on its way to the pin (commit
+6b5578a). The slice s28 then read 84.4 ps at its worst clock pin at SS (``clkbuf_macro_0/Y``), with
+setup +30.4 ps and hold +8.9 ps in the sign-off's slack check.
+
+Top layouts
+-----------
+
+A what-if of the supply analysis on top-signoff-4, halving one layer's resistance at a time with
+the sign-off's own IR script, gave the worst VSS drop:
+
+======== ========= ======== =========
+Layer    Worst VSS Layer    Worst VSS
+======== ========= ======== =========
+as built 1.586%    V4 to V8 1.55 to 1.57%
+M5       1.55%     M1 to V3 1.58%
+M6       1.32%     M8       1.34%
+M7       1.50%     M9       1.36%
+======== ========= ======== =========
+
+M8 is already at the kit's widest strap and M9's straps at their closest spacing, so M6 was the
+layer to add. The top's rows lie mainly in the centre column, so its M6 got a second pair between
+each two there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Route
+     - Outcome
+   * - t27
+     - centre-column M6 pairs across the whole column; tree wires within 80 um; ``axi_clk`` repeaters
+     - 97 router markers, at the macro columns (cut spacing on V5 and V6, shorts on M4 and M6)
+     - setup -116.8 ps; the ECO left 230 markers and was dropped
+   * - t28
+     - M6 pairs stop at the macro columns' keep-outs (the first try left spans too narrow to reach
+       an M5 strap, which the grid check refused); the tree as before
+     - 58 markers; setup -4.6 ps, hold -9.0 ps
+     - the ECO buffered the clock nets that broke the new limit, and setup fell to -253.8 ps
+   * - t29
+     - as t28, with tree wires within 80 um and BUFx16f macro clock buffers
+     - no markers; setup +17.0 ps, hold +4.0 ps (router)
+     - sign-off's slack, electrical, power and IR checks pass: setup +24.0 ps, hold +2.7 ps
+   * - t29b
+     - as t29 with 120 um between tree cells
+     - no markers; setup +17.4 ps, hold +3.2 ps (router)
+     - not taken further
+   * - t30
+     - as t29, with the M6 pairs also over the macro columns but 4 um clear of each column's pin
+       edge (uncommitted)
+     - no markers; setup +1.5 ps, hold +11.3 ps (router)
+     - the ECO's one round left 3 markers and was dropped, so 10 slew misses on hold buffers stayed;
+       IR below
+
+The ECO of t28 shows why the tree itself must meet the limit: buffers that the ECO puts into clock
+nets move the latency of whole subtrees after the timing repair.
+
+Sign-off's IR check on t29 read the top's own 95.9 mW only, since the slices' own sign-off report
+was of another GDS and their power was left out. The same IR scripts were run again with each
+slice at its 78.0 mW (run s28's power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top layout
+     - VDD
+     - VSS
+     - Worst top clock cell
+     - Top clock cells over 1.1%
+   * - top-signoff-4 (bb2440b)
+     - 1.491%
+     - 1.586%
+     - 1.491% VDD, ``clkbuf_leaf_19_clk``
+     - 125
+   * - t29
+     - 1.450%
+     - 1.580%
+     - 1.434% VDD, ``clkbuf_macro_3``
+     - 88
+   * - t30 (t29's instance powers)
+     - 1.41%
+     - 1.55%
+     - 1.351% VDD, ``clkbuf_macro_0``
+     - 31
+
+The worst VSS point stays at the supply pin of ``u_return.g_macro[2]``, which the t29 straps don't
+reach, since they stop at the macro columns. In t30 the straps reach over the macros, and the worst
+point is still that pin: the analysis draws each macro's current at its centre, and the macro reads
+10.85 mV there against 7.1 to 7.7 mV at the cells beside its column, so about 3 mV of the drop lies
+in the macro's own M5 straps and their vias down to its M4 supply pins. t30's figures are from the
+sign-off's IR scripts run on its DEF with t29's instance powers, so its new cells count without
+power.
+
+What stays open
+---------------
+
+- Top VSS keeps 0.02 points under its 1.6% share, short of the 0.1 points of margin aimed at. t30's
+  straps over the macro bodies gave 0.03 points more and cost the ECO its last round. The rest lies
+  at the macros' own supply pins, where a closer M5 pitch over the macros would serve, at the cost of
+  M5 tracks across the column.
+- The top's own clock cells are over the plan's 1.1% share (1.434% at worst). With the slice's
+  0.400% the sum at the slices' clock cells, and the top's own cells alone, stay under the
+  specification's 2% at 1.25 x (1.6% at 1 x) on these figures; the clean run's IR maps give the
+  final ones.
+- Hold at sign-off fell from +9.8 ps to +2.7 ps on the top with the new tree.
+
+The whole sign-off of the commit that holds all of this is recorded in ``runs/signoff_6.rst``.
