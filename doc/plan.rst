@@ -470,7 +470,8 @@ run on the 55,000-cell slice netlist (ENTRIES = 20) and the 33,500-cell top netl
        between the macro columns, which the top's channel pins meet at the die edge
      - 11 and 9 a um
    * - east-edge pins
-     - 177 (clock, resets, AXI4-Lite, test, TAP) above slice 3
+     - 177 (clock, resets, AXI4-Lite, test, TAP) above slice 3; the final layout has 219 over
+       25.4 um, with the scan ports
      - about 10 um of the 200
 
 Die outline at RTL freeze. The layout's floorplan stage, run on the frozen RTL (layout of commit
@@ -480,8 +481,9 @@ um2 (0.119 mm2). That outline is the goal that later layouts are held to.
 
 Pin order on the south edge, west to east, is ``ch0_``, ``ch1_``, host, ``ch2_``, ``ch3_``, which
 is the fabric neighbour's order. Within a group the buses follow the port order of ``merc_top``
-and each bus is in ascending bit order from west to east. A channel group is 628 pins (35 um) and
-the host group 1,316 (73 um), so each group fits under its own logic. ``ch0_`` sits under slice 0,
+and each bus is in ascending bit order from west to east. A channel group is 628 pins on M5 over
+73.6 um and the host group 1,317 on M5 and M7 over 71.9 um, so each group fits under its own logic
+(the pin-order file that the hand-off gives, generated from the final layout). ``ch0_`` sits under slice 0,
 ``ch1_`` under slice 1, host under the centre column, ``ch2_`` and ``ch3_`` under slices 2 and 3.
 Pins are on M5 and M7. Control and test pins are on the east edge on M4 and M6.
 

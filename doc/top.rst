@@ -263,8 +263,9 @@ does not start BIST after the reset. The host ports stay closed until the next c
 Scan
 ----
 
-Slice chains 0 to 15 are wired to the slices. Chains 16 to 23 belong to the top and are
-stitched in the layout, so their ``scan_out`` bits are tied low in the RTL.
+Slice chains 0 to 35 are wired to the slices, nine to each (slice 0 takes 0 to 8). Chains 36 to
+44 belong to the top (eight core chains and one AXI chain) and are stitched in the layout, so their
+``scan_out`` bits are tied low in the RTL.
 
 Size
 ----
