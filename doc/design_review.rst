@@ -9,8 +9,11 @@ interface document. The last column names the testbench run (``test=NAME``, with
 script that covers each case, and says plainly where nothing covers it yet. L is the channel's
 read latency in cycles.
 
-The bench results quoted are those of the latest sign-off bench run: 11 of its 12 runs pass, and
-test=rotation fails. The floorplan check results are from the latest placement of both levels.
+The bench results quoted are those of the sign-off runs slice-signoff-5 and top-signoff-4, unless a row
+names another run. All twelve runs pass there, on the present RTL and on the testbench as it stood
+before the buffer-full case was added to test=stalls. That case was run in the slice's third mutant
+draw (``runs/mutants_slice.rst``). The floorplan check results are from ``scripts/check_floorplan.py``
+on the placed databases of those sign-off builds.
 
 First review
 ------------
@@ -30,10 +33,10 @@ First review
        1,000 cycles (750 with random slice bits, 667 with a Req and RwD round-robin).
      - high
      - A narrow read lane and a wide write lane per half. A slice registers one of each a cycle.
-     - test=workload: plain rotation, 1,000 lines per 1,000 cycles at L = 24 and 32 (passes).
-       test=rotation: first window reads 0, 2, 3, 1 with writes 0, 2, 1, 3, second window a random
-       slice order in each group of four, both held to 1,000, and a third window with random slice
-       bits that only prints its figure. The first two fail, at 970 and 941 (see Open misses).
+     - test=workload: plain rotation, 1,000 lines per 1,000 cycles at L = 24 and 32. test=rotation:
+       first window reads 0, 2, 3, 1 with writes 0, 2, 1, 3, second window a random slice order in
+       each group of four, both held to 1,000 (1,000 and 1,000), and a third window with random slice
+       bits that only prints its figure (736).
    * - R2
      - A snoop retiring at BIRsp passed the host's write-back still waiting for a credit. One
        waiting for BIRsp while the write-back waited on the snoop's bit deadlocked. BIRsp could
@@ -44,7 +47,10 @@ First review
      - Message model (``make model``, main run). test=snoops: four snoops with flush over a dirty
        line, each with a write-back accepted before its BIRsp, checked to complete only once the
        channel holds every write of the line; a snoop whose BIRsp is held back for 300 cycles must
-       not complete. test=stalls answers its 12 snoops with a write-back first in half the cases.
+       not complete; a write-back that waits for a write-lane credit with NDR held (6 to 11 writes
+       ahead of it) and its BIRsp in the next cycle, and a write-back and BIRsp back to back, the snoop
+       checked not to complete before the write-back is on the channel. test=stalls answers its 12
+       snoops with a write-back first in half the cases.
    * - R3
      - A full write then a read of the same line made the read wait for the channel write, so DRS
        came 14 to 16 cycles after the handshake.
@@ -53,8 +59,9 @@ First review
        valid bits set, and the second return beat goes straight into the DRS register.
      - test=ordering, buffer-hit part: on each slice a full write then a read one cycle later, and
        two half-line writes then a read, each held to 11 cycles from the Req handshake to DRS valid
-       (10 measured). The slice's own t+4 and t+5 assertions run only in the slice's unit bench,
-       because the top bench is built with assertions off.
+       (10 measured). The retire-cycle part holds a read after a full write to 11 cycles at every
+       offset up to the write's NDR. The slice's own t+4 and t+5 assertions run only in the slice's
+       unit bench, because the top bench is built with assertions off.
    * - R4
      - Buffer-line sharing and release were undefined. A second partial write merged into a freed
        line, or a read merged after the write's line was freed and returned old bytes after the NDR.
@@ -69,11 +76,14 @@ First review
        request hung.
      - high
      - A new row masks entries retiring that cycle, and a retiring slot is not reallocated in it.
-     - Not covered yet. The pipeline model passes with the mask removed, so it does not show the
-       rule (model document, Counterexamples), and the directed case that document asks for (a read
-       registered in the merge cycle of a write to its line, a second read in the cycle its
-       completion is taken) is not in the bench. The mixed part of test=ordering (16 lines, NDR
-       back-pressure) may reach the case without showing it.
+     - test=ordering, retire-cycle part: a full write, then a read or a partial write of the line at
+       every offset from 1 cycle to one past the write's NDR, each read held to 11 cycles; a read of
+       the line in every cycle until past its NDR; and with NDR held, the write's completion let
+       through in one-cycle windows of ``host_ndr_ready`` with reads of the line in the 12 cycles
+       around each window (data checked, the wait only reported: 22 cycles at most). Every request
+       must be answered. This exercises the case but was not seen to fail on a broken rule: the
+       pipeline model passes with the mask removed (model document, Counterexamples), and the slice
+       document gives the reason (a retiring entry has no column left to give).
    * - R6
      - 24 entries fell short of full rate at a 32-cycle channel (24.75 needed plus 2 for the credit
        loop) while writes held entries until their line was on the channel.
@@ -152,15 +162,18 @@ First review
        backs drain from the buffer.
      - test=stalls at L = 24 and at L = 32 with seed 2: command and write ports of all four channels
        held for 48 cycles in every 500, DRS held for 100 cycles in every 700, read beats with gaps,
-       under mixed traffic.
+       under mixed traffic. Each run ends with the buffer-full case (C5), in which one slice's write
+       port is held with every buffer line in use.
    * - L3
      - After a core reset the byte-valid macro kept old bits, so a new partial write to a reused
        line looked whole and skipped its fill.
      - high
      - The first write to a newly allocated line writes the whole byte-valid word.
      - test=resets: ``rst_n`` of 16 cycles in mid-traffic, then 300 cycles of partial writes and
-       reads to the same 1,024-line pool, every DRS checked. The gate-level run from a random start:
-       not covered yet.
+       reads to the same 1,024-line pool, every DRS checked. Gate level: sign-off's gatesim check
+       passes test=resets (and every other run) on the slice's synthesized and final netlists, from
+       three random starts and from all ones, with the macros' contents filled as well
+       (slice-signoff-5).
    * - L4
      - ``trst_n`` through a ``tck`` synchronizer did nothing with ``tck`` stopped and swallowed the
        first two ``tck`` edges after release.
@@ -169,7 +182,8 @@ First review
      - test=resets: ``trst_n`` of 2 ``tck`` cycles during a DR scan, and a 30 ns ``trst_n`` with
        ``tck`` stopped, each followed by an IDCODE scan from the first ``tck``. Every run checks
        that ``tdo`` is never unknown after the TAP reset, and ``scripts/xcheck.sh`` checks it from
-       an unknown start.
+       an unknown start (passes on the RTL and on the synthesized netlists, with ``tdo`` judged from
+       60 ns).
    * - L5
      - BIST started under traffic overwrote a merged write after its NDR and the reserved read-
        return lines.
@@ -195,9 +209,11 @@ First review
        exceeds the 200 um die.
      - medium
      - Three columns of three, 101 um tall.
-     - ``scripts/check_floorplan.py`` on the placed top: all nine return-buffer macros face the
-       logic and no cell is in their keep-outs (passes on the latest placement; the check as a whole
-       fails on one scan item, see Open misses).
+     - ``scripts/check_floorplan.py`` on the placed top of top-signoff-4: all nine return-buffer
+       macros stand in three columns and face the logic (pass). The keep-out item misses: 2,514
+       cells lie in the keep-outs of the macros and blocks, the first listed being port buffers
+       beside ``u_slice0`` (the check does not say how many are at the return-buffer macros). The
+       check as a whole misses on 8 items (see Open misses).
 
 Second review
 -------------
@@ -216,9 +232,12 @@ Second review
        the line is freed, and the late fill lands in the slot now used by another line.
      - high
      - A line is freed only when clean, unreferenced and with no fill or write-back in flight.
-     - Pipeline model (``make model``). No directed bench case for this sequence yet. test=stalls
-       and the mixed part of test=ordering write full and partial lines to a few hot lines while
-       fills are outstanding, and the model checks every DRS and channel write.
+     - Pipeline model (``make model``). test=ordering, late-fill part: a partial write with its fill
+       held at the channel, a second write that makes the line whole, its write-back checked to reach
+       the channel, then 158 writes and 6 reads to other lines before the fill lands 378 cycles
+       later; every line is read and flushed afterwards and the line must have been read from the
+       channel exactly once. test=stalls and the mixed part of test=ordering also write full and
+       partial lines to a few hot lines while fills are outstanding.
    * - S2
      - With BIRsp taking a credit, 16 snoops to one slice at ``ENTRIES`` = 16 held every entry and
        the BIRsp that would complete them could not get in.
@@ -244,8 +263,11 @@ Second review
      - high
      - The drain keeps RwD and BIRsp open until the snoop tracker is empty, and the slices drop
        clean unreferenced lines.
-     - Message model (``make model``, bist run). Not covered yet in the bench: test=bist starts BIST
-       under host traffic with no snoop outstanding.
+     - Message model (``make model``, bist run). test=bist, snoop part: BIST requested through
+       ``BIST_CTRL`` while a BISnp is out; Req must close at once, RwD and BIRsp stay open for 200
+       cycles until the host's write-back and BIRsp are in and the snoop completes, then close; with
+       the line's write-back held at the channel BIST must not begin, and once it is released the
+       run must finish without a fail.
    * - S5
      - An asynchronous assertion of a synchronous reset reached part of a domain a cycle early and
        could corrupt the part still running.
@@ -261,8 +283,8 @@ Second review
      - medium
      - func mode leaves ``test_mode`` free, and the static reset-bypass pins get their own
        exceptions with written reasons.
-     - Not covered yet: the func mode's sign-off timing runs on the routed levels, which have not
-       been reached.
+     - Sign-off's slack check in the func mode, whose constraints leave ``test_mode`` free, passes on
+       both routed levels (slice-signoff-5, top-signoff-4).
 
 Changes during the build
 ------------------------
@@ -288,9 +310,10 @@ were worked through in the same way, each from the failing case of the plan as i
      - The outline is solved from the synthesized netlists (plan, Floorplan): die about 482 x 241
        um, slices 95.1 x 206.8 um, band 34 um. The requirements' total of about 125,000 cells
        becomes about 252,000.
-     - ``scripts/check_floorplan.py`` on the latest placement: die 482.1 x 241.1 um at 2:1, slice
-       start utilization 53.0%, band 34.29 um against 34.40 um derived, channels 11.88 um (all
-       pass).
+     - ``scripts/check_floorplan.py`` on the placed databases of slice-signoff-5 and top-signoff-4:
+       die 487.1 x 243.5 um at 2:1, slice start utilization 53.0%, channels 11.934 um (pass); the
+       north band is 31.49 um against the 34.50 um that the slice outline was solved for (miss, see
+       Open misses).
    * - C2
      - Four chains a slice would hold about 3,180 of its 12,720 scan flops each, and seven core
        chains in the top about 1,610, against about 1,500.
@@ -298,11 +321,11 @@ were worked through in the same way, each from the failing case of the plan as i
      - Nine chains a slice and eight core chains in the top, 45 chains in all (chain 44 is the
        AXI4-Lite chain). Eight a slice were tried first and held 1,590 flops each once the read
        path's park register was added.
-     - ``scripts/check_floorplan.py`` traces every chain: the top's core chains hold 1,409 to 1,410
-       flops and the AXI chain 175 (pass). The slice's chains hold 1,525 to 1,526, over the limit of
-       1,500, and the top's check of the slices' chain starts misses too (see Open misses). The scan
-       shift simulation (``scripts/scan_shift.sh``) passes on every chain of the routed netlists, 9 in
-       the slice and 45 at the top of bb2440b.
+     - ``scripts/check_floorplan.py`` traces every chain on the placed databases of the sign-off
+       builds: the slice's nine chains hold 1,413 to 1,414 flops, the top's core chains 1,409 to
+       1,410 and the AXI chain 175, and chains 0 to 35 enter the four slices, 9 each (all pass). The
+       scan shift simulation (``scripts/scan_shift.sh``) passes on all 9 chains of the slice's final
+       netlist and on all 45 at the top of bb2440b.
    * - C3
      - The top had its own register stage on each channel port, in front of the slice's channel
        registers a few micrometres away on the south edge. It cost 3,856 flops and one cycle each
@@ -329,7 +352,16 @@ were worked through in the same way, each from the failing case of the plan as i
      - medium
      - The slice holds every retirement while more than 38 such lines exist, so at least two lines
        are free at every arrival (slice document, Line allocation guarantee).
-     - Not covered yet: no run reports whether the hold engages.
+     - test=stalls, buffer-full case at the end of both runs (test=buffer_full runs the same case on
+       each slice, outside the sign-off run list): with one slice's channel write port held, 45 lines
+       are made dirty by full writes (at most 6 of them still with an entry), snoops on dirty lines
+       fill the read lane and get their BIRsp, and ``SNP_DONE`` must not move for 300 cycles.
+       Write-backs are then let through one at a time: the hold must end within 7 of them, no more
+       than 3 snoops may complete before it holds again, and requests waiting at the host ports then
+       take the last free lines. Every line is read back and every request, snoop and channel write
+       is checked. In the slice's third mutant draw the hold ended at the second write-back and 3
+       snoops completed; a development run that read the slice's internal state saw 44 busy lines
+       with no entry and all 64 lines in use.
 
 Model counterexamples
 ---------------------
@@ -349,31 +381,36 @@ directed bench case. The bench covers them as follows.
      - test=snoops, 16 snoops to one slice: 14 snoops hold every read entry of slice 3 and the
        BIRsp of the oldest must still get in
    * - 2, a line freed with its write-back still queued
-     - no
-     - the directed case with ``chN_cmd_ready`` held low is not in the bench; test=stalls posts
-       snoops with flush and write-backs under command stalls, which may reach it without showing it
+     - yes
+     - test=snoops, write-back queued part: with ``ch1_cmd_ready`` held low, a snoop to line A
+       answered with a full write-back, a snoop with flush to line B answered the same way, and 24
+       writes to other lines; ``SNP_DONE`` must not count the second snoop for 300 cycles, it must
+       complete only once the channel holds B's write-back, and a MemRd of A is checked
    * - 3, no channel flush handshake after a core reset
      - yes
-     - test=resets, ``rst_n`` in mid-traffic with fills outstanding at the channel model; not the
-       single partial write of the directed case
+     - test=resets, ``rst_n`` in mid-traffic with fills outstanding at the channel model, and with
+       every read lane full of reads whose fills are held; not the single partial write of the
+       directed case
    * - 4, BIST start closes RwD and BIRsp at once
-     - no
-     - test=bist never has a snoop outstanding at the start
+     - yes
+     - test=bist, snoop part (see S4)
    * - 5, writes take a bit on an outstanding snoop
-     - partly
-     - test=snoops, snoop with flush with a write-back before BIRsp checks the outcome, but without
-       the NDR back-pressure and the back-to-back BIRsp of the directed case
+     - yes
+     - test=snoops, write-back credit part: with ``host_ndr_ready`` held low and 6 to 11 full writes
+       ahead holding the write-lane entries, the write-back and then its BIRsp in the next cycle;
+       ``SNP_DONE`` must not move while NDR is held
    * - 6, a snoop row that does not gain later writes
      - yes
      - test=snoops, a write, a snoop with flush, a write-back (full on two lines) and BIRsp, checked
        to complete only once the channel holds the write-back
    * - 7, two lines for one address
-     - partly
-     - test=ordering: a partial write and a read in the same cycle check the data, and eight 8-byte
-       writes check one fill and one write-back, but no case holds the fill back under a read two
-       cycles after the write
+     - yes
+     - test=ordering, held-fill part: on each slice a partial write and a read 1, 2 or 3 cycles later
+       with the fill held at the channel for at least 120 cycles; the read is checked and the line must see
+       exactly one channel read and one channel write
 
-The directed test of R5 asked for by the model document is not in the bench either (see R5).
+The directed test of R5 asked for by the model document is the retire-cycle part of test=ordering (see
+R5).
 
 Open misses
 -----------
@@ -384,16 +421,9 @@ Open misses
 
    * - Check
      - Result
-   * - test=rotation
-     - reads 0, 2, 3, 1 with writes 0, 2, 1, 3 reach 970 lines per 1,000 cycles, and a random
-       order in each group of four 941, against 1,000. Slice 2's reads and slice 0's writes are
-       held (36 and 29 cycles in the window), with at most 12 to 13 reads outstanding per slice.
-   * - ``scripts/check_floorplan.py``, merc_slice
-     - the eight slice chains hold 1,525 to 1,526 flops, over the limit of 1,500
    * - ``scripts/check_floorplan.py``, merc_top
-     - 29 of the slices' 32 chains are reported as not starting at their ``scan_in`` bits
-   * - ``scripts/xcheck.sh rtl``
-     - fails: the five AXI4-Lite ready and valid outputs are unknown for the 6 samples between the
-       release of the resets and the first ``axi_clk`` edge. The interface document allows this,
-       since the master samples only on ``axi_clk`` edges, so the check's window for these outputs
-       must start at the first ``axi_clk`` edge. Every other control output is known.
+     - 34 passed, 8 missed on the placed top of top-signoff-4: 2,514 cells in the keep-outs of macros
+       and blocks (the first listed are port buffers beside ``u_slice0``), the slices 3.072 um above
+       the south die edge against 0.5 um, the north band 31.49 um against the 34.50 um the slice
+       outline was solved for, 450 bumps within 40 um of the south edge, and 2 bumps beside a bump of
+       the same net. The slice's check passes (29 of 29).

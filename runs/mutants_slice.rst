@@ -69,7 +69,7 @@ Survivors and what they change
        specification leaves to the design. The second could matter only when a miss finds no free line,
        and the retirement hold keeps a margin of six lines for the two-cycle-old count, so losing one line
        was not reached by any run, including the all-channel stalls.
-     - None: not reached. A stress case with every line busy was not written.
+     - Buffer-full case, added to test=stalls (third draw, below). Caught.
 
 New cases
 ---------
@@ -142,3 +142,90 @@ The top's bench (``signoff run signoff/merc_top.toml --only lock,design,bench --
 passes all twelve runs, and the slice's coverage check (``signoff run signoff/merc_slice.toml --only
 lock,design,bench,coverage --out build/mut_h/cov``) passes with 619 of 619 lines (100%) and 279 of 280
 branches (99.6%). The branch not reached is the else arm at ``merc_slice_channel.sv:88``.
+
+Third draw: every buffer line in use
+------------------------------------
+
+Survivor 22 needs a slice in which every buffer line is taken when a request arrives. The draw's mutant
+sits in the unrolled loop of read-lane entry 6 (traced in the mutated netlist), so line 49 counts as
+referenced only while that entry holds a line: it can't be evicted then, and while it is dirty with no
+entry of its own it is left out of the count that the retirement hold goes by. The hold's margin of six
+lines then falls one short.
+
+``buffer_full_case`` (bench, end of both stalls runs, and alone as ``+test=buffer_full`` on each slice)
+takes one slice from an empty buffer after a core reset. Fourteen lines are written and written back, so
+that no line stays unused. With the slice's channel write port held, fourteen snoops fill the read lane
+(lines 63 to 50), then 36 full writes to new lines, the fourteen snooped lines and nine more new lines
+leave 45 lines dirty. The slice document's allocation order puts line 49 among those lines. The snoops
+get their BIRsp, and ``SNP_DONE`` must not move for 300 cycles, since at most six of the 45 lines can
+still have an entry. Four reads and ten writes to new lines then wait at the host ports, and write-backs
+are let through one at a time (the write port ready for exactly two cycles). The hold must end within
+seven of them, and no more than three snoops may complete before the two-cycle-old count holds it again.
+Both lanes then retire three entries each, which fills the margin, and the waiting requests take the last
+free lines. Once the port is free every request, snoop and line is checked against the model.
+
+A development build with a probe on the directory (not part of the bench) showed the intended state on
+the unmodified RTL: the hold ended at the second write-back, 44 lines were busy with no entry and 20
+entries held the other 20 lines. With the mutant copied by hand into the RTL (bit 49 set while entry 6 is
+valid), the hold ended one write-back early, and in the last arrival cycle a read and a write were
+given the same line, so a read of a new line returned the write's data. A second copy with the hold
+removed failed the ``SNP_DONE`` check, the three-snoop check and the data checks.
+
+.. code-block:: text
+
+   signoff run build/h_tests/merc_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/h_tests/slice_draw1
+
+The configuration is an unchanged copy of ``signoff/merc_slice.toml``: the case runs inside test=stalls,
+because the bench already has the twelve runs that the check allows. Run3:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 279 s
+   PASS  coverage     3 of 3 items passed, 281 s
+   PASS  mutants      2 of 2 items passed, 523 s
+
+   mutants all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   mutants control  80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The draw is the same 53 mutants as in run2 and slice-signoff-5, and only mutant 22 changed verdict. Its
+first failing run is test=stalls with L = 32 and seed 2:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 5388 host_drs tag 08da line 002000000132 (read accepted 5377): data/poison match
+   no allowed prefix k in [0,0] (matches k=-1)
+   NOTE buffer-full case, slice 2: hold ended by write-back 1, 3 snoops completed then, 10 of 14 late
+   requests accepted
+
+On the unmodified RTL both stalls runs print ``hold ended by write-back 2, 3 snoops completed then``.
+Coverage stays at 619 of 619 lines and 279 of 280 branches. Each stalls run grew from about 4,550 to
+6,240 cycles (0.8 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - run2
+     - run3
+     - Bar
+   * - all modules
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90.0%)
+     - 85%
+   * - control logic
+     - 16 of 20 (80%)
+     - 16 of 20 (80%)
+     - 70%
+
+No new survivor appeared. Survivors 1, 6 and 17 stay, for the reasons in the table above. The control
+draw's survivors 93, 103, 104 and 105 were not answered. From reading the RTL, not from a run: 103
+shortens the two descending March elements to one address, and the stuck bit that ``+sram_fault`` sets
+is still found by the ascending elements; 104 and 105 drop terms of ``idle`` and of the channel's busy
+flag that other terms appear to cover (a held write-back keeps ``writeback_busy`` and the channel busy,
+a fill in flight keeps its line busy in the directory). Mutant 93
+leaves one read-lane row unwritten; which entry it is was not traced, and no test was written for it.
+Sign-off's gatesim check was run with the new case on the same copy (``--only lock,design,gatesim -j 4
+--out build/h_tests/slice_gatesim``) and passes 24 of 24 items in 675 s: every run on the synthesized
+and final netlists from three random starts and from all ones, and each stalls run prints ``hold ended
+by write-back 2, 3 snoops completed then`` on both netlists. The top's configuration
+(``signoff/merc_top.toml``, which CI runs) was not drawn again.

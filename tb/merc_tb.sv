@@ -1323,6 +1323,196 @@ module merc_tb;
     wait_cycles(300);
     wait_quiet();
     reg_expect(REG_STATUS, 32'h0000_01F0, 32'h0, "no snoop outstanding after the stall run");
+
+    // then one slice with every buffer line in use, from an empty buffer
+    core_reset(16);
+    wait_host_ready();
+    buffer_full_case(seed % 4);
+  endtask
+
+  // a slice holds retirement while more than this many of its lines are busy with no entry on them
+  localparam int HOLD_ABOVE = 38;
+
+  // write beats taken on each channel, counted where the channel model takes them
+  int wr_beats_taken[4];
+
+  always @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (ch_wr_valid[n] === 1'b1 && ch_wr_ready[n] === 1'b1) begin
+        wr_beats_taken[n] <= wr_beats_taken[n] + 1;
+      end
+    end
+  end
+
+  // One line's write-back through a held channel write port: the port is ready for exactly two cycles. The
+  // stall is changed between clock edges, so the channel model samples it at two edges and no more.
+  task automatic let_one_writeback(int slice);
+    int beats_before;
+
+    @(negedge clk);
+    beats_before = wr_beats_taken[slice];
+    wr_stall[slice] = 1'b0;
+    repeat (2) @(negedge clk);
+    wr_stall[slice] = 1'b1;
+    repeat (3) @(negedge clk);
+    if (wr_beats_taken[slice] - beats_before != 2) begin
+      fail($sformatf("cycle %0d: ch%0d_wr took %0d beats while ready for two cycles, expected 2 (one write-back)", cycle,
+                     slice, wr_beats_taken[slice] - beats_before));
+    end
+  endtask
+
+  // Every merge-buffer line of one slice in use. With the channel's write port held, full writes to new lines
+  // leave lines that are dirty with no entry on them until the slice holds retirement. Snoops on dirty lines
+  // fill the read lane and writes that wait to retire fill the write lane. One write-back at a time is then
+  // let through until the hold ends: both lanes retire into the hold's margin, and the requests waiting at
+  // the host ports take the last free lines. Lines are allocated as the slice document describes, so the
+  // lines without an entry cover both never-used lines and evicted clean ones.
+  task automatic buffer_full_case(int slice);
+    logic [45:0] address;
+    logic [45:0] touched[$];
+    logic [45:0] snooped[$];
+    host_request writes[$];
+    host_request late[$];
+    bisnp_event snoop;
+    bisnp_event snoops[$];
+    birsp_request response;
+    logic [31:0] value;
+    int done_before;
+    int done_now;
+    int dirty_lines;
+    int first_batch;
+    int released;
+    int late_taken;
+    int waited;
+
+    auto_birsp = 0;
+    dirty_lines = HOLD_ABOVE + 1 + WR_ENTRIES;
+    first_batch = BUFFER_LINES - 2 * RD_ENTRIES;
+    snoop_done_count(done_before, value);
+
+    // lines used once and written back, so that no line is left unused after the snoops and the dirty lines
+    for (int i = 0; i < RD_ENTRIES; i++) begin
+      address = fresh_address(slice);
+      touched.push_back(address);
+      writes.push_back(push_write(address, random.line(), ALL_BYTES));
+    end
+    foreach (writes[i]) begin
+      wait_done(writes[i], 1000);
+    end
+    foreach (touched[i]) begin
+      waited = 0;
+      while (m.lines[touched[i]].written.size() == 0 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (m.lines[touched[i]].written.size() == 0) begin
+        fail($sformatf("cycle %0d: full MemWr of line %h not written to ch%0d within 1000 cycles", cycle, touched[i],
+                       slice));
+      end
+    end
+    @(posedge clk);
+    wr_stall[slice] <= 1'b1;
+
+    // a snoop without flush in every read-lane entry, each on a line of its own
+    for (int i = 0; i < RD_ENTRIES; i++) begin
+      address = fresh_address(slice);
+      snooped.push_back(address);
+      touched.push_back(address);
+      post_snoop(address, BISNP_DATA, 0);
+      next_bisnp(address, snoop);
+      snoops.push_back(snoop);
+    end
+
+    // Dirty lines with no entry. The first batch is written before the snooped lines, so that the write-backs
+    // waiting at the held port are of lines without entries. Every MemWr is answered, since completions go on
+    // while retirement is held.
+    writes.delete();
+    for (int i = 0; i < first_batch; i++) begin
+      address = fresh_address(slice);
+      touched.push_back(address);
+      writes.push_back(push_write(address, random.line(), ALL_BYTES));
+    end
+    foreach (writes[i]) begin
+      wait_done(writes[i], 1000);
+    end
+    foreach (snooped[i]) begin
+      writes.push_back(push_write(snooped[i], random.line(), ALL_BYTES));
+    end
+    for (int i = first_batch; i < dirty_lines; i++) begin
+      address = fresh_address(slice);
+      touched.push_back(address);
+      writes.push_back(push_write(address, random.line(), ALL_BYTES));
+    end
+    foreach (writes[i]) begin
+      wait_done(writes[i], 1000);
+    end
+
+    // At most WR_ENTRIES of the written lines can still have an entry, so more than HOLD_ABOVE lines are dirty
+    // with none: no snoop may complete, although each has had its BIRsp and its line's write is in the buffer
+    foreach (snoops[i]) begin
+      send_birsp(snoops[i].id, 2'(i), response);
+    end
+    snoop_count_stays(done_before, 300, $sformatf("%0d lines of slice %0d are dirty behind its held write port, at most %0d of them with an entry",
+                                                  dirty_lines, slice, WR_ENTRIES));
+
+    // requests to new lines, waiting at the host ports for credits
+    for (int i = 0; i < 4; i++) begin
+      address = fresh_address(slice);
+      touched.push_back(address);
+      late.push_back(push_read(address));
+    end
+    for (int i = 0; i < WR_ENTRIES + 4; i++) begin
+      address = fresh_address(slice);
+      touched.push_back(address);
+      late.push_back(push_write(address, random.line(), ALL_BYTES));
+    end
+    wait_cycles(60);
+
+    // Each write-back let through leaves one line clean. The hold must end once no more than HOLD_ABOVE lines
+    // are busy with no entry; the count it goes by is two cycles old and each lane retires one entry a cycle at
+    // most, so no more than three snoops can complete before it holds again.
+    released = 0;
+    for (int step = 1; step <= dirty_lines - HOLD_ABOVE && released == 0; step++) begin
+      let_one_writeback(slice);
+      wait_cycles(30);
+      snoop_done_count(done_now, value);
+      if (done_now != done_before) begin
+        released = step;
+      end
+    end
+    wait_cycles(100);
+    snoop_done_count(done_now, value);
+    late_taken = 0;
+    foreach (late[i]) begin
+      if (late[i].accepted >= 0) begin
+        late_taken++;
+      end
+    end
+    if (released == 0) begin
+      fail($sformatf("cycle %0d: slice %0d still holds its snoops after %0d write-backs out of %0d dirty lines", cycle,
+                     slice, dirty_lines - HOLD_ABOVE, dirty_lines));
+    end else if (done_now - done_before > 3) begin
+      fail($sformatf("cycle %0d: %0d snoops of slice %0d completed after a single write-back ended its hold, at most 3 expected",
+                     cycle, done_now - done_before, slice));
+    end
+    note($sformatf("buffer-full case, slice %0d: hold ended by write-back %0d, %0d snoops completed then, %0d of %0d late requests accepted",
+                   slice, released, done_now - done_before, late_taken, late.size()));
+
+    // everything drains once the write port is free, and every line reads back as the model expects
+    @(posedge clk);
+    wr_stall[slice] <= 1'b0;
+    wait_quiet(4000);
+    wait_snoop_count(done_before + RD_ENTRIES, value);
+    foreach (touched[i]) begin
+      void'(push_read(touched[i]));
+    end
+    wait_quiet(4000);
+  endtask
+
+  task automatic run_buffer_full();
+    for (int s = 0; s < 4; s++) begin
+      buffer_full_case(s);
+    end
   endtask
 
   // channel line with the given bits of one beat flipped
@@ -3468,6 +3658,7 @@ module merc_tb;
     auto_writeback_percent = 0;
     birsp_delay_max = 0;
     for (int n = 0; n < 4; n++) begin
+      wr_beats_taken[n] = 0;
       read_order[n] = 0;
       write_order[n] = 0;
       req_stalls_by_slice[n] = 0;
@@ -3488,6 +3679,7 @@ module merc_tb;
       "workload": run_workload();
       "rotation": run_rotation();
       "stalls": run_stalls();
+      "buffer_full": run_buffer_full();
       "errors": run_errors();
       "snoops": run_snoops();
       "ordering": run_ordering();
