@@ -350,3 +350,91 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0 (DRC pass)
      - 9,336
      - top_layout_3.rst, excerpts/merc_top_signoff_4.txt
+   * - s27
+     - slice
+     - uncommitted, on 6c10beb
+     - GDS; power and IR
+     - +28.6 (router)
+     - 0
+     - +10.9 (router)
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst
+   * - s28
+     - slice
+     - uncommitted, equal to 3475f8c
+     - GDS; slack, electrical, power, IR
+     - +30.4
+     - 0
+     - +8.9 (FF)
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst
+   * - t27
+     - top
+     - uncommitted, on 6c10beb
+     - ECO (dropped)
+     - -116.8 (router)
+     - 
+     - -6.7 (router)
+     - 
+     - 97
+     - 
+     - clock_and_grid.rst
+   * - t28
+     - top
+     - uncommitted, on 6c10beb
+     - ECO, three rounds
+     - -414.1 (router)
+     - 
+     - -21.0 (router)
+     - 
+     - 58
+     - 
+     - clock_and_grid.rst
+   * - t29
+     - top
+     - uncommitted, equal to 3475f8c
+     - GDS; slack, electrical, power, IR
+     - +24.0
+     - 0
+     - +2.7 (FF)
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst
+   * - t29b
+     - top
+     - uncommitted, on 6b5578a
+     - GDS
+     - +17.4 (router)
+     - 0
+     - +3.2 (router)
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst
+   * - t30
+     - top
+     - uncommitted, on 3475f8c
+     - GDS (ECO dropped); IR what-if
+     - +1.5 (router)
+     - 
+     - +11.3 (router)
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst
+   * - signoff-6
+     - both
+     - 3475f8c, clean checkout
+     - make signoff and make handoff, SIGNOFF PASS at both levels
+     - slice +30.4, top +24.0, flat +5.1
+     - 0
+     - slice +8.9, top +2.7, flat +8.9 (FF)
+     - 
+     - 0 (DRC pass)
+     - slice 11,294, top 9,129
+     - signoff_6.rst, excerpts/merc_*_signoff_6.txt, ir/signoff-6

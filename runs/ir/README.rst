@@ -13,4 +13,6 @@ Folder         Grid and feed
 t11, t13       early top grids, fed at the M9 straps' ends on the die edge
 top-signoff-4  the signed-off top (commit bb2440b), fed at the bump pads with the slices'
                own power
+signoff-6      both levels of the clean run of commit 3475f8c: the slice's row-end M5 pairs
+               and the top's second centre-column M6 pairs (record: runs/clock_and_grid.rst)
 ============== ============================================================================
