@@ -103,8 +103,9 @@ handoff: handoff-views
 # memory BIST of all 45 macros on the routed netlists with the slow corner's delays: a start from the pins, the
 # TAP and AXI4-Lite, each on good macros and with one stuck bit, and the runs that must fail
 bist-netlist: route-merc_slice route-merc_top
-	TOP_NETLIST=$(BUILD)/merc_top/final/merc_top.v SLICE_NETLIST=$(BUILD)/merc_slice/final/merc_slice.v \
-		TOP_SPEF=$(BUILD)/signoff/merc_top/parasitics/SS.spef SLICE_SPEF=$(BUILD)/signoff/merc_slice/parasitics/SS.spef \
+	TOP_NETLIST=$(abspath $(BUILD)/merc_top/final/merc_top.v) SLICE_NETLIST=$(abspath $(BUILD)/merc_slice/final/merc_slice.v) \
+		TOP_SPEF=$(abspath $(BUILD)/signoff/merc_top/parasitics/SS.spef) \
+		SLICE_SPEF=$(abspath $(BUILD)/signoff/merc_slice/parasitics/SS.spef) \
 		bash tests/bist_netlist/run.sh $(BUILD)/bist_netlist --negative
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/bist_netlist/summary.txt $(HANDOFF)/bist_netlist.txt
