@@ -42,14 +42,28 @@ figures equal those of the experiment s28 that preceded it, and the top's those 
      - reported
      - slice 78,847 placed; top 63,889 of its own; 379,277 in all, against 125,000 estimated
    * - clock slew
-     - see below
-     -
+     - pass
+     - 84.4 ps at SS, 64.9 ps at TT, 57.6 ps at FF against 100 ps, in func, shift and bist, at
+       74,954 clock pins of the flat layout
    * - four-state reset check
-     - see below
-     -
-   * - hand-off
-     - see below
-     -
+     - pass
+     - 27 control outputs known for 400 cycles after reset on the routed netlists
+   * - hand-off views and their checks
+     - 12 of 12 pass
+     - both levels' GDS, DEF, netlist, LEF, SPEF and SDC; Liberty at SS, TT and FF (func for the
+       slice, func and shift for the top), each within 2 ps of its layout's own port timing (1.77 ps
+       at worst, a clock-to-output arc); both LEFs against their DEFs; the pin-order file equal to
+       the final layout's; ``excerpts/handoff_6.txt``
+   * - BIST on the routed netlists
+     - fail (timing checks)
+     - all six cases reach done with the right fail bits, and the five that must fail do; each of the
+       six fails on 12 hold violations at TAP flops in the first 300 ps (below);
+       ``excerpts/bist_netlist_6.txt``
+
+``make signoff`` ended with exit status 2, since one of its eight steps, the IR maps, failed on
+the top's clock-cell share; every other step passed. It took 2 h 47 min: the slice from RTL through its
+sign-off 71 minutes, the top from RTL through its sign-off 43, flat timing 24, the clock slew at
+three corners 28, and the rest under two minutes each.
 
 Against the signed-off layouts of top-signoff-4 and slice-signoff-5, the slice lost 35 ps of setup
 slack (its worst path runs from a data macro's read port to the CRC) and the top 7 ps of hold at
@@ -59,3 +73,14 @@ Flat setup fell from +14.9 to +5.1 ps. Why the hold cells fell was not traced.
 
 The run kept the whole machine for itself only in part: a second clone ran the landing checks for
 14 minutes during the top's sign-off.
+
+The hand-off's last step, the memory BIST simulation of the routed netlists, failed every case in
+this run with ``cannot read this file`` on the top's netlist: its make rule gave the netlists and
+parasitics as paths relative to the checkout, and each case runs the simulator in a folder of its
+own. Commit ba1d39e passes them as absolute paths, and ``make bist-netlist`` then ran again in the
+same clone on the same layouts. Every case now reaches done with the expected fail bits from the
+pins, the TAP and AXI4-Lite, and each of the six fails on the simulator's timing checks: 12 hold
+violations at the TAP's flops with asynchronous set and reset (instruction, request and TDO
+registers), 3 to 14 ps short, all between 237 and 262 ps of simulated time, long before the
+engine opens at 871 ns. The signed-off layouts of top-signoff-4 showed none. They are not traced
+yet; the clock trees are among the things that changed (tree wires within 80 um).
