@@ -74,10 +74,14 @@ Resets
    * - ``trst_n``
      - TAP
      - 2 ``tck`` cycles while ``tck`` runs, any length while it is stopped
-     - at least 10 ns before a rising edge of ``tck``
+     - with ``tms`` high, in the middle of a ``tck`` phase or while ``tck`` is stopped
 
 All three are active low and asynchronous at the pin. ``rst_n`` and ``rst_axi_n`` each enter a
-two-flop synchronizer on ``clk``, and ``trst_n`` resets the TAP flops directly. At power-up the
+two-flop synchronizer on ``clk``, and ``trst_n`` resets the TAP flops directly. The TAP has flops
+on both edges of ``tck``. With ``tms`` high at the release, every TAP flop's D input equals its
+reset value, so a release close to either edge still leaves the TAP in Test-Logic-Reset, and the
+block's constraints give ``trst_n`` no removal check. A gate-level simulation still reports such
+a release as a removal miss at the falling-edge flops, so release it in the middle of a phase. At power-up the
 chip asserts all three with ``clk`` running and holds each for at least its minimum length. They
 may be released in any order. Later each may be asserted alone or with the others, from any
 state, and the interface specification (A reset of one domain alone) says what each does. The

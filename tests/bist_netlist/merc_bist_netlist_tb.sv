@@ -35,7 +35,8 @@ module merc_bist_netlist_tb;
   logic rst_n = 1'b1;
   logic rst_axi_n = 1'b1;
   logic tck = 1'b0;
-  logic trst_n = 1'b1;
+  // the chip asserts every reset from power-up (Resets in the integration notes)
+  logic trst_n = 1'b0;
 
   // M2S Req
   logic host_req_valid = 1'b0;
@@ -469,8 +470,11 @@ module merc_bist_netlist_tb;
     @(negedge clk);
     rst_n = 1'b1;
     rst_axi_n = 1'b1;
+    // trst_n rises with tms high in the middle of tck's low phase, as the integration notes ask, so
+    // that it falls in no recovery or removal window of the TAP's rising- and falling-edge flops
     repeat (TRST_CYCLES) @(posedge tck);
     @(negedge tck);
+    #(TCK_HALF / 2);
     trst_n = 1'b1;
 
     // Test-Logic-Reset to Run-Test/Idle, then IDCODE, which the reset loaded

@@ -111,6 +111,31 @@ module merc_top_tb;
     end
   endtask
 
+  // trst_n has no removal check in the constraints: it rises with tms high, and in Test-Logic-Reset
+  // with tms high the D input of every TAP flop equals the value that the reset holds it at, so a
+  // release inside the recovery or removal window of either tck edge leaves each flop at that value.
+  // Both conditions are checked at every release, and again before the first rising edge of tck
+  // after it when the release comes while tck is high (tms moves only on falling edges).
+  // +trst_tms_low releases with tms low, to show that the check can fail.
+  task automatic check_tap_at_rest(string when);
+    check(tms === 1'b1
+          && dut.u_tap.u_state.d === dut.u_tap.u_state.q
+          && dut.u_tap.u_ir_shift.d === dut.u_tap.u_ir_shift.q
+          && dut.u_tap.u_ir.d === dut.u_tap.u_ir.q
+          && dut.u_tap.u_request.d === dut.u_tap.u_request.q
+          && dut.u_tap.u_tdo.d === dut.u_tap.u_tdo.q,
+          $sformatf("tms high and every TAP flop's D at its reset value %s", when));
+  endtask
+
+  always @(posedge trst_n) begin
+    check_tap_at_rest("at the release of trst_n");
+    if (tck === 1'b1) begin
+      @(negedge tck);
+      #1;
+      check_tap_at_rest("in the low phase of tck after the release");
+    end
+  end
+
   merc_top #(
     .IDCODE(IDCODE)
   ) dut (
@@ -343,6 +368,7 @@ module merc_top_tb;
     fork
       begin
         repeat (2) @(posedge tck);
+        if ($test$plusargs("trst_tms_low")) tms = 1'b0;
         trst_n = 1'b1;
       end
       begin

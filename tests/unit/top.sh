@@ -69,12 +69,14 @@ passing=(
   "+source=pin +sram_fault=u_slice2 +expect_mask=FF8000000"
 )
 
-# runs that must fail: a spoiled check, DRS back-pressure against the latency check, a wrong fail bit
+# runs that must fail: a spoiled check, DRS back-pressure against the latency check, trst_n released
+# with tms low against the TAP's release check, a wrong fail bit
 failing=(
   "+break=1"
   "+break=12"
   "+break=26"
   "+drs_stall"
+  "+trst_tms_low"
   "+source=axi +sram_fault=u_return.g_macro[5] +expect_mask=8"
 )
 
