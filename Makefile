@@ -9,7 +9,7 @@ include flow/flow.mk
 include flow/post.mk
 -include model/model.mk
 
-.PHONY: help unit bench early ci check signoff handoff xcheck bump-sources ci-function ci-early ci-floorplan ci-placed \
+.PHONY: help unit bench early ci check signoff handoff xcheck bump-sources ci-function ci-early ci-floorplan ci-placed ci-pin-order \
 	signoff-merc_slice signoff-merc_top own-scan own-flat own-ir own-targets own-slew own-xcheck bist-netlist
 
 help:
@@ -29,7 +29,7 @@ ci:
 	bash .ci/run
 
 # landing checks, each a target of its own so that one failure leaves the others' results
-CHECKS := ci-function unit xcheck place-merc_slice ci-placed ci-floorplan eq-placed-merc_slice ci-early
+CHECKS := ci-function unit xcheck place-merc_slice ci-placed ci-floorplan ci-pin-order eq-placed-merc_slice ci-early
 check:
 	bash scripts/run_checks.sh $(CHECKS)
 
@@ -40,6 +40,14 @@ xcheck:
 	bash scripts/xcheck.sh rtl
 
 ci-floorplan: check-floorplan-merc_slice
+
+# the top's pins as placed, against the pin-order file that the fabric neighbour is given: the pins stage places
+# them for good, so the routed slice and the top through its pins stage suffice
+ci-pin-order: $(BUILD)/merc_top/pins.odb scripts/pin_order.py
+	python3 scripts/pin_order.py $(BUILD)/merc_top/pins.def -o $(BUILD)/merc_top/pins_order.txt
+	diff -u doc/merc_top_pins.txt $(BUILD)/merc_top/pins_order.txt > $(BUILD)/merc_top/pins_order.diff \
+		|| { head -n 20 $(BUILD)/merc_top/pins_order.diff; echo "the placed top's pins differ from doc/merc_top_pins.txt"; exit 1; }
+	echo "pin order: the placed top's pins are those of doc/merc_top_pins.txt"
 
 # the placed slice under every mode's constraints: a name that matches nothing or an unconstrained endpoint
 # is a timer warning, turned into a failure here; macros and supplies are checked by the script itself

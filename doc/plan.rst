@@ -479,6 +479,17 @@ Die outline at RTL freeze. The layout's floorplan stage, run on the frozen RTL (
 and whole rows at both faces), a north band of 34.56 um and a die of 487.08 x 243.54 um, 118,624
 um2 (0.119 mm2). That outline is the goal that later layouts are held to.
 
+Port-buffer strip. The top's six lowest rows (1.62 um above the core's south edge) hold one port
+buffer for each channel pin, right under the slice pin that it serves, and the slices stand on
+that strip at its top plus 0.3 um of clearance, rounded up to 0.192 um (3.072 um above the die
+edge), so that their pins stay on the top's M4 and M6 tracks. Within the strip a slice's keep-out
+is that clearance. The die's height was kept, so the strip came out of the north band, which is
+31.49 um as built against the 34.2 um of its derivation above. The layouts since route it with
+no router marker after detailed routing, but the global route reads the slices' north faces as
+the die's tightest area (run signoff-6: 127% of what detailed routing can fill at slice 2's face,
+4.2% of the die over 100%). The band stays short of its own derivation, and the floorplan check
+reports it as a miss.
+
 Pin order on the south edge, west to east, is ``ch0_``, ``ch1_``, host, ``ch2_``, ``ch3_``, which
 is the fabric neighbour's order. Within a group the buses follow the port order of ``merc_top``
 and each bus is in ascending bit order from west to east. A channel group is 628 pins on M5 over
@@ -755,7 +766,8 @@ document. Its runs are named ``test=NAME``.
 
 The design review lists for each of its cases which run covers it and what is not covered yet.
 The floorplan check script holds the placed design to the outline, utilization, keep-outs, pin
-sides, macro orientation, chains and routing layers. The four-state reset check runs the top from
+sides and order, macro orientation, the slices' place on the port-buffer strip, the north band,
+the bump pads, chains and routing layers. CI holds the placed top's pins to the pin-order file. The four-state reset check runs the top from
 an unknown state through resets of minimum length and names every control output still unknown.
 The IR script reads both levels' voltage maps and fails ``make signoff`` where a clock cell is over
 its share.

@@ -4,6 +4,7 @@ import argparse
 import csv
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -442,14 +443,23 @@ def main():
     print(f"     {level}: placed utilization {100 * (cell_area + macro_area) / die_area:.1f}% "
           f"(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, die {die_area:.0f} um2)")
 
-    # macro keep-outs
+    # macro keep-outs. At the top the slices stand on the port-buffer strip, the top's lowest rows, which hold the
+    # channel port buffers under the slice pins: there a slice's keep-out is the clearance above the strip.
     halo = float(settings.get("macro_halo", settings.get("block_halo", "0")))
     core_cells = [(n, c) for n, c in components.items()
                   if n not in blocks and not macros[c["master"]]["class"].startswith("CORE WELLTAP")]
+    strip_top = None
+    if level == "merc_top":
+        row_ys = sorted({row[1] for row in design["rows"]})
+        row_height = min(b - a for a, b in zip(row_ys, row_ys[1:]))
+        strip_top = row_ys[0] + int(settings["port_strip_rows"]) * row_height
     intruders = 0
     for name, block in blocks.items():
         box = box_of(block, macros)
-        grown = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+        south = halo
+        if strip_top is not None and re.match(r"^u_slice\d$", name):
+            south = min(halo, box[1] - strip_top)
+        grown = (box[0] - halo, box[1] - south + 1e-6, box[2] + halo, box[3] + halo)
         for cell_name, cell in core_cells:
             if overlaps(grown, box_of(cell, macros)):
                 intruders += 1
@@ -560,12 +570,17 @@ def main():
         if [i for _, i in slices] != [0, 1, 2, 3]:
             check.miss("slices are not in order 0 to 3 from west to east")
         boxes = {i: box_of(components[f"u_slice{i}"], macros) for i in range(4)}
-        # the slices stand just above the die edge, a track pitch or two, joined to the port pins by short wires
-        gap = max(abs(boxes[i][1] - die[1]) for i in range(4))
-        if gap > 0.5:
-            check.miss(f"slices stand {gap:.3f} um above the south die edge, over 0.5 um")
+        # the slices stand on the port-buffer strip: its clearance above the strip's top, on the slices' grid step,
+        # so that their pins meet the port buffers below them with short wires
+        step = float(settings["slice_step"])
+        expected = math.ceil((strip_top + float(settings["strip_clearance"])) / step - 1e-6) * step
+        off = max(abs(boxes[i][1] - expected) for i in range(4))
+        if off > 1e-3:
+            check.miss(f"slices stand up to {off:.3f} um off {expected:.3f} um, the strip's top "
+                       f"({strip_top:.3f} um) and its clearance on the {step} um step")
         else:
-            check.ok(f"slices stand within {gap:.3f} um of the south die edge")
+            check.ok(f"slices stand at {expected:.3f} um, on the port-buffer strip ({settings['port_strip_rows']} rows "
+                     f"to {strip_top:.3f} um) and its clearance")
         band = die[3] - max(boxes[i][3] for i in range(4))
         plan = os.path.join(args.build, "merc_slice", "floorplan.log")
         derived = None
@@ -585,26 +600,49 @@ def main():
             else:
                 check.ok(f"channel between slices {left} and {right} is {channel:.3f} um")
 
-        # bumps clear of the interface edge, alternating on the grid
+        # bumps clear of the interface edge, alternating on the grid. bumps.csv lists the feed points on the straps
+        # under each bump's pad: each point belongs to the pad of the nearest grid position, and must lie on it.
         bumps_path = os.path.join(args.build, level, "bumps.csv")
         if not os.path.exists(bumps_path):
             check.miss(f"{bumps_path} does not exist")
         else:
-            bumps = list(csv.DictReader(open(bumps_path)))
+            points = list(csv.DictReader(open(bumps_path)))
             pitch = float(settings["bump_pitch"])
             size = float(settings["bump_size"])
-            low = [b for b in bumps if float(b["y"]) - size / 2 < die[1] + 40.0]
-            if low:
-                check.miss(f"{len(low)} bumps within 40 um of the south edge")
+            keepout = float(settings["bump_keepout"])
+            width = die[2] - die[0]
+            columns = int(math.floor((width - size) / pitch)) + 1
+            west = die[0] + (width - (columns - 1) * pitch) / 2
+            pads = {}
+            stray = []
+            for point in points:
+                x, y = float(point["x"]), float(point["y"])
+                key = (round((x - west) / pitch), round(y / pitch))
+                centre = (west + key[0] * pitch, key[1] * pitch)
+                if abs(x - centre[0]) > size / 2 + 1e-6 or abs(y - centre[1]) > size / 2 + 1e-6:
+                    stray.append(point)
+                pads.setdefault(key, set()).add(point["net"])
+            if not points:
+                check.miss(f"{bumps_path} lists no feed point")
+            elif stray:
+                check.miss(f"{len(stray)} feed points lie off every bump pad, such as {stray[0]['net']} at "
+                           f"({stray[0]['x']}, {stray[0]['y']})")
             else:
-                check.ok(f"{len(bumps)} bumps, none within 40 um of the south edge")
-            nets = {(round(float(b["y"]) / pitch), round((float(b["x"]) + (1 if b["net"] == "VDD" else -1) * 2) / pitch)): b["net"]
-                    for b in bumps}
+                check.ok(f"{len(points)} feed points, each on one of {len(pads)} bump pads of {size} um")
+            mixed = [k for k, v in pads.items() if len(v) != 1]
+            if mixed:
+                check.miss(f"{len(mixed)} bump pads hold feed points of both nets")
+            low = [k for k in pads if k[1] * pitch - size / 2 < die[1] + keepout]
+            if low:
+                check.miss(f"{len(low)} bump pads within {keepout} um of the south edge")
+            else:
+                check.ok(f"{len(pads)} bump pads, none within {keepout} um of the south edge")
+            nets = {k: next(iter(v)) for k, v in pads.items() if len(v) == 1}
             clash = [k for k, v in nets.items() if nets.get((k[0], k[1] + 1)) == v or nets.get((k[0] + 1, k[1])) == v]
             if clash:
-                check.miss(f"{len(clash)} bumps beside a bump of the same net")
+                check.miss(f"{len(clash)} bump pads beside a pad of the same net")
             else:
-                check.ok("VDD and VSS bumps alternate")
+                check.ok("VDD and VSS bump pads alternate")
 
     trace_chains(check, design, macros, settings)
     print(f"{level}: {check.passes} passed, {check.misses} missed")
