@@ -438,3 +438,25 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0 (DRC pass)
      - slice 11,294, top 9,129
      - signoff_6.rst, excerpts/merc_*_signoff_6.txt, ir/signoff-6
+   * - s29
+     - slice
+     - uncommitted, on 0b429da (cell-growth proposals 3 and 4)
+     - GDS; slack, electrical, power, IR
+     - +35.4
+     - 0
+     - +11.0 (FF)
+     - 
+     - 0
+     - 
+     - cell_growth.rst
+   * - t31
+     - top
+     - uncommitted, on 0b429da with s29 (cell-growth proposal 1)
+     - GDS; slack, electrical, power, IR (slack and electrical fail)
+     - +34.3
+     - 0
+     - -2.4 (TT)
+     - 
+     - 0
+     - 
+     - cell_growth.rst

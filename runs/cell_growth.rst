@@ -242,10 +242,67 @@ The SRAM-input hold cells (3,865 a slice) follow from the kit's placeholder regi
 and the channel-input ones from the top's needs, so neither has a fix at this level. The clock
 trees and the channel port strip are by design.
 
+Layouts with proposals 1, 3 and 4
+---------------------------------
+
+Proposals 1, 3 and 4 were then run together on commit 0b429da, uncommitted, in a worktree whose
+build started from the stage databases of run signoff-6 (the same layouts as 0b429da gives): slice
+layout s29 and top layout t31 on it, both to GDS with 4 threads, and sign-off's ``slack``,
+``electrical``, ``power`` and ``ir`` checks on each (``signoff run ... --only``; the top's power and
+IR count its own cells only, since s29 has no whole sign-off). The changes were:
+
+.. code-block:: text
+
+   constraints/merc_slice/layout.sdc   the line  set_output_delay {*}$core_outside -min -40 $channel_out  removed
+   flow/merc_slice/cts.tcl, grt.tcl    set hold_margin 8  (was 15)
+   flow/merc_top/grt.tcl               keep_return_nets 1 / repair_timing -hold ... / keep_return_nets 0  removed
+
+Hold cells that each stage's repair put in (the router's log lines), and in the final layout:
+
+=====================  =======  =======  =======  ============  =========================================
+Layout                 cts      grt      ECO      final layout  sign-off (--only slack, electrical, ...)
+=====================  =======  =======  =======  ============  =========================================
+slice signoff-6        9,241    2,383    0        11,558        setup +30.4, hold +8.9 ps; 78.03 mW
+slice s29              7,868    2,542    1,364    11,619        setup +35.4, hold +11.0 ps; 77.96 mW;
+                                                                slack, electrical, power, IR pass
+top signoff-6          5,356    6,454    251      12,061        setup +24.0, hold +2.7 ps; 95.9 mW own
+top t31 on s29         5,067    71       2,297    7,435         setup +34.3, hold -2.4 ps (TT); 94.1 mW
+                                                                own; slack and electrical fail
+=====================  =======  =======  =======  ============  =========================================
+
+- Top, proposal 1. Without hold repair at global route, the routed top read setup +12.4 ps and hold
+  +1.0 ps at FF on extracted wires before its ECO, one endpoint under the ECO's 2 ps margin. The
+  grt stage's hold cells were thus almost all spare, as the estimate said: 4,626 fewer hold cells
+  in the final layout and 1.7 mW less of the top's own power. But the ECO's ``repair_timing -hold``
+  put in 2,297 hold buffers to mend that one endpoint (hold +13.3 ps after it), and the layout
+  failed sign-off: hold -2.4 ps at TT on ``scan_in[35]`` to ``u_slice3/scan_in[8]``, three slew
+  misses on ``max_length*`` repeaters and three load misses on ``u_slice2/rsp_data`` pins at TT, and
+  ``axi_wvalid`` with no port buffer.
+- Slice, proposals 3 and 4. The cts stage put in 1,373 fewer hold cells, but the routed slice then
+  read hold +7.0 ps on three endpoints, under the ECO's 8 ps margin, and the ECO's repair put in
+  1,364 buffers to mend them. The final layout holds 61 more hold cells than before, at the same
+  power, and passes the four checks.
+
+Two causes are found by these runs and not fixed:
+
+- The router's ``repair_timing -hold`` puts in a thousand buffers or more when an ECO asks it to mend
+  one to three endpoints a picosecond short (both levels above; in signoff-6's top ECO, 251 while
+  hold stood at +4.0 ps). An ECO that buffers only the endpoints under the margin (``insert_buffer``
+  at their load pins, as the router's hold repair does at the start of a chain) would keep the
+  savings of proposals 1 and 4. It is not written yet.
+- ``buffer_bare_ports`` in ``flow/merc_top/resize.tcl`` skips a port whose loads are all buffers,
+  and the same stage's repair can then remove such a buffer. That left ``axi_wvalid`` bare in t31.
+  The released layouts have every port buffered (sign-off's ``port_buffers`` item passes on run
+  signoff-6), but the flow does not guarantee it.
+
+None of the three proposals is in the released flow: each moves the hold repair into the ECO,
+whose repair is the weak point, and t31 fails sign-off.
+
 What was not checked
 --------------------
 
-- No layout was run with any proposal. Every saving is the first-order estimate described above.
+- Proposals 2, 5 and 6 were not run in a layout. Proposals 1, 3 and 4 were (above); the other
+  savings are the first-order estimate described above.
 - The hold paths were timed at SS and FF under the layout constraints. The other modes were not
   timed, except that the flat check ran the func mode.
 - The grt comparison uses a new global route of ``grt.odb``, with grt's own cells in place, and
