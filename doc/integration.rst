@@ -42,11 +42,11 @@ block. ``axi_clk`` is held low while the core reset is asserted and runs again w
 cycles after ``rst_n`` rises. It follows ``clk`` while ``scan_en`` is 1 (the block's shift
 constraints give it edges 1, 2 and 3).
 
-The timing views carry no generated clock on ``axi_clk``, only a combinational arc from ``clk``
-to it (462 to 474 ps at SS on the views of the top-signoff-4 layout). A generated clock on the
-output port would have ended the clock path there and left the chip nothing to time the master's
-side by. The chip therefore declares the clock on the view's pin itself, for example on an
-instance ``u_engine``:
+The timing views carry no generated clock on ``axi_clk``, only a combinational arc from ``clk`` to
+it. For a sharp edge at ``clk`` at SS it is 556 to 574 ps rising and 568 to 586 ps falling on the
+views of run signoff-6. A generated clock on the output port would have ended the clock path there
+and left the chip nothing to time the master's side by. The chip therefore declares the clock on the
+view's pin itself, for example on an instance ``u_engine``:
 
 .. code-block:: tcl
 
@@ -77,17 +77,17 @@ Resets
      - with ``tms`` high, in the middle of a ``tck`` phase or while ``tck`` is stopped
 
 All three are active low and asynchronous at the pin. ``rst_n`` and ``rst_axi_n`` each enter a
-two-flop synchronizer on ``clk``, and ``trst_n`` resets the TAP flops directly. The TAP has flops
-on both edges of ``tck``. With ``tms`` high at the release, every TAP flop's D input equals its
-reset value, so a release close to either edge still leaves the TAP in Test-Logic-Reset, and the
-block's constraints give ``trst_n`` no removal check. A gate-level simulation still reports such
-a release as a removal miss at the falling-edge flops, so release it in the middle of a phase. At power-up the
-chip asserts all three with ``clk`` running and holds each for at least its minimum length. They
-may be released in any order. Later each may be asserted alone or with the others, from any
-state, and the interface specification (A reset of one domain alone) says what each does. The
-plan (Clocks and resets) derives the lengths. For ``rst_n``, 2 cycles can be lost in the
-synchronizer and 9 are needed for a channel controller's acknowledge from an earlier flush to
-fall, so 11 are needed and 16 are specified.
+two-flop synchronizer on ``clk``, and ``trst_n`` resets the TAP flops directly. The TAP has flops on
+both edges of ``tck``. With ``tms`` high at the release, every TAP flop's D input equals its reset
+value, so a release close to either edge still leaves the TAP in Test-Logic-Reset, and the block's
+constraints give ``trst_n`` no removal check. A gate-level simulation still reports such a release
+as a removal miss at the falling-edge flops, so release it in the middle of a phase. At power-up the
+chip asserts all three with ``clk`` running and holds each for at least its minimum length. They may
+be released in any order. Later each may be asserted alone or with the others, from any state, and
+the interface specification (A reset of one domain alone) says what each does. The plan (Clocks and
+resets) derives the lengths. For ``rst_n``, 2 cycles can be lost in the synchronizer and 9 are
+needed for a channel controller's acknowledge from an earlier flush to fall, so 11 are needed and 16
+are specified.
 
 The AXI4-Lite master must be reset together with ``rst_axi_n``, because a transfer in progress is
 dropped without a response. At power-up the block's AXI4-Lite outputs stay unknown until the
@@ -176,7 +176,7 @@ from the ``clk`` pin. They assume that the chip's register at the far end of eac
 at about the same moment as the block's, so the chip's tree delivers ``clk`` to the block's pin
 earlier than to its own registers by the block's insertion delay. The timing views include that
 delay and tabulate it against the transition at the pin. The figures below are for a sharp edge
-at the pin, from the views of the signed-off layouts (top-signoff-4 and slice-signoff-5).
+at the pin, from the views of the layouts of run signoff-6.
 
 .. list-table:: Clock insertion from the ``clk`` pin
    :header-rows: 1
@@ -185,14 +185,14 @@ at the pin, from the views of the signed-off layouts (top-signoff-4 and slice-si
      - Earliest clock pin
      - Latest clock pin
    * - SS
-     - 649 ps
-     - 842 ps
+     - 648 ps
+     - 848 ps
    * - TT
-     - 481 ps
-     - 623 ps
+     - 468 ps
+     - 620 ps
    * - FF
-     - 383 ps
-     - 495 ps
+     - 365 ps
+     - 492 ps
 
 Some pins are static or asynchronous. The constraints bound them with ``set_max_delay
 -ignore_clock_latency`` and give them no hold check, as listed below. The timing views can't carry
@@ -228,9 +228,10 @@ Pin order
 The pin order given to the fabric neighbour is ``doc/merc_top_pins.txt``. It is generated from the
 routed top's DEF by ``scripts/pin_order.py`` (``make pin-order``), and ``make handoff`` writes it
 again and fails where the committed file differs. For each pin it gives the edge, group, layer,
-offset of the pin's centre line from the die's south-west corner along the edge, width and depth.
-The south edge carries 3,829 pins from west to east in the groups below. Within a group the
-buses follow the port order of ``merc_top``, and each bus is in ascending bit order.
+offset of the pin's centre line from the die's south-west corner along the edge, width and depth. On
+the final layout of run signoff-6 the south edge carries 3,829 pins from west to east in the groups
+below. Within a group the buses follow the port order of ``merc_top``, and each bus is in ascending
+bit order.
 
 .. list-table::
    :header-rows: 1
@@ -287,20 +288,21 @@ drop in the package and the chip's supply network above the bumps is not in any 
      - Measured
      - Run
    * - power
-     - 408.3 mW, each slice counted at 78.1 mW
-     - top-signoff-4, slice-signoff-5
+     - 408.0 mW, each slice counted at 78.0 mW
+     - signoff-6
    * - static drop of the top's grid
-     - 1.491% VDD, 1.586% VSS at 1 x
-     - top-signoff-4
+     - 1.454% VDD, 1.580% VSS at 1 x (1.975% VSS at 1.25 x), the worst at a read-return macro
+     - signoff-6
    * - static drop of the slice's grid
-     - 0.615% VDD, 0.721% VSS at 1 x
-     - slice-signoff-5
-   * - static drop, levels added
-     - 1.816% at 1 x, 2.270% at 1.25 x (VSS, in ``u_slice0``)
-     - ``scripts/ir_maps.py`` on top-signoff-4
+     - 0.400% VDD, 0.353% VSS at 1 x
+     - signoff-6
+   * - static drop over the slices, levels added
+     - 1.446% at 1 x, 1.807% at 1.25 x (VSS, in ``u_slice0``)
+     - ``scripts/ir_maps.py`` on signoff-6
    * - drop at clock cells, levels added
-     - 1.778% at 1 x, 2.223% at 1.25 x, over the limit (see Open items)
-     - ``scripts/ir_maps.py`` on top-signoff-4
+     - 1.446% at 1 x, 1.807% at 1.25 x (VSS, ``u_slice0/clkbuf_macro_1``), within the limit, but 86
+       of the top's own clock cells are over its share (see Open items)
+     - ``scripts/ir_maps.py`` on signoff-6
 
 Hand-off views
 --------------
@@ -310,8 +312,10 @@ Hand-off views
 parasitics that the level's sign-off run extracted from the same DEF, and each is then checked.
 The LEF is checked against the DEF (pins, sides, layers, order, obstructions and supply straps),
 every timing view against the layout's own timing at each port within 2 ps, the pin order against
-the committed file, and memory BIST is simulated on the routed netlists. On the layouts of
-top-signoff-4 and slice-signoff-5 every one of these checks passed.
+the committed file, and memory BIST is simulated on the routed netlists. On the layouts of run
+signoff-6 every one of these checks passed. The BIST simulation passed there once its testbench
+released ``trst_n`` as Resets asks. Before that it had released it at a falling edge of ``tck``
+and failed on the TAP's removal checks.
 
 .. list-table::
    :header-rows: 1
@@ -380,10 +384,10 @@ uncertainty and no path exception.
 - ``tdo`` has falling-edge arcs from ``tck``. ``tms`` and ``tdi`` have setup and hold arcs to the
   rising edge, and ``trst_n`` has setup arcs to both edges.
 
-The func views also serve BIST. A BIST view written from the top-signoff-4 layout at SS and FF
+The func views also serve BIST. A BIST view written from the top of run signoff-6 at SS and FF
 differs from the func view only in the reset pins, whose setup arcs are looser in BIST
-(``rst_axi_n`` by 184 ps at SS and 94 ps at FF, ``rst_n`` by under 5 ps), and in ``test_mode``,
-which has no arc in BIST. The shift views are for the chip's timing of scan shift.
+(``rst_axi_n`` by 212 to 218 ps at SS and 103 to 106 ps at FF, ``rst_n`` by under 4 ps), and in
+``test_mode``, which has no arc in BIST. The shift views are for the chip's timing of scan shift.
 
 SDC
 ~~~
@@ -438,8 +442,8 @@ capture. The TAP flops and the two stages of each reset synchronizer are not on 
      - ``axi_clk``, which follows ``clk`` in shift
      - 175
 
-The lengths come from the scan shift simulation of every chain on the routed netlists of
-top-signoff-4 (``scripts/scan_shift.sh``). At 100 MHz the longest chain takes 14.1 us to shift.
+The lengths come from the scan shift simulation of every chain on the routed netlists of run
+signoff-6 (``scripts/scan_shift.sh``). At 100 MHz the longest chain takes 14.1 us to shift.
 The chains are stitched by location in the layout, and several of them invert. Their order and the
 polarity of each flop are listed by the scan stitch in ``build/merc_top/scan_chains.txt`` and
 ``build/merc_slice/scan_chains.txt``.
@@ -482,12 +486,12 @@ BIST overwrites every macro, so it is an offline test. Only the first start afte
 accepted. The start closes ``host_req_ready`` and refuses new snoop posts, lets snoops already
 posted complete, and waits until the engine is empty, with every dirty line written to its channel.
 The run itself takes 10 operations a word, 1,280 cycles on the top's 128-word macros (plan, Test
-structure), and the interface specification bounds it at 4,096 ``clk`` cycles after the drain. On
-an idle engine the BIST simulation of the routed netlists of top-signoff-4 and slice-signoff-5, with
-the slow corner's delays, took 1,289 ``clk`` cycles from start to done from the pins, 1,291 from
-AXI4-Lite and 1,299 from the TAP (``runs/excerpts/bist_netlist.txt``). ``bist_done``, ``bist_fail``
-and the fail bits then hold, and the host ports stay closed, until the next core reset. After that
-reset the engine starts with empty buffers.
+structure), and the interface specification bounds it at 4,096 ``clk`` cycles after the drain. On an
+idle engine the BIST simulation of the routed netlists of run signoff-6, with the slow corner's
+delays, took 1,289 ``clk`` cycles from start to done from the pins, 1,291 from AXI4-Lite and 1,299
+from the TAP (``runs/excerpts/bist_netlist_6.txt``). ``bist_done``, ``bist_fail`` and the fail bits
+then hold, and the host ports stay closed, until the next core reset. After that reset the engine
+starts with empty buffers.
 
 The TAP has BYPASS, IDCODE and MBIST and no boundary-scan register. ``IDCODE`` is a parameter of
 ``merc_top`` (32'h1000_0001 by default), so a different value needs a rebuild.
@@ -503,16 +507,18 @@ analysis is the specification's estimate of 1.0 mW for each 64x64 macro and 1.4 
 The design is not signed off yet. The README's status and ``signoff/pending`` hold the open items
 with their latest figures, and these concern the chip:
 
-- The drop at the clock cells is over its limit on the top-signoff-4 layouts, with the levels
-  added (Supply) and in each level's own share, as the IR record of top-signoff-4 lists cell by
-  cell.
-- The signed-off layouts were built before the constraints set the clock-path slew limit of
-  100 ps (plan, Clock trees), and their trees reach 127.4 ps at SS (``signoff/pending``).
-- The layout scripts have changed since those layouts, with the slew limit in both clock trees and
-  more supply straps in both grids. The next complete sign-off run replaces the layouts, and with
-  them every view and every figure here that names top-signoff-4 or slice-signoff-5.
+- On the layouts of run signoff-6, 86 of the top's own clock cells drop more than the top's
+  1.1% share, two of them on both rails, up to 1.434%. All but one stand in the centre column
+  around the read-return macros, and the last in the north band. The IR record of signoff-6 lists
+  them cell by cell. With the levels added, every clock cell meets the specification's 2% at
+  1.25 x (Supply).
+- The top's VSS drop in run signoff-6 is 1.580%, within its 1.6% share but short of the 0.1 point
+  of margin aimed at. The worst point is a read-return macro's supply pin.
 - The hand-off has no BIST timing view, since the func view serves (Timing views), and no scan
   description of its own beyond the scan stitch's lists.
 
-The remaining open items, the cell counts against the first estimates and one surviving mutant in
-the BIST controller's idle address, do not concern the chip.
+The remaining open items do not concern the chip. They are the cells that layout adds beyond the
+first estimates, the top's north band, which the floorplan check finds 31.49 um high against the
+34.50 um that the slice outline was solved for, the slice views that the top's own layout reads,
+whose hold differs from the slice's sign-off parasitics (flat timing covers the boundary), and one
+surviving mutant in the BIST controller's idle address.
