@@ -84,3 +84,12 @@ violations at the TAP's flops with asynchronous set and reset (instruction, requ
 registers), 3 to 14 ps short, all between 237 and 262 ps of simulated time, long before the
 engine opens at 871 ns. The signed-off layouts of top-signoff-4 showed none. They are not traced
 yet; the clock trees are among the things that changed (tree wires within 80 um).
+
+Traced afterwards: the 12 violations are removal checks, which the simulator reports as hold, at
+the TAP's falling-edge flops. The testbench released ``trst_n`` at a falling edge of ``tck``, as the
+integration notes then allowed, and at time 0 the initial release did the same; the release reached
+those flops 11 to 26 ps after their clock. With the rule and the bench corrected (commit 0b429da:
+``trst_n`` rises with ``tms`` high in the middle of a ``tck`` phase, and the top's bench checks why
+no removal check is needed), ``tests/bist_netlist/run.sh --negative`` on the same signoff-6 netlists
+and SS parasitics passed every case, with no timing-check violation outside the synchronizers'
+first stages (summary in ``excerpts/bist_netlist_6_rerun.txt``).
