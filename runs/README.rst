@@ -460,3 +460,25 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0
      - 
      - cell_growth.rst
+   * - t32
+     - top
+     - uncommitted, on 0b429da (centre-column M6 twice as wide)
+     - GDS (ECO dropped); power, IR
+     - +3.2 (router)
+     - 
+     - -17.2 (router)
+     - 
+     - 32
+     - 
+     - clock_and_grid.rst, ir/t32
+   * - t33
+     - top
+     - uncommitted, on 0b429da (the column's own M6 pairs twice as wide)
+     - GDS; slack, electrical, power, IR (slack fails)
+     - +49.0
+     - 0
+     - -3.65 (FF)
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst, ir/t33

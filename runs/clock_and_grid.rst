@@ -157,6 +157,61 @@ in the macro's own M5 straps and their vias down to its M4 supply pins. t30's fi
 sign-off's IR scripts run on its DEF with t29's instance powers, so its new cells count without
 power.
 
+Wider M6 in the centre column (after run signoff-6)
+---------------------------------------------------
+
+The top's worst points and clock cells on run signoff-6 stand where the centre column is farthest
+from the bumps of their net, and the voltage there changes by under 0.5 mV along a row, so the drop
+is in the mesh above the rows, not in the rails (0.4 mV along the rail within 3 um of ``clkbuf_macro_3``). M8 and M9 are at their widest straps and closest
+spacing, the column's M7 carries the host pins and the return buses, and the what-if above showed
+M6 as the layer that counts most. Two layouts therefore widened the column's M6 straps from
+0.288 to 0.576 um between the macro columns, each strap growing away from the other of its pair,
+on commit 0b429da (uncommitted), the slice and the top's stages up to its pins being those of run
+signoff-6. The first tries added the wider boxes before the supply vias and beside the straps: the
+router then flagged 1,617 V6 cut-spacing markers between old and new via arrays, and 312 on M6 where
+a wider box met a strap that ran on (M6 takes rectangles only). The wider box now covers the whole
+strap and is drawn after the vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Straps widened
+     - Route and ECO
+     - Sign-off checks
+     - Top VDD, VSS
+     - Top clock cells over 1.1%
+   * - signoff-6
+     - none
+     - 0 markers; router setup +17.0, hold +4.0 ps
+     - SIGNOFF PASS
+     - 1.454%, 1.580%
+     - 86 (worst 1.434%)
+   * - t32
+     - every pair of the column, the added ones too
+     - 32 markers at the column's signal wires; before the ECO setup +3.2 ps, hold -17.2 ps at FF;
+       the ECO left 249 markers and was dropped
+     - power and IR only (pass)
+     - 1.305%, 1.347%
+     - 31 (worst 1.244%)
+   * - t33
+     - the column's own pairs only
+     - 45 markers after the route, none after the ECO's round; setup +15.0, hold +3.6 ps (router)
+     - electrical, power and IR pass; slack fails: hold -3.65 ps at FF on 41 channel inputs
+       (``ch0_rd_data[140]`` to ``u_slice0/ch_rd_data[140]``)
+     - 1.330%, 1.538%
+     - 39 (worst 1.330%)
+
+Each layout's own IR record is in ``runs/ir/t32`` and ``runs/ir/t33`` (``scripts/ir_maps.py`` on
+the sign-off's IR output, with each slice counted at its 78.0 mW from the slice sign-off of run
+signoff-6). Widening every pair gave the margin that the top's VSS lacks (0.25 points) and took
+the clock cells over the top's share from 86 to 31, but cost the column's routing. Widening the own
+pairs only routed clean, but left the worst VSS point at 1.538% at a repair buffer at (242, 162)
+um, in the column's upper part, and its channel-input hold missed at sign-off by 3.65 ps. Neither
+layout is in the released flow. What remains to try is the t32 grid with room left for the
+column's signal wires at the macros' pin edges, and a hold margin on the channel inputs that
+covers the router's difference from sign-off there.
+
 What stays open
 ---------------
 
