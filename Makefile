@@ -42,8 +42,9 @@ xcheck:
 ci-floorplan: check-floorplan-merc_slice
 
 # the top's pins as placed, against the pin-order file that the fabric neighbour is given: the pins stage places
-# them for good, so the routed slice and the top through its pins stage suffice
-ci-pin-order: $(BUILD)/merc_top/pins.odb scripts/pin_order.py
+# them for good, so the routed slice and the top through its pins stage suffice. The slice's views of every corner
+# are written too, since the top's early sign-off then reads them.
+ci-pin-order: $(BUILD)/merc_top/pins.odb scripts/pin_order.py views-merc_slice
 	python3 scripts/pin_order.py $(BUILD)/merc_top/pins.def -o $(BUILD)/merc_top/pins_order.txt
 	diff -u doc/merc_top_pins.txt $(BUILD)/merc_top/pins_order.txt > $(BUILD)/merc_top/pins_order.diff \
 		|| { head -n 20 $(BUILD)/merc_top/pins_order.diff; echo "the placed top's pins differ from doc/merc_top_pins.txt"; exit 1; }
