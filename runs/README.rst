@@ -482,3 +482,47 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0
      - 
      - clock_and_grid.rst, ir/t33
+   * - s30
+     - slice
+     - uncommitted, on 0b429da (s29 with the ECO's hold repair padding nothing)
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - cell_growth.rst
+   * - t34
+     - top
+     - uncommitted, on 0b429da (t31 on s30, the ECO padding nothing, bare ports buffered again after resize)
+     - GDS; slack, electrical, power, IR (slack and electrical fail)
+     - +38.2
+     - 
+     - -5.2 (FF)
+     - 
+     - 0
+     - 
+     - cell_growth.rst
+   * - s31
+     - slice
+     - uncommitted, on 0b429da (s30 with the hold margins back at 15 ps)
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - cell_growth.rst
+   * - t35
+     - top
+     - uncommitted, on 0b429da (t34 on s31)
+     - GDS (router: setup and hold missed)
+     - -5.3 (router)
+     - 
+     - -0.1 (router)
+     - 
+     - 3
+     - 
+     - cell_growth.rst

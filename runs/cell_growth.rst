@@ -283,20 +283,43 @@ top t31 on s29         5,067    71       2,297    7,435         setup +34.3, hol
   1,364 buffers to mend them. The final layout holds 61 more hold cells than before, at the same
   power, and passes the four checks.
 
-Two causes are found by these runs and not fixed:
+Two causes are found by these runs:
 
 - The router's ``repair_timing -hold`` puts in a thousand buffers or more when an ECO asks it to mend
   one to three endpoints a picosecond short (both levels above; in signoff-6's top ECO, 251 while
-  hold stood at +4.0 ps). An ECO that buffers only the endpoints under the margin (``insert_buffer``
-  at their load pins, as the router's hold repair does at the start of a chain) would keep the
-  savings of proposals 1 and 4. It is not written yet.
+  hold stood at +4.0 ps): it pads the ends that already meet the margin. The layouts below turn
+  that padding off.
 - ``buffer_bare_ports`` in ``flow/merc_top/resize.tcl`` skips a port whose loads are all buffers,
   and the same stage's repair can then remove such a buffer. That left ``axi_wvalid`` bare in t31.
   The released layouts have every port buffered (sign-off's ``port_buffers`` item passes on run
   signoff-6), but the flow does not guarantee it.
 
-None of the three proposals is in the released flow: each moves the hold repair into the ECO,
-whose repair is the weak point, and t31 fails sign-off.
+The router's hold repair has an option to keep nothing in hand at ends that already meet the margin
+(``-hold_missed_only``), which is the padding seen above. Two more layouts ran with it in both
+levels' ECOs and with the resize stage buffering its bare ports again after its setup repair (in
+the first try that second pass buffered 493 ports that the setup repair had left bare, and its
+port buffers first collided by name with the first pass's; they now take a suffix):
+
+- s30 and t34: proposals 1, 3 and 4 as above plus those two changes. The slice's ECO put in 3 hold
+  buffers for its 3 ends and the top's 1: the final layouts hold 10,258 hold cells in the slice
+  (1,300 fewer than run signoff-6) and 6,493 in the top (5,568 fewer), and the router read setup
+  +11.8 ps and hold +3.2 ps with no marker. Sign-off's slack and electrical checks failed on the top
+  all the same: hold -5.2 ps at FF on 11 channel inputs (``ch0_cmd_ready`` to
+  ``u_slice0/ch_cmd_ready``), -2.8 ps at TT (``scan_in[35]`` into slice 3) and -2.3 ps at SS (a host
+  input to the RwD skid), and two ``u_slice2/rsp_data`` pins over their load limit at TT (t31 had
+  three). The channel inputs run from the pin through one port buffer to the slice, and the top
+  can't add delay there. The likely cause, not traced, is that the slice's lower hold margin
+  (proposal 4) leaves less delay behind its own inputs, which its views pass on to the top. The
+  slice s30's own sign-off checks were stopped unfinished when s31 replaced it. A top ECO margin of 8 ps with the same option found 7 ends under
+  it that it could not mend.
+- s31 and t35: as s30 and t34 with the slice's margins back at 15 ps. The slice then holds 11,829
+  hold cells, no fewer than before, so proposal 3 alone saves nothing in the slice; the top missed
+  setup by 5.3 ps and hold by 0.1 ps at the router after three ECO rounds and was not taken further.
+
+None of these changes is in the released flow: no layout with them has passed sign-off's slack
+check. The top's hold repair at global route is confirmed as padding (t31, t34); what stops the
+saving is the hold of the ports that run straight into the slices, and the loads of the slices'
+return pins once that repair is gone, neither of which was traced further.
 
 What was not checked
 --------------------
