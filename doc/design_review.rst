@@ -209,11 +209,10 @@ First review
        exceeds the 200 um die.
      - medium
      - Three columns of three, 101 um tall.
-     - ``scripts/check_floorplan.py`` on the placed top of top-signoff-4: all nine return-buffer
-       macros stand in three columns and face the logic (pass). The keep-out item misses: 2,514
-       cells lie in the keep-outs of the macros and blocks, the first listed being port buffers
-       beside ``u_slice0`` (the check does not say how many are at the return-buffer macros). The
-       check as a whole misses on 8 items (see Open misses).
+     - ``scripts/check_floorplan.py`` on the placed top of run signoff-6: all nine return-buffer
+       macros stand in three columns and face the logic, and no cell lies in the keep-out of a
+       macro or slice (pass). The check as a whole misses one item, the north band (see Open
+       misses).
 
 Second review
 -------------
@@ -422,8 +421,7 @@ Open misses
    * - Check
      - Result
    * - ``scripts/check_floorplan.py``, merc_top
-     - 34 passed, 8 missed on the placed top of top-signoff-4: 2,514 cells in the keep-outs of macros
-       and blocks (the first listed are port buffers beside ``u_slice0``), the slices 3.072 um above
-       the south die edge against 0.5 um, the north band 31.49 um against the 34.50 um the slice
-       outline was solved for, 450 bumps within 40 um of the south edge, and 2 bumps beside a bump of
-       the same net. The slice's check passes (29 of 29).
+     - 39 passed, 1 missed on the placed top of run signoff-6 (the check as it stands since the
+       port-buffer strip and the bump pads were brought into it): the north band is 31.49 um against
+       the 34.50 um that the slice outline was solved for, since the strip under the slices came out
+       of it (plan, Floorplan). The slice's check passes (29 of 29).
