@@ -7,6 +7,11 @@ through its own M8 and M9 mesh. Every host and channel pin is on the long south 
 reset, AXI4-Lite, test and TAP pins are on the east edge. The ports and their protocols are
 specified in the interface specification, and the clocking and test structure in the plan.
 
+The views and figures given here are those of release 1.0, made by run release-1 from commit
+0b429da. That run rebuilt layouts byte for byte equal to those of the earlier run signoff-6, and
+its sign-off and own checks gave the same figures, so figures that name run signoff-6 hold for the
+release.
+
 Clocks
 ------
 

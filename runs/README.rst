@@ -526,3 +526,14 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 3
      - 
      - cell_growth.rst
+   * - release-1
+     - both
+     - 0b429da, clean checkout
+     - make signoff and make handoff, SIGNOFF PASS at both levels; release 1.0
+     - slice +30.4, top +24.0, flat +5.1
+     - 0
+     - slice +8.9, top +2.7, flat +8.9 (FF)
+     - 
+     - 0 (DRC pass)
+     - slice 11,294, top 9,129
+     - release_1.rst, excerpts/*_r1.txt, ir/release-1
