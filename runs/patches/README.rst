@@ -1,0 +1,14 @@
+Patches of the layout trials
+============================
+
+Each patch applies to commit 0b429da (``git apply``) and gives the flow of an uncommitted trial
+recorded in this folder's parent. Neither is in the released flow.
+
+- ``t33_centre_m6.diff``: layout t33, the centre column's own M6 pairs twice as wide
+  (``clock_and_grid.rst``). Layout t32 widened the added pairs as well: drop the check against
+  ``original_m6`` in the widening loop.
+- ``s31_t35_hold.diff``: layouts s31 and t35 (``cell_growth.rst``): no output hold margin of 40 ps on
+  the slice's channel outputs, no hold repair at the top's global route, the ECOs' hold repair
+  without padding, the top's ECO margin at 8 ps, and the resize stage buffering bare ports again
+  after its setup repair. Layouts s30 and t34 differ in ``set hold_margin 8`` in
+  ``flow/merc_slice/cts.tcl`` and ``grt.tcl`` and ``set hold_margin 2`` in ``flow/merc_top/eco.tcl``.
