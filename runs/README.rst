@@ -536,4 +536,4 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 
      - 0 (DRC pass)
      - slice 11,294, top 9,129
-     - release_1.rst, excerpts/*_r1.txt, ir/release-1
+     - release_1.rst, excerpts/merc_*_signoff_r1.txt, handoff_r1.txt, bist_netlist_r1.txt, clock_slew_r1.txt, ir/release-1
