@@ -22,7 +22,9 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  # only the ends under the margin get delay, since otherwise the repair pads the near ends too (1,364 buffers for
+  # three ends on slice layout s29)
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   detailed_placement
   global_route -end_incremental
 
