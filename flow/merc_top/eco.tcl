@@ -165,7 +165,9 @@ while {$round < $max_rounds && [eco_misses]} {
     buffer_slew_misses
   }
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  # Only the ends under the margin get delay: without -hold_missed_only the repair padded every near end as well,
+  # with 2,297 buffers to mend one end a picosecond short (top layout t31)
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   detailed_placement
   global_route -end_incremental
 

@@ -5,8 +5,6 @@ source $::env(FLOW_DIR)/merc_top/timing.tcl
 
 set routing_adjustment 0.25
 set setup_margin 10
-# the slice's sign-off extraction read hold at the fast corner 3 to 4 ps below the router's own; the top keeps its margin
-set hold_margin 15
 
 open_stage cts
 set ::clock_tree_built 1
@@ -24,10 +22,9 @@ estimate_parasitics -global_routing
 report_stage global_route
 report_corners
 
+# No hold repair here. The tree stage's repair leaves the margin, and on these estimates the repair put in about 6,000
+# delay cells that the routed layout didn't need (top layouts t31, t34 and t39 without it, runs/cell_growth.rst)
 repair_timing -setup -setup_margin $setup_margin
-keep_return_nets 1
-repair_timing -hold -hold_margin $hold_margin
-keep_return_nets 0
 
 # the repair's new and resized cells are legalised and their nets routed again
 global_route -start_incremental

@@ -27,7 +27,7 @@ report_stage scan_stitch
 # Every port that reaches logic other than a buffer gets a buffer of its own beside the pin. The channel ports have
 # theirs in the strip under the slices already. The clock ports are the tree's: clk and tck drive its root buffers, and
 # axi_clk gets its buffer with the tree.
-proc buffer_bare_ports {cell skip} {
+proc buffer_bare_ports {cell skip {suffix {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set count 0
@@ -51,8 +51,8 @@ proc buffer_bare_ports {cell skip} {
     }
     # the port keeps its net, whose name is the port's; the logic moves to a new net behind the buffer
     set name [string map {[ _ ] _} [$bterm getName]]
-    set buffer [odb::dbInst_create $block $master port_buffer_$name]
-    set inner [odb::dbNet_create $block port_inner_$name]
+    set buffer [odb::dbInst_create $block $master port_buffer_$name$suffix]
+    set inner [odb::dbNet_create $block port_inner_$name$suffix]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $inner
@@ -81,6 +81,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+# The setup repair takes out buffers that stand alone on a port (464 of them on layout t39), so the ports left bare
+# get one again, named apart from the first pass's
+buffer_bare_ports BUFx4_ASAP7_75t_R {clk tck axi_clk} _again
 detailed_placement
 check_placement
 
