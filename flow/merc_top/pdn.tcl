@@ -298,6 +298,39 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 pdngen
 
 set vias_band [via_counts $band_top]
+
+# Every M6 strap in the centre column's spans, the added pairs too, is then twice as wide, each growing away from the
+# other strap of its pair (VDD down, VSS up), which halves the column's M6 resistance. The top's own clock cells and
+# its worst VSS point stand in the column, where the drop is in the mesh above the rows, and M6 counted most there (the
+# what-if above). The wider box covers the whole strap, so that the merged shape stays a rectangle, which M6 needs, and
+# is drawn after the vias, which stay the strap's own: wider boxes drawn before the vias, or beside the straps, left
+# 1,617 V6 cut-spacing and 312 M6 router markers.
+set m6_widen [dbu $pdn_m6_width]
+set widened 0
+foreach name {VDD VSS} {
+  set swire [lindex [[$block findNet $name] getSWires] 0]
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box yMax] >= $slices_top ||
+        [$box yMin] < $slice_bottom} {
+      continue
+    }
+    foreach span $spans {
+      lassign $span west east
+      if {min([$box xMax], $east) > max([$box xMin], $west)} {
+        if {$name eq "VDD"} {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] - $m6_widen}] [$box xMax] \
+            [$box yMax] STRIPE
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] \
+            [expr {[$box yMax] + $m6_widen}] STRIPE
+        }
+        incr widened
+        break
+      }
+    }
+  }
+}
+puts "centre: $widened M6 straps widened to [format %.3f [expr {2 * $pdn_m6_width}]] um"
 set vias_all [via_counts [[$block getDieArea] yMax]]
 foreach pair {M5-M6 M6-M7 M7-M8 M8-M9} {
   puts [format "band: %s vias in the band %d before its straps, %d after; %d in all" $pair \
