@@ -537,3 +537,58 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0 (DRC pass)
      - slice 11,294, top 9,129
      - release_1.rst, excerpts/merc_*_signoff_r1.txt, handoff_r1.txt, bist_netlist_r1.txt, clock_slew_r1.txt, ir/release-1
+   * - s32
+     - slice
+     - 0b429da with the channel inputs at 40 ps and the ECO padding nothing (in the flow at 78aca2e)
+     - GDS; slack, electrical, power, IR
+     - +38.4
+     - 0
+     - +8.5 (FF)
+     - 
+     - 0
+     - 
+     - cell_growth.rst
+   * - t36
+     - top
+     - uncommitted, on 0b429da with s32 (centre-column M6 twice as wide, every pair)
+     - GDS; slack, electrical, power, IR
+     - +51.4
+     - 0
+     - +13.5 (FF)
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst
+   * - t37
+     - top
+     - uncommitted, on 0b429da with s32 (no top change)
+     - GDS
+     - +7.6 (router)
+     - 
+     - +8.2 (router)
+     - 
+     - 0
+     - 
+     - cell_growth.rst
+   * - t38
+     - top
+     - uncommitted, on 0b429da with s32 (no hold repair at global route, the ECO padding nothing, bare ports buffered again)
+     - GDS
+     - +18.0 (router)
+     - 
+     - +2.6 (router)
+     - 
+     - 0
+     - 
+     - cell_growth.rst
+   * - t39
+     - top
+     - 0b429da with s32 and t36's and t38's changes (in the flow at 56139c6)
+     - GDS; slack, electrical, power, IR; flat timing
+     - +48.1, flat +18.8
+     - 0
+     - +5.2 (FF), flat +6.4
+     - 
+     - 0
+     - 
+     - cell_growth.rst, clock_and_grid.rst, ir/t39

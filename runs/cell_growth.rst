@@ -316,10 +316,46 @@ port buffers first collided by name with the first pass's; they now take a suffi
   hold cells, no fewer than before, so proposal 3 alone saves nothing in the slice; the top missed
   setup by 5.3 ps and hold by 0.1 ps at the router after three ECO rounds and was not taken further.
 
-None of these changes is in the released flow: no layout with them has passed sign-off's slack
-check. The top's hold repair at global route is confirmed as padding (t31, t34); what stops the
-saving is the hold of the ports that run straight into the slices, and the loads of the slices'
-return pins once that repair is gone, neither of which was traced further.
+None of these changes went into release 1.0: no layout with them had passed sign-off's slack
+check. The top's hold repair at global route is confirmed as padding (t31, t34); what stopped the
+saving was the hold of the ports that run straight into the slices, and the loads of the slices'
+return pins once that repair is gone.
+
+Channel-input margin in the slice (layouts s32 and t36 to t39)
+--------------------------------------------------------------
+
+The hold misses above are on channel inputs, whose nets run from the pin through one port buffer to
+the slice and are kept out of the top's repair, so only the slice can add delay there. The slice's
+layout constraints had those inputs change 25 ps early. On run release-1 the top met hold on them
+by 2.7 ps at FF (``ch0_rd_data[140]``), and on layout t33, whose only change was the top's grid,
+missed by 3.65 ps: the margin moved with the top's clock tree alone. The slice now works to 40 ps on
+the inputs, as it did on its outputs, and its ECO repairs only the ends under its margin
+(``-hold_missed_only``). On slice s32 the hold requirement of the 292 channel inputs at FF, read
+from its views, fell by 9.0 ps on average, from 156.5 ps, though a few rose by up to 10.9 ps. Every top below was built on s32 from commit 0b429da's
+flow, with 4 threads, and checked by sign-off's ``slack`` and ``electrical`` groups
+(``signoff run ... --only``):
+
+=========  ==================================================  ============  =============================
+Layout     Top changes                                         Hold cells    Sign-off (slack, electrical)
+=========  ==================================================  ============  =============================
+s32        slice: 40 ps on the channel inputs, ECO hold        12,528 slice  setup +38.4, hold +8.5 ps;
+           repair without padding                                            power and IR pass
+t37        none                                                13,493        not run
+t36        centre-column grid (``clock_and_grid.rst``)         14,051        pass: setup +51.4, hold +13.5 ps
+t38        no hold repair at global route, ECO hold repair     6,120         not run
+           without padding, bare ports buffered again
+t39        t38's and t36's changes                             6,385         pass: setup +48.1, hold +5.2 ps
+=========  ==================================================  ============  =============================
+
+Against run release-1 (slice 11,558, top 12,061 hold cells), t39 keeps 5,676 fewer hold cells in
+the top and 970 more in each slice, about 1,800 fewer in all; the top's own power at TT fell from
+95.9 to 94.9 mW. The return pins' load misses of t34 did not recur, and the resize stage's second
+pass buffered 464 ports that its setup repair had left bare. The router read setup -5.4 ps on t39
+at SS on a channel output (``u_slice3`` to ``ch3_cmd_addr[28]``), whose reference is the top's mean
+clock arrival, and the ECO, which cannot buffer those nets, ran its three rounds without changing
+it; sign-off read +48.1 ps. Flat timing of t39 and s32 (``scripts/flat_timing.sh`` on their
+sign-off parasitics) passed in func, shift and bist: setup +18.8 ps at SS, hold +6.4 ps at FF. These
+changes are in the flow since commits 78aca2e and b517742.
 
 What was not checked
 --------------------

@@ -212,6 +212,55 @@ layout is in the released flow. What remains to try is the t32 grid with room le
 column's signal wires at the macros' pin edges, and a hold margin on the channel inputs that
 covers the router's difference from sign-off there.
 
+Wider M6 with the slice's channel-input margin (layouts t36 and t39)
+--------------------------------------------------------------------
+
+The hold miss of t33 was on channel inputs, which only the slice can delay, and the slice now
+works to 40 ps of external hold on them (slice s32, ``cell_growth.rst``). On s32 the t32 grid, every
+pair of the column twice as wide, was run again: in t36 with the released flow otherwise, in t39
+with the changes against cell growth too. Both routed with 3 and 0 markers after the route, and
+none after the ECO's first round; the markers of t32 were not seen again. The IR figures come from
+sign-off's IR scripts run again with each slice at its 77.95 mW (s32's power), since s32 had no
+whole sign-off and its power was left out of the top's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Sign-off's slack and electrical checks
+     - Top VDD, VSS
+     - Slice VDD, VSS
+     - Top clock cells over 1.1%
+     - Worst clock cell, levels added
+   * - release-1
+     - pass: setup +24.0, hold +2.7 ps
+     - 1.454%, 1.580%
+     - 0.400%, 0.353%
+     - 86 (worst 1.434%)
+     - 1.446% (1.807% at 1.25 x)
+   * - t36
+     - pass: setup +51.4, hold +13.5 ps
+     - 1.361%, 1.340%
+     - 0.447%, 0.488%
+     - 30 (worst 1.244%)
+     - 1.544% (1.931% at 1.25 x)
+   * - t39
+     - pass: setup +48.1, hold +5.2 ps
+     - 1.399%, 1.341%
+     - 0.447%, 0.488%
+     - 35 (worst 1.399%)
+     - 1.545% (1.931% at 1.25 x)
+
+The top now keeps 0.2 points of margin on both rails. t39's worst top clock cell is the root
+buffer of a gated subtree, ``clkbuf_0__13499_``, at (244.5, 52.9) um at the column's south end,
+where t36 had none over 1.25%; the rest stand between the macro columns, as before. The slice's
+own drop rose by a tenth of a point on s32: its worst VSS point and ``clkbuf_macro_7`` stand at the
+east edge in the gap between two of the east column's macros, at (93.9, 149.6) um, where the rows
+run to the slice's edge with no M5 strap beyond the macros' keep-out. The clock buffer reads 0.488%
+against the slice's 0.5% share, and levels added 1.931% at 1.25 x, within the specification's 2%
+but with less margin than on release-1. The record of t39 is ``runs/ir/t39``. The grid is in the
+flow since commit 56139c6.
+
 What stays open
 ---------------
 

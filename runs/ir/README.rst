@@ -15,4 +15,10 @@ top-signoff-4  the signed-off top (commit bb2440b), fed at the bump pads with th
                own power
 signoff-6      both levels of the clean run of commit 3475f8c: the slice's row-end M5 pairs
                and the top's second centre-column M6 pairs (record: runs/clock_and_grid.rst)
+t32, t33       trial tops with the centre column's M6 twice as wide (every pair, own pairs
+               only), the slices at the power of signoff-6
+release-1      both levels of the release 1.0 run of commit 0b429da (the layouts of
+               signoff-6)
+t39            the centre column's M6 twice as wide on slice s32, the slices at s32's power
+               (record: runs/clock_and_grid.rst)
 ============== ============================================================================
