@@ -553,7 +553,8 @@ in pairs at 3.125 um, five of each net under every bump pad, and M8 straps of 2 
 widest) run east to west at 6.25 um. M7 pairs at 10.8 um reach down to the slices' M6 pins and the
 top's own M6 straps, with a second pair between each two over the slices and channels up to the
 slices' north faces. The centre column's M6 gets a second pair between each two as well, between
-the macro columns, since its logic takes its current sideways there. M5 and M6 straps at 5.4 um
+the macro columns, since its logic takes its current sideways there, and every M6 strap there is
+0.576 um wide, twice the core's width. M5 and M6 straps at 5.4 um
 serve the top's own rows, with an M5 pair at the row ends beside each macro column. Straps must
 cost neither timing nor routing, so none lies over the macros' pin edges, and the centre column's
 M7 keeps its pitch for the host pins and the return buses.

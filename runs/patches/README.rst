@@ -2,7 +2,10 @@ Patches of the layout trials
 ============================
 
 Each patch applies to commit 0b429da (``git apply``) and gives the flow of an uncommitted trial
-recorded in this folder's parent. Neither is in the released flow.
+recorded in this folder's parent. Neither is in release 1.0's flow. Parts of both are in the flow
+since commits 78aca2e, b517742 and 56139c6 (layout t39): the t32 grid, the ECOs' hold repair
+without padding, no hold repair at the top's global route, and the second pass of port buffers.
+The trials t36 to t38 are that flow with one part or another left out.
 
 - ``t33_centre_m6.diff``: layout t33, the centre column's own M6 pairs twice as wide
   (``clock_and_grid.rst``). Layout t32 widened the added pairs as well: drop the check against
