@@ -7,10 +7,10 @@ through its own M8 and M9 mesh. Every host and channel pin is on the long south 
 reset, AXI4-Lite, test and TAP pins are on the east edge. The ports and their protocols are
 specified in the interface specification, and the clocking and test structure in the plan.
 
-The views and figures given here are those of release 1.0, made by run release-1 from commit
-0b429da. That run rebuilt layouts byte for byte equal to those of the earlier run signoff-6, and
-its sign-off and own checks gave the same figures, so figures that name run signoff-6 hold for the
-release.
+The views and figures given here are those of release 1.1, made by run release-2 from commit
+96a373e. Release 1.1 replaces release 1.0 (run release-1 of commit 0b429da). Its RTL, its
+constraints by mode and its pin order are those of release 1.0, but both levels were laid out
+again, so every view is new and the timing and supply figures have changed.
 
 Clocks
 ------
@@ -48,8 +48,8 @@ cycles after ``rst_n`` rises. It follows ``clk`` while ``scan_en`` is 1 (the blo
 constraints give it edges 1, 2 and 3).
 
 The timing views carry no generated clock on ``axi_clk``, only a combinational arc from ``clk`` to
-it. For a sharp edge at ``clk`` at SS it is 556 to 574 ps rising and 568 to 586 ps falling on the
-views of run signoff-6. A generated clock on the output port would have ended the clock path there
+it. For a sharp edge at ``clk`` at SS it is 550 to 568 ps rising and 589 to 606 ps falling on the
+views of run release-2. A generated clock on the output port would have ended the clock path there
 and left the chip nothing to time the master's side by. The chip therefore declares the clock on the
 view's pin itself, for example on an instance ``u_engine``:
 
@@ -181,7 +181,7 @@ from the ``clk`` pin. They assume that the chip's register at the far end of eac
 at about the same moment as the block's, so the chip's tree delivers ``clk`` to the block's pin
 earlier than to its own registers by the block's insertion delay. The timing views include that
 delay and tabulate it against the transition at the pin. The figures below are for a sharp edge
-at the pin, from the views of the layouts of run signoff-6.
+at the pin, from the views of the layouts of run release-2.
 
 .. list-table:: Clock insertion from the ``clk`` pin
    :header-rows: 1
@@ -190,14 +190,14 @@ at the pin, from the views of the layouts of run signoff-6.
      - Earliest clock pin
      - Latest clock pin
    * - SS
-     - 648 ps
-     - 848 ps
+     - 649 ps
+     - 885 ps
    * - TT
-     - 468 ps
-     - 620 ps
+     - 463 ps
+     - 638 ps
    * - FF
-     - 365 ps
-     - 492 ps
+     - 356 ps
+     - 509 ps
 
 Some pins are static or asynchronous. The constraints bound them with ``set_max_delay
 -ignore_clock_latency`` and give them no hold check, as listed below. The timing views can't carry
@@ -234,7 +234,7 @@ The pin order given to the fabric neighbour is ``doc/merc_top_pins.txt``. It is 
 routed top's DEF by ``scripts/pin_order.py`` (``make pin-order``), and ``make handoff`` writes it
 again and fails where the committed file differs. For each pin it gives the edge, group, layer,
 offset of the pin's centre line from the die's south-west corner along the edge, width and depth. On
-the final layout of run signoff-6 the south edge carries 3,829 pins from west to east in the groups
+the final layout of run release-2 the south edge carries 3,829 pins from west to east in the groups
 below. Within a group the buses follow the port order of ``merc_top``, and each bus is in ascending
 bit order.
 
@@ -293,21 +293,22 @@ drop in the package and the chip's supply network above the bumps is not in any 
      - Measured
      - Run
    * - power
-     - 408.0 mW, each slice counted at 78.0 mW
-     - signoff-6
+     - 406.8 mW, each slice counted at 77.95 mW
+     - release-2
    * - static drop of the top's grid
-     - 1.454% VDD, 1.580% VSS at 1 x (1.975% VSS at 1.25 x), the worst at a read-return macro
-     - signoff-6
+     - 1.399% VDD, 1.341% VSS at 1 x (1.748% VDD at 1.25 x). The worst VDD point is a clock buffer
+       at the south end of the centre column, and the worst VSS point a read-return macro.
+     - release-2
    * - static drop of the slice's grid
-     - 0.400% VDD, 0.353% VSS at 1 x
-     - signoff-6
+     - 0.447% VDD, 0.488% VSS at 1 x
+     - release-2
    * - static drop over the slices, levels added
-     - 1.446% at 1 x, 1.807% at 1.25 x (VSS, in ``u_slice0``)
-     - ``scripts/ir_maps.py`` on signoff-6
+     - 1.545% at 1 x, 1.931% at 1.25 x (VSS, in ``u_slice0``)
+     - ``scripts/ir_maps.py`` on release-2
    * - drop at clock cells, levels added
-     - 1.446% at 1 x, 1.807% at 1.25 x (VSS, ``u_slice0/clkbuf_macro_1``), within the limit, but 86
+     - 1.545% at 1 x, 1.931% at 1.25 x (VSS, ``u_slice0/clkbuf_macro_7``), within the limit, but 32
        of the top's own clock cells are over its share (see Open items)
-     - ``scripts/ir_maps.py`` on signoff-6
+     - ``scripts/ir_maps.py`` on release-2
 
 Hand-off views
 --------------
@@ -318,9 +319,7 @@ parasitics that the level's sign-off run extracted from the same DEF, and each i
 The LEF is checked against the DEF (pins, sides, layers, order, obstructions and supply straps),
 every timing view against the layout's own timing at each port within 2 ps, the pin order against
 the committed file, and memory BIST is simulated on the routed netlists. On the layouts of run
-signoff-6 every one of these checks passed. The BIST simulation passed there once its testbench
-released ``trst_n`` as Resets asks. Before that it had released it at a falling edge of ``tck``
-and failed on the TAP's removal checks.
+release-2 every one of these checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -389,10 +388,11 @@ uncertainty and no path exception.
 - ``tdo`` has falling-edge arcs from ``tck``. ``tms`` and ``tdi`` have setup and hold arcs to the
   rising edge, and ``trst_n`` has setup arcs to both edges.
 
-The func views also serve BIST. A BIST view written from the top of run signoff-6 at SS and FF
-differs from the func view only in the reset pins, whose setup arcs are looser in BIST
-(``rst_axi_n`` by 212 to 218 ps at SS and 103 to 106 ps at FF, ``rst_n`` by under 4 ps), and in
-``test_mode``, which has no arc in BIST. The shift views are for the chip's timing of scan shift.
+The func views also serve BIST. No BIST view was written from the layouts of run release-2. One
+written from the top of run signoff-6 at SS and FF differed from the func view only in the reset
+pins, whose setup arcs were looser in BIST (``rst_axi_n`` by 212 to 218 ps at SS and 103 to 106 ps
+at FF, ``rst_n`` by under 4 ps), and in ``test_mode``, which has no arc in BIST. The shift views
+are for the chip's timing of scan shift.
 
 SDC
 ~~~
@@ -448,7 +448,7 @@ capture. The TAP flops and the two stages of each reset synchronizer are not on 
      - 175
 
 The lengths come from the scan shift simulation of every chain on the routed netlists of run
-signoff-6 (``scripts/scan_shift.sh``). At 100 MHz the longest chain takes 14.1 us to shift.
+release-2 (``scripts/scan_shift.sh``). At 100 MHz the longest chain takes 14.1 us to shift.
 The chains are stitched by location in the layout, and several of them invert. Their order and the
 polarity of each flop are listed by the scan stitch in ``build/merc_top/scan_chains.txt`` and
 ``build/merc_slice/scan_chains.txt``.
@@ -492,11 +492,11 @@ accepted. The start closes ``host_req_ready`` and refuses new snoop posts, lets 
 posted complete, and waits until the engine is empty, with every dirty line written to its channel.
 The run itself takes 10 operations a word, 1,280 cycles on the top's 128-word macros (plan, Test
 structure), and the interface specification bounds it at 4,096 ``clk`` cycles after the drain. On an
-idle engine the BIST simulation of the routed netlists of run signoff-6, with the slow corner's
+idle engine the BIST simulation of the routed netlists of run release-2, with the slow corner's
 delays, took 1,289 ``clk`` cycles from start to done from the pins, 1,291 from AXI4-Lite and 1,299
-from the TAP (``runs/excerpts/bist_netlist_6.txt``). ``bist_done``, ``bist_fail`` and the fail bits
-then hold, and the host ports stay closed, until the next core reset. After that reset the engine
-starts with empty buffers.
+from the TAP (``runs/excerpts/bist_netlist_r2.txt``). ``bist_done``, ``bist_fail`` and the fail
+bits then hold, and the host ports stay closed, until the next core reset. After that reset the
+engine starts with empty buffers.
 
 The TAP has BYPASS, IDCODE and MBIST and no boundary-scan register. ``IDCODE`` is a parameter of
 ``merc_top`` (32'h1000_0001 by default), so a different value needs a rebuild.
@@ -512,15 +512,22 @@ analysis is the specification's estimate of 1.0 mW for each 64x64 macro and 1.4 
 The design is not signed off yet. The README's status and ``signoff/pending`` hold the open items
 with their latest figures, and these concern the chip:
 
-- On the layouts of run signoff-6, 86 of the top's own clock cells drop more than the top's
-  1.1% share, two of them on both rails, up to 1.434%. All but one stand in the centre column
-  around the read-return macros, and the last in the north band. The IR record of signoff-6 lists
+- On the layouts of run release-2, 32 of the top's own clock cells drop more than the top's
+  1.1% share, three of them on both rails, up to 1.399%. All stand in the centre column, 29 of them
+  between the read-return macro columns and three at the column's south end, where the worst
+  (``clkbuf_0__13499_``) is the root buffer of a gated subtree. The IR record of release-2 lists
   them cell by cell. With the levels added, every clock cell meets the specification's 2% at
   1.25 x (Supply).
-- The top's VSS drop in run signoff-6 is 1.580%, within its 1.6% share but short of the 0.1 point
-  of margin aimed at. The worst point is a read-return macro's supply pin.
+- The slice's worst drop and its worst clock cell (``clkbuf_macro_7``) both read 0.488% on VSS,
+  against the slice's 0.5% share for clock cells. They stand at the slice's east edge, in the gap
+  between two of the east column's macros, where the rows run 4.2 um past the last M5 strap pair to
+  the edge. With the levels added, ``u_slice0/clkbuf_macro_7`` is the worst clock cell of the
+  block, at 1.931% at 1.25 x against the specification's 2%.
 - The hand-off has no BIST timing view, since the func view serves (Timing views), and no scan
   description of its own beyond the scan stitch's lists.
+
+The top's rails keep 0.2 points of margin under the top's 1.6% share on run release-2 (1.399% VDD,
+1.341% VSS at 406.8 mW), so the VSS shortfall of release 1.0 is no longer open.
 
 The remaining open items do not concern the chip. They are the cells that layout adds beyond the
 first estimates, the top's north band, which the floorplan check finds 31.49 um high against the

@@ -592,3 +592,14 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0
      - 
      - cell_growth.rst, clock_and_grid.rst, ir/t39
+   * - release-2
+     - both
+     - 96a373e, clean checkout
+     - make signoff and make handoff, SIGNOFF PASS at both levels; release 1.1
+     - slice +38.4, top +48.1, flat +18.8
+     - 0
+     - slice +8.5, top +5.2, flat +6.4 (FF)
+     - 
+     - 0 (DRC pass)
+     - slice 11,312, top 8,683
+     - release_2.rst, excerpts/merc_*_signoff_r2.txt, handoff_r2.txt, bist_netlist_r2.txt, clock_slew_r2.txt, ir/release-2

@@ -248,7 +248,7 @@ whole sign-off and its power was left out of the top's run.
      - pass: setup +48.1, hold +5.2 ps
      - 1.399%, 1.341%
      - 0.447%, 0.488%
-     - 35 (worst 1.399%)
+     - 32 (35 cell and rail pairs; worst 1.399%)
      - 1.545% (1.931% at 1.25 x)
 
 The top now keeps 0.2 points of margin on both rails. t39's worst top clock cell is the root
@@ -264,14 +264,20 @@ flow since commit 56139c6.
 What stays open
 ---------------
 
-- Top VSS keeps 0.02 points under its 1.6% share, short of the 0.1 points of margin aimed at. t30's
-  straps over the macro bodies gave 0.03 points more and cost the ECO its last round. The rest lies
-  at the macros' own supply pins, where a closer M5 pitch over the macros would serve, at the cost of
-  M5 tracks across the column.
-- The top's own clock cells are over the plan's 1.1% share (1.434% at worst). With the slice's
-  0.400% the sum at the slices' clock cells, and the top's own cells alone, stay under the
-  specification's 2% at 1.25 x (1.6% at 1 x) on these figures; the clean run's IR maps give the
-  final ones.
-- Hold at sign-off fell from +9.8 ps to +2.7 ps on the top with the new tree.
+On run release-2 (commit 96a373e, the layouts of s32 and t39, ``runs/release_2.rst``):
 
-The whole sign-off of the commit that holds all of this is recorded in ``runs/signoff_6.rst``.
+- The top's rails keep 0.2 points under its 1.6% share (1.399% VDD, 1.341% VSS at 406.8 mW), so
+  the margin aimed at is met. The slice keeps 0.3 points under its 0.8%.
+- 32 of the top's own clock cells (35 cell and rail pairs) are over the plan's 1.1% share, the
+  worst 1.399%. The commit message of 56139c6 counts the 35 pairs as cells. 29 of them stand
+  between the read-return macro columns, where the drop is in the mesh above the rows, and three
+  at the column's south end, among them the root buffers of gated subtrees. The top's own cells
+  alone stay under the specification's 2% at 1.25 x (1.748% at worst).
+- The slice's worst clock cell reads 0.488% against its 0.5% share, in the east macro column's
+  gap (above), and levels added the worst clock cell reads 1.931% at 1.25 x against the
+  specification's 2%, 0.07 points under it. An M5 pair at the slice's edge in the gaps has not
+  been tried.
+- Hold at sign-off is +5.2 ps on the top and +8.5 ps on the slice; flat timing reads +6.4 ps.
+
+The earlier sign-off of the row-end pairs and the second centre-column pairs is recorded in
+``runs/signoff_6.rst``.

@@ -21,4 +21,6 @@ release-1      both levels of the release 1.0 run of commit 0b429da (the layouts
                signoff-6)
 t39            the centre column's M6 twice as wide on slice s32, the slices at s32's power
                (record: runs/clock_and_grid.rst)
+release-2      both levels of the release 1.1 run of commit 96a373e (the layouts of s32 and
+               t39)
 ============== ============================================================================
