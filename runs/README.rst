@@ -603,3 +603,25 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0 (DRC pass)
      - slice 11,312, top 8,683
      - release_2.rst, excerpts/merc_*_signoff_r2.txt, handoff_r2.txt, bist_netlist_r2.txt, clock_slew_r2.txt, ir/release-2
+   * - s33
+     - slice
+     - uncommitted, on 59c1fbe (an M5 pair at the east edge beside the macro column)
+     - GDS; slack, electrical, power, IR, grid
+     - +29.1
+     - 0
+     - +10.8 (FF)
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst
+   * - t40
+     - top
+     - uncommitted, on 59c1fbe with s33
+     - GDS; slack, electrical, power, IR; flat timing (fails)
+     - +3.9, flat +22.9
+     - 0
+     - +6.3 (FF), flat -3.2 (SS)
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst

@@ -261,6 +261,52 @@ against the slice's 0.5% share, and levels added 1.931% at 1.25 x, within the sp
 but with less margin than on release-1. The record of t39 is ``runs/ir/t39``. The grid is in the
 flow since commit 56139c6.
 
+An M5 pair at the slice's east edge (layouts s33 and t40, after run release-2)
+------------------------------------------------------------------------------
+
+On release-2 the slice's worst VSS point and ``clkbuf_macro_7`` stood at (93.9, 149.6) um, in the
+24 um gap between the east column's third and fourth macros. The core's M5 pairs stand every
+5.4 um, and the last one, at 92.1 and 92.3 um, lies 4.2 um short of the die's east edge, so the
+rows that pass the column through its gaps, and above and below it, are fed from the west only.
+Layout s33 puts an M5 pair just inside the edge wherever no macro or its keep-out stands (five
+spans, ``runs/patches/s33_slice_edge_m5.diff`` on commit 59c1fbe, uncommitted in the flow), and t40
+is the top on s33. Sign-off's checks on s33 (``--only slack,electrical,power,ir,grid``) pass; the
+levels-added figures below take the top's IR of run release-2 with s33's own, since the top's grid
+did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice layout
+     - Slack (sign-off)
+     - Slice VDD, VSS
+     - Worst slice clock cell
+     - Worst clock cell, levels added
+   * - s32 (release-2)
+     - setup +38.4, hold +8.5 ps
+     - 0.447%, 0.488%
+     - 0.488% VSS, ``clkbuf_macro_7``
+     - 1.545% (1.931% at 1.25 x)
+   * - s33
+     - setup +29.1, hold +10.8 ps
+     - 0.340%, 0.374%
+     - 0.372% VSS, ``clkbuf_leaf_119_clk``
+     - 1.429% (1.786% at 1.25 x)
+
+The slice's worst points moved to a macro's supply (VDD) and a repair buffer at (92.7, 166.9) um
+(VSS), and the levels-added clock-cell figure regains the margin that it lost on s32. The top t40
+on s33 routed with 212 router markers, none after the ECO's first round. Sign-off's slack and
+electrical checks pass on it, but setup fell to +3.9 ps at SS on ``ch1_wr_ready`` into slice 1
+(t39: +48.1 ps), and hold is +6.3 ps at FF. Its IR, with each slice at s33's 78.24 mW, reads top
+VDD 1.267% and VSS 1.345%, 36 of the top's own clock cells over its share (worst 1.266%), and levels
+added 1.433% at 1 x (1.791% at 1.25 x). Flat timing of t40 and s33 fails: hold -3.2 ps at SS on
+``host_req_addr[7]`` into the top's request skid register, in func, shift and bist (two endpoints,
+-6.0 ps in all), where the top's own sign-off reads +16.1 ps on the same path. In the flat session
+the input's delay counts from the clock pin of a register in slice 3, which stands for the mean
+clock arrival over every register of both levels, and s33's clock tree moved that arrival; the top's
+own sign-off takes the top's registers only. Neither layout is in the flow; the patch stays in ``runs/patches`` until a layout
+with it passes flat timing.
+
 What stays open
 ---------------
 

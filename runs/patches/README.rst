@@ -1,8 +1,9 @@
 Patches of the layout trials
 ============================
 
-Each patch applies to commit 0b429da (``git apply``) and gives the flow of an uncommitted trial
-recorded in this folder's parent. Neither is in release 1.0's flow. Parts of both are in the flow
+Each patch gives the flow of an uncommitted trial recorded in this folder's parent (``git apply``
+on the commit named). The first two apply to commit 0b429da and are not in release 1.0's flow.
+Parts of both are in the flow
 since commits 78aca2e, b517742 and 56139c6 (layout t39): the t32 grid, the ECOs' hold repair
 without padding, no hold repair at the top's global route, and the second pass of port buffers.
 The trials t36 to t38 are that flow with one part or another left out.
@@ -15,3 +16,6 @@ The trials t36 to t38 are that flow with one part or another left out.
   without padding, the top's ECO margin at 8 ps, and the resize stage buffering bare ports again
   after its setup repair. Layouts s30 and t34 differ in ``set hold_margin 8`` in
   ``flow/merc_slice/cts.tcl`` and ``grt.tcl`` and ``set hold_margin 2`` in ``flow/merc_top/eco.tcl``.
+- ``s33_slice_edge_m5.diff``: slice layout s33 (``clock_and_grid.rst``), an M5 pair just inside
+  the slice's east edge wherever no macro or its keep-out stands. It applies to commit 59c1fbe.
+  The top t40 on it failed flat timing by 3.2 ps of hold at SS.
