@@ -115,8 +115,9 @@ pdngen
 # M7 gets a pair between each of its pairs over the slices and channels, up to the slices' north faces, which doubles
 # the M7 to M6 vias into the slices and the bump-free band along the interface edge, whose port registers get their
 # current sideways from the first bump row. With the slices' own power in the analysis, halving M7's resistance
-# lowered the top's worst VSS drop from 1.70% to 1.59% (whole sign-off of layout t22). The centre column keeps its M7
-# pitch, since its M7 tracks carry the host pins and the return buses.
+# lowered the top's worst VSS drop from 1.70% to 1.59% (whole sign-off of layout t22). The centre column's pairs are
+# added below, level with the slices only, since south of them, at the interface edge, its M7 tracks carry the host
+# pins.
 #
 # Rows that end at a read-return macro's keep-out are fed there from one side only. Their ends held the worst drop of
 # the top, 1.74% of VDD, 0.27% of it along the last 4 um of rail from the nearest M5 strap (top IR on layout t20), so
@@ -257,6 +258,118 @@ dict for {key column} $macro_columns {
   }
 }
 puts "row ends: $row_end_boxes M5 straps added beside [dict size $macro_columns] macro columns"
+
+# The grid stops each core M5 strap about half a micron short of a read-return macro's keep-out, so the rails of the
+# last rows below and above each macro, across the macro column's width, had no via stack of their own and were fed
+# from the column's sides: a gated subtree's root buffer there read 9.8 mV of VDD, 1.40%, the top's worst clock cell
+# (top IR on run release-2). Each such strap runs on to just inside the keep-out, over those rails.
+set gap_reach [dbu 1.0]
+set gap_inset [dbu 0.1]
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_cells} {
+    set box [$inst getBBox]
+    lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+      [expr {[$box yMax] + $halo}]]
+  }
+}
+set gap_boxes 0
+foreach name {VDD VSS} {
+  set swire [lindex [[$block findNet $name] getSWires] 0]
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box xMax] - [$box xMin] != $width} {
+      continue
+    }
+    foreach keep_out $keep_outs {
+      lassign $keep_out kx1 ky1 kx2 ky2
+      if {[$box xMin] < $kx1 || [$box xMax] > $kx2} {
+        continue
+      }
+      if {[$box yMax] < $ky1 && $ky1 - [$box yMax] <= $gap_reach} {
+        odb::dbSBox_create $swire $m5 [$box xMin] [$box yMax] [$box xMax] [expr {$ky1 + $gap_inset}] STRIPE
+        incr gap_boxes
+      } elseif {[$box yMin] > $ky2 && [$box yMin] - $ky2 <= $gap_reach} {
+        odb::dbSBox_create $swire $m5 [$box xMin] [expr {$ky2 - $gap_inset}] [$box xMax] [$box yMin] STRIPE
+        incr gap_boxes
+      }
+    }
+  }
+}
+puts "keep-outs: $gap_boxes M5 straps run on to [format %.1f [um $gap_inset]] um inside a macro's keep-out"
+
+# The centre column's rows between the read-return macro columns get an M5 pair between each two of the core's,
+# below the slices' north faces: twice the via stacks from the rails, and half the rail length between them. In the
+# supply analysis of run release-2's layout with its clock cells moved onto their pairs, 14 cell and rail pairs stayed
+# over the top's 1.1% clock-cell share; with the rails at half their resistance 4 did, with the cuts from M1 to M5 at
+# half theirs 1. With these pairs and the clock cells on them (cts.tcl), 2 stayed over, at 1.112% of VSS (top IR on
+# layout t44).
+set m5_shift [dbu [expr {$pdn_m5_pitch / 2}]]
+set m5_spacing [dbu $pdn_m5_spacing]
+set m5_boxes {}
+foreach name {VDD VSS} {
+  foreach box [[lindex [[$block findNet $name] getSWires] 0] getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $m5} {
+      lappend m5_boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set column_m5_boxes 0
+foreach strap $m5_boxes {
+  lassign $strap name x1 y1 x2 y2
+  if {$x2 - $x1 != $width || $y2 <= $slice_bottom || $y1 >= $slices_top} {
+    continue
+  }
+  set x1 [expr {$x1 + $m5_shift}]
+  set x2 [expr {$x2 + $m5_shift}]
+  set y1 [expr {max($y1, $slice_bottom)}]
+  set y2 [expr {min($y2, $slices_top)}]
+  set inside 0
+  foreach span $spans {
+    lassign $span west east
+    if {$x1 >= $west && $x2 <= $east} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    continue
+  }
+  set clear 1
+  foreach other $m5_boxes {
+    lassign $other - ox1 oy1 ox2 oy2
+    if {$oy2 > $y1 && $oy1 < $y2 && $ox2 + $m5_spacing > $x1 && $ox1 - $m5_spacing < $x2} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    odb::dbSBox_create [lindex [[$block findNet $name] getSWires] 0] $m5 $x1 $y1 $x2 $y2 STRIPE
+    incr column_m5_boxes
+  }
+}
+puts "centre: $column_m5_boxes M5 straps added between the core's pairs below [format %.1f [um $slices_top]] um"
+
+# The centre column's M7 gets a pair between each two of its pairs from the slices' south faces to their north faces,
+# as the band has over the slices; below them its tracks stay free for the host pins. The drop at the column's clock
+# cells was then mostly in the mesh above the rows, and M7 at half its resistance left 1 of the 14 over (the supply
+# analysis above). With these straps no top clock cell stayed over its share, the worst at 1.087% of VSS (top IR on
+# layout t45).
+set column_m7_boxes 0
+foreach name {VDD VSS} {
+  set swire [lindex [[$block findNet $name] getSWires] 0]
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box yMin] > $slice_bottom ||
+        [$box yMax] < $slices_top} {
+      continue
+    }
+    set x1 [expr {[$box xMin] + $m7_shift}]
+    set x2 [expr {[$box xMax] + $m7_shift}]
+    if {$x1 > $centre_west && $x2 < $centre_east} {
+      odb::dbSBox_create $swire [$box getTechLayer] $x1 $slice_bottom $x2 $slices_top STRIPE
+      incr column_m7_boxes
+    }
+  }
+}
+puts [format "centre: %d M7 straps added from %.1f to %.1f um" $column_m7_boxes [um $slice_bottom] [um $slices_top]]
 
 # supply vias by layer pair below a height
 proc via_counts {top} {
