@@ -237,6 +237,127 @@ if {[llength $band_clock_cells]} {
 puts "clock tree: [llength $band_clock_cells] clock cells in the band below [format %.1f $band_height] um, $band_clock_padding free sites at each side"
 detailed_placement
 
+# A clock cell draws its current along the 18 nm rails to the via stacks of the nearest M5 pair. Standing up to 2.7 um
+# from one, every top clock cell over its 1.1% share read 0.25 to 3.8 mV above the rows beside it (top IR on run
+# release-2), and with each moved onto the centre of its nearest pair the cell and rail pairs over the share fell from
+# 35 to 14 (the supply analysis of that run's layout, cells moved in its DEF). Each tree cell therefore moves along its row until its
+# centre lies on the middle of the nearest M5 VDD and VSS pair that crosses the whole row, where it keeps its free
+# sites (those of the band's padding) from the row's ends, every fixed cell and every cell moved before it on either
+# of its two rails, and stays there (FIRM) while the timing repair places its own cells around it. Two cells in
+# adjacent rows share the rail between them: a macro's clock buffer and the leaf buffer beside it on one via stack read
+# 1.1 mV above the rows beside them, 1.137% of VDD (top IR on layout t42).
+set snap_reach 6.0
+set snap_gap 2
+proc m5_pair_centres {pair_step} {
+  set block [ord::get_db_block]
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+          lappend straps [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set pairs {}
+  foreach power $straps {
+    lassign $power name px py1 py2
+    if {$name ne "VDD"} {
+      continue
+    }
+    foreach ground $straps {
+      lassign $ground gname gx gy1 gy2
+      if {$gname eq "VSS" && abs(abs($gx - $px) - $pair_step) <= 1 && min($py2, $gy2) > max($py1, $gy1)} {
+        lappend pairs [list [expr {($px + $gx) / 2}] [expr {max($py1, $gy1)}] [expr {min($py2, $gy2)}]]
+      }
+    }
+  }
+  return $pairs
+}
+set pairs [m5_pair_centres [dbu 0.192]]
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    lappend fixed_boxes [$inst getBBox]
+  }
+}
+set site_rows {}
+foreach row [$block getRows] {
+  lappend site_rows [list [$row getBBox] [[$row getSite] getWidth] [lindex [$row getOrigin] 0]]
+}
+set taken {}
+set snapped 0
+set snap_moved 0
+foreach inst [tree_cells $clock_port] {
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  set width [expr {[$box xMax] - $x1}]
+  set centre [expr {$x1 + $width / 2}]
+  set row_box ""
+  foreach row $site_rows {
+    lassign $row rbox site origin
+    if {[$rbox yMin] == $y1 && [$rbox xMin] <= $x1 && [$rbox xMax] >= [$box xMax]} {
+      set row_box $rbox
+      break
+    }
+  }
+  if {$row_box eq ""} {
+    continue
+  }
+  set gap [expr {$snap_gap * $site}]
+  set targets {}
+  foreach pair $pairs {
+    lassign $pair px py1 py2
+    if {$py1 <= $y1 && $py2 >= $y2 && abs($px - $centre) <= [dbu $snap_reach]} {
+      set x [expr {$origin + round(double($px - $width / 2 - $origin) / $site) * $site}]
+      lappend targets [list [expr {abs($px - $centre)}] $x]
+    }
+  }
+  foreach target [lsort -real -index 0 $targets] {
+    set x [lindex $target 1]
+    if {$x - $gap < [$row_box xMin] || $x + $width + $gap > [$row_box xMax]} {
+      continue
+    }
+    set clear 1
+    foreach fixed $fixed_boxes {
+      if {[$fixed yMax] > $y1 && [$fixed yMin] < $y2 && [$fixed xMax] + $gap > $x &&
+          [$fixed xMin] - $gap < $x + $width} {
+        set clear 0
+        break
+      }
+    }
+    foreach rail [list $y1 $y2] {
+      if {$clear && [dict exists $taken $rail]} {
+        foreach span [dict get $taken $rail] {
+          lassign $span t1 t2
+          if {$t2 + $gap > $x && $t1 - $gap < $x + $width} {
+            set clear 0
+            break
+          }
+        }
+      }
+    }
+    if {!$clear} {
+      continue
+    }
+    dict lappend taken $y1 [list $x [expr {$x + $width}]]
+    dict lappend taken $y2 [list $x [expr {$x + $width}]]
+    set snap_moved [expr {$snap_moved + abs($x - $x1)}]
+    $inst setLocation $x $y1
+    $inst setPlacementStatus FIRM
+    incr snapped
+    break
+  }
+}
+set tree_count [llength [tree_cells $clock_port]]
+puts [format "clock tree: %d of %d tree cells on the centre of an M5 supply pair, %.1f um moved in all" $snapped \
+  $tree_count [um $snap_moved]]
+detailed_placement
+check_placement
+
 # band clock cells in the fullest 10 um square
 set bins {}
 foreach inst $band_clock_cells {
@@ -269,6 +390,11 @@ repair_timing -hold -hold_margin $hold_margin
 keep_return_nets 0
 detailed_placement
 check_placement
+foreach inst [tree_cells $clock_port] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 estimate_parasitics -placement
 report_clock_skew -include_internal_latency
