@@ -293,7 +293,8 @@ drop in the package and the chip's supply network above the bumps is not in any 
      - Measured
      - Run
    * - power
-     - 406.8 mW, each slice counted at 77.95 mW
+     - 406.8 mW, each slice counted at 77.95 mW; of it about 273.7 mW in the 45 macros, each at
+       its Liberty view's power plus the specification's estimate (Estimates and open items)
      - release-2
    * - static drop of the top's grid
      - 1.399% VDD, 1.341% VSS at 1 x (1.748% VDD at 1.25 x). The worst VDD point is a clock buffer
@@ -505,9 +506,12 @@ Estimates and open items
 ------------------------
 
 The register-file macros have typical-only Liberty views. Every timing view and timing figure of
-the block rests on them and is an estimate. Their power for the IR
-analysis is the specification's estimate of 1.0 mW for each 64x64 macro and 1.4 mW for each
-128x64 (48.6 mW for the 45), so the power and IR figures above are estimates too.
+the block rests on them and is an estimate. The specification takes each 64x64 macro at 1.0 mW
+and each 128x64 at 1.4 mW for IR analysis (48.6 mW for the 45). Sign-off adds those figures to the
+power that each macro's Liberty view states at the workload, 4.99 mW for a 64x64 and 5.05 mW for a
+128x64, so the power and IR figures above count about 6.0 and 6.5 mW a macro, 273.7 mW for the 45.
+They are therefore estimates, and above the specification's condition: the chip's supply can take
+the block's drop figures as bounds for that condition, not as its value.
 
 The design is not signed off yet. The README's status and ``signoff/pending`` hold the open items
 with their latest figures, and these concern the chip:
@@ -517,7 +521,8 @@ with their latest figures, and these concern the chip:
   between the read-return macro columns and three at the column's south end, where the worst
   (``clkbuf_0__13499_``) is the root buffer of a gated subtree. The IR record of release-2 lists
   them cell by cell. With the levels added, every clock cell meets the specification's 2% at
-  1.25 x (Supply).
+  1.25 x (Supply). The flow since release 1.1 holds all of them under the share on a trial layout
+  (worst 1.087%), which no release run has yet confirmed.
 - The slice's worst drop and its worst clock cell (``clkbuf_macro_7``) both read 0.488% on VSS,
   against the slice's 0.5% share for clock cells. They stand at the slice's east edge, in the gap
   between two of the east column's macros, where the rows run 4.2 um past the last M5 strap pair to

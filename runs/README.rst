@@ -625,3 +625,58 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0
      - 
      - clock_and_grid.rst
+   * - t41
+     - top
+     - uncommitted, on 14313a2 (M5 straps into the macros' keep-outs, clock cells on the M5 pairs)
+     - route; the ECO was dropped
+     - 
+     - 
+     - 
+     - 
+     - 50 after the route
+     - 
+     - clock_and_grid.rst
+   * - t42
+     - top
+     - uncommitted, on 14313a2 (as t41, M5 pairs in the centre column)
+     - GDS; slack, electrical, power, IR; flat timing
+     - +6.0, flat +3.0
+     - 0
+     - +5.3 (FF), flat +5.3
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst
+   * - t43
+     - top
+     - uncommitted, on 14313a2 (as t42, M7 pairs in the centre column)
+     - GDS; slack (fails), electrical, power, IR
+     - +46.6
+     - 0
+     - -0.6 (FF)
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst
+   * - t44
+     - top
+     - uncommitted, on 14313a2 (as t42, no two moved clock cells on one via stack)
+     - GDS; slack, electrical, power, IR
+     - +5.2
+     - 0
+     - +6.1 (FF)
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst
+   * - t45
+     - top
+     - the flow of 9ad6a9e (as t43 with t44's rule), on the released slice
+     - GDS; slack, electrical, power, IR; flat timing; clock slew at SS in func
+     - +39.2, flat +17.2
+     - 0
+     - +4.6 (FF), flat +4.6
+     - 
+     - 0
+     - 
+     - clock_and_grid.rst, ir/t45

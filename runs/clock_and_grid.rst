@@ -307,6 +307,98 @@ clock arrival over every register of both levels, and s33's clock tree moved tha
 own sign-off takes the top's registers only. Neither layout is in the flow; the patch stays in ``runs/patches`` until a layout
 with it passes flat timing.
 
+Clock cells on the supply pairs (layouts t41 to t45, after run release-2)
+-------------------------------------------------------------------------
+
+On release-2, 32 of the top's own clock cells (35 cell and rail pairs) stood over the top's 1.1%
+share. Its supply analysis was read again, by cell and by rail, with the sign-off's own IR scripts
+run on copies of its inputs (what-ifs, for diagnosis only):
+
+- Every top clock cell over the share read 0.25 to 3.8 mV above the rows beside it. Clock buffers
+  draw 26 to 29 uW and stood up to 2.7 um from the nearest M5 pair, on 18 nm rails of about
+  70 ohm/um (M1) and 46 ohm/um (M2), with a via stack from M2 to M5 at each pair.
+- The worst, ``clkbuf_0__13499_`` (1.399% of VDD), stood below a read-return macro, where the grid
+  stopped the core's M5 straps 0.527 um short of the macro's keep-out: the rails of the last rows
+  across the macro column's width had no via stack of their own.
+- With every clock cell moved onto the centre of its nearest M5 pair in the DEF, 14 cell and rail
+  pairs stayed over (worst 1.214%, ``clkbuf_leaf_31_clk``). With the straps run into the
+  keep-outs as well, and one layer at a time at half its resistance, 4 stayed over with the rails
+  (M1, M2) halved, 1 with the cuts from M1 to M5, 1 with M7, none with M6, M8 or M9.
+
+M8 and M9 are at the kit's widest straps and closest spacing, and M6 in the centre column is
+already twice as wide, so the layouts below change the rails' feed and M7. Each was built from the
+released flow (commit 14313a2) with the changes named, on the released slice, rebuilt here (its
+sign-off power 77.953 mW, as on release-2). Slack is sign-off's (``--only slack,electrical``, then
+``power,ir``); the IR figures are ``scripts/ir_maps.py`` on sign-off's IR output with each slice at
+77.953 mW, set for these runs as the slice's ``[power] macro_mw`` in a copy of the top's
+configuration, since the slice's own sign-off had not finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Route and ECO
+     - Sign-off's slack
+     - Top VDD, VSS
+     - Top clock cells over 1.1%
+   * - t41
+     - core M5 straps run 0.1 um into each read-return macro's keep-out (200 straps); every top
+       clock cell moved along its row onto the centre of its nearest M5 pair and held there
+       (FIRM) through the timing repair (812 of 828)
+     - 50 router markers after the route, 145 after the ECO's first round, at the macro columns'
+       pin edges (M4 end-of-line keep-out, V5 and V6 cut spacing); the ECO was dropped
+     - not run
+     - not run
+     - not run
+   * - t42
+     - as t41, and an M5 pair between each two of the core's pairs in the centre column's rows
+       between the macro columns (10 pairs; 700 of 715 clock cells moved)
+     - 215 markers, none after the ECO's first round
+     - setup +6.0 ps (``host_bisnp_ready`` to a clock gate's enable), hold +5.3 ps
+     - 1.260%, 1.334%
+     - 4 (worst 1.137%, ``clkbuf_macro_3`` and ``clkbuf_leaf_25_clk`` on one via stack)
+   * - t43
+     - as t42, and an M7 pair between each two of the centre column's, level with the slices
+       (8 pairs)
+     - 369 markers, none after the ECO's third round
+     - fails: hold -0.6 ps at FF on 2 ends (``g_half[0].u_write_first.out_data[307]`` to
+       ``u_write_band``); setup +46.6 ps
+     - 1.206%, 1.362%
+     - none (worst 1.081%, ``clkbuf_macro_6``)
+   * - t44
+     - as t42, and no two moved cells on one rail within two sites of each other, so that cells
+       in adjacent rows do not share a via stack (679 of 715 moved)
+     - 253 markers, none after the ECO's first round
+     - setup +5.2 ps, hold +6.1 ps
+     - 1.260%, 1.334%
+     - 2 (worst 1.112%, ``clkbuf_macro_6``, VSS)
+   * - t45
+     - as t43, with t44's rule (827 of 889 moved)
+     - 245 markers, none after the ECO's third round
+     - setup +39.2 ps, hold +4.6 ps; electrical pass
+     - 1.259%, 1.303%
+     - none (worst 1.087%, ``clkbuf_macro_6``, VSS)
+
+On t42 the two cells over at 1.137% stood in adjacent rows on one via stack, the rail between
+them 1.1 mV above the rows beside it, which t44's rule removed. What is left on t44 is single
+buffers on their own stacks where the mesh itself stands near 7.1 mV (1.01%), and M7 level with
+the slices takes that down. On t45 the top's own clock cells stay under 1.1%, with 0.013 points
+to spare at ``clkbuf_macro_6``, 0.11 points at the next; levels added, the worst clock cell is
+still the slice's ``clkbuf_macro_7``, 1.543% at 1 x and 1.928% at 1.25 x. Sign-off's power and IR
+checks pass on all of t42 to t45 (407.0 to 408.6 mW). t43's hold miss and t45's pass with the same
+grid are the router's and the ECO's outcome on a different placement; t45 is the layout of the flow
+since the commit that records it, and the record of its supply analysis is ``runs/ir/t45``.
+
+Flat timing of t45 with both levels' sign-off parasitics (``scripts/flat_timing.sh``) passes in
+func, shift and bist: setup +17.2 ps at SS, hold +4.6 ps at FF (t42: +3.0 and +5.3 ps). The
+clock-path slew of t45 at SS in func (``scripts/clock_slew.sh``, that corner and mode only) is
+86.7 ps at worst over 74,386 clock pins, at ``clkbuf_leaf_12__13507_/A``, against the plan's
+100 ps (92.3 ps on release-2). Not run on t41 to t45: sign-off's DRC, LVS, antenna, routing and
+the other checks of a whole run, the clock-path slew at TT and FF and in shift and bist, scan
+shift, the four-state check, the hand-off views and the BIST simulation of the routed netlists;
+a release run of the flow does them all.
+
 What stays open
 ---------------
 
@@ -318,11 +410,16 @@ On run release-2 (commit 96a373e, the layouts of s32 and t39, ``runs/release_2.r
   worst 1.399%. The commit message of 56139c6 counts the 35 pairs as cells. 29 of them stand
   between the read-return macro columns, where the drop is in the mesh above the rows, and three
   at the column's south end, among them the root buffers of gated subtrees. The top's own cells
-  alone stay under the specification's 2% at 1.25 x (1.748% at worst).
+  alone stay under the specification's 2% at 1.25 x (1.748% at worst). The flow now holds them all
+  under the share on trial layout t45 (worst 1.087%, above), but no release run from a clean
+  checkout has been made with it.
 - The slice's worst clock cell reads 0.488% against its 0.5% share, in the east macro column's
   gap (above), and levels added the worst clock cell reads 1.931% at 1.25 x against the
-  specification's 2%, 0.07 points under it. An M5 pair at the slice's edge in the gaps has not
-  been tried.
+  specification's 2%, 0.07 points under it (1.928% on t45). The M5 pair at the slice's edge of
+  trial s33 is not in the flow (above).
+- Every IR figure here counts each macro at the kit Liberty view's own power plus the
+  specification's estimate, about 6.0 mW for a 64x64 and 6.5 mW for a 128x64 macro, not the
+  estimate alone (``signoff/pending``, row macro_power).
 - Hold at sign-off is +5.2 ps on the top and +8.5 ps on the slice; flat timing reads +6.4 ps.
 
 The earlier sign-off of the row-end pairs and the second centre-column pairs is recorded in

@@ -23,4 +23,7 @@ t39            the centre column's M6 twice as wide on slice s32, the slices at 
                (record: runs/clock_and_grid.rst)
 release-2      both levels of the release 1.1 run of commit 96a373e (the layouts of s32 and
                t39)
+t45            the top with its clock cells on the M5 pairs, M5 pairs between the core's in
+               the centre column and M7 pairs level with the slices, on the released slice
+               (record: runs/clock_and_grid.rst)
 ============== ============================================================================
