@@ -625,6 +625,17 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0
      - 
      - clock_and_grid.rst
+   * - s34
+     - slice
+     - 14313a2 (the released slice flow, rebuilt)
+     - GDS; whole sign-off beside trial runs: SIGNOFF FAIL, the exceptions audit timed out
+     - +38.4
+     - 0
+     - +8.5 (FF)
+     - 
+     - 0 (DRC pass)
+     - 11,312
+     - clock_and_grid.rst
    * - t41
      - top
      - uncommitted, on 14313a2 (M5 straps into the macros' keep-outs, clock cells on the M5 pairs)

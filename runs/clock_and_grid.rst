@@ -327,8 +327,8 @@ run on copies of its inputs (what-ifs, for diagnosis only):
 
 M8 and M9 are at the kit's widest straps and closest spacing, and M6 in the centre column is
 already twice as wide, so the layouts below change the rails' feed and M7. Each was built from the
-released flow (commit 14313a2) with the changes named, on the released slice, rebuilt here (its
-sign-off power 77.953 mW, as on release-2). Slack is sign-off's (``--only slack,electrical``, then
+released flow (commit 14313a2) with the changes named, on the released slice, rebuilt here as s34
+(its sign-off power, setup and hold those of s32: 77.953 mW, +38.4 ps, +8.5 ps). Slack is sign-off's (``--only slack,electrical``, then
 ``power,ir``); the IR figures are ``scripts/ir_maps.py`` on sign-off's IR output with each slice at
 77.953 mW, set for these runs as the slice's ``[power] macro_mw`` in a copy of the top's
 configuration, since the slice's own sign-off had not finished.
@@ -398,6 +398,14 @@ clock-path slew of t45 at SS in func (``scripts/clock_slew.sh``, that corner and
 the other checks of a whole run, the clock-path slew at TT and FF and in shift and bist, scan
 shift, the four-state check, the hand-off views and the BIST simulation of the routed netlists;
 a release run of the flow does them all.
+
+The whole sign-off of s34 (``signoff run signoff/merc_slice.toml -j 3``) ran beside these layouts,
+their sign-off checks and flat timing, which took the machine's memory to its limit. Its exceptions
+audit of func at SS was stopped at its 60-minute time-out, so the clocks, sdc, constrained,
+exceptions and record checks failed and the run ended in SIGNOFF FAIL, with the other 23 checks
+passing (DRC, LVS, slack, power, IR, mutants among them). On release-2, with the machine to itself,
+the same checks of the same slice passed within 49 minutes of the run's start. A whole sign-off
+therefore runs alone.
 
 What stays open
 ---------------
