@@ -683,11 +683,12 @@ without macros. Each row names its commit and, where one exists, its record in t
    * - t45
      - top
      - the flow of 9ad6a9e (as t43 with t44's rule), on the released slice
-     - GDS; slack, electrical, power, IR; flat timing; clock slew at SS in func
+     - GDS; whole sign-off, SIGNOFF FAIL (levels: the slice's report; record: area and wire
+       length); flat timing; clock slew at SS in func
      - +39.2, flat +17.2
      - 0
      - +4.6 (FF), flat +4.6
      - 
-     - 0
-     - 
-     - clock_and_grid.rst, ir/t45
+     - 0 (DRC pass)
+     - 9,030
+     - clock_and_grid.rst, ir/t45, excerpts/merc_top_signoff_t45.txt

@@ -407,6 +407,15 @@ passing (DRC, LVS, slack, power, IR, mutants among them). On release-2, with the
 the same checks of the same slice passed within 49 minutes of the run's start. A whole sign-off
 therefore runs alone.
 
+The whole sign-off of t45 then ran alone (``signoff run signoff/merc_top.toml -j 8``, without
+``--record``; excerpt ``excerpts/merc_top_signoff_t45.txt``) and ended in SIGNOFF FAIL with 28
+checks passing, DRC, LVS, routing, exceptions, mutants and the die-area goals among them, and two
+failing: levels, since the slice's report of s34 says FAIL (above), and record, since the top's
+cell area (9,030.5 um2) and wire length (1.4719e+06 um) moved more than 2% from the figures that
+release-2 recorded (8,682.6 um2, 1.417e+06 um). Its slack, power and IR figures are those above
+(setup +39.2 ps, hold +4.6 ps, 408.6 mW, 1.303%). The area grew by 348 um2 against release-2; what
+the moved clock cells and the added straps cost in repair cells has not been broken down.
+
 What stays open
 ---------------
 
