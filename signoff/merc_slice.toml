@@ -1,6 +1,11 @@
 include = "signoff/merc_slice.limits.toml"
 design = "designs/merc_slice.json"
 
+# Each tool's time-out, three times the command's own. On the machine of run release-3 every check ran
+# about twice as long as on that of run release-2 (the slice's bench 1,186 s against 594 s), and the
+# slice's exceptions audit had not ended after the default 60 minutes (runs/release_3.rst).
+patience = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/merc_slice/func.sdc"]
