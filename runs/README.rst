@@ -692,3 +692,37 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0 (DRC pass)
      - 9,030
      - clock_and_grid.rst, ir/t45, excerpts/merc_top_signoff_t45.txt
+   * - release-3
+     - both
+     - 04ea69d, clean checkout
+     - make signoff stopped: the slice's sign-off failed on its exceptions audits' 60-minute
+       time-out; the top built to GDS (t45's layout), not signed off
+     - slice +38.4
+     - 0
+     - slice +8.5 (FF)
+     - 
+     - 
+     - slice 11,312
+     - release_3.rst
+   * - s35
+     - slice
+     - release-3's layout, configuration of 1e99da1 (patience = 3)
+     - whole sign-off: SIGNOFF PASS, 28 checks (119 min)
+     - +38.4
+     - 0
+     - +8.5 (FF)
+     - 
+     - 0 (DRC pass)
+     - 11,312
+     - release_3.rst, excerpts/merc_slice_signoff_s35.txt
+   * - t46
+     - top
+     - release-3's layout, configuration of 1e99da1 (patience = 3), after s35
+     - whole sign-off: SIGNOFF PASS, 29 checks (80 min); IR maps with no miss
+     - +39.2
+     - 0
+     - +4.6 (FF)
+     - 
+     - 0 (DRC pass)
+     - 9,030
+     - release_3.rst, excerpts/merc_top_signoff_t46.txt, ir/t46

@@ -38,16 +38,16 @@ merc_top,bench_rotation_window_end_ns,1898
 merc_top,bench_rotation_window_start_ns,563
 merc_top,bench_workload_window_end_ns,2898
 merc_top,bench_workload_window_start_ns,674
-merc_top,cell_area_um2,8682.64
+merc_top,cell_area_um2,9030.5
 merc_top,core_area_um2,117836
 merc_top,die_area_um2,118623
 merc_top,excepted_endpoints,4756
 merc_top,exceptions,21
-merc_top,hold_slack_ns,0.005151
+merc_top,hold_slack_ns,0.004642
 merc_top,max_delays_ns,16.111
 merc_top,period_ns,1.111
-merc_top,power_mw,406.753
-merc_top,setup_slack_ns,0.048093
+merc_top,power_mw,408.65
+merc_top,setup_slack_ns,0.0392
 merc_top,synth_cells,33709
 merc_top,timed_endpoints,89863
-merc_top,wire_length_um,1.41698e+06
+merc_top,wire_length_um,1.47194e+06

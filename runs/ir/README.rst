@@ -26,4 +26,7 @@ release-2      both levels of the release 1.1 run of commit 96a373e (the layouts
 t45            the top with its clock cells on the M5 pairs, M5 pairs between the core's in
                the centre column and M7 pairs level with the slices, on the released slice
                (record: runs/clock_and_grid.rst)
+t46            the whole sign-off runs s35 and t46 of the layouts of the stopped release
+               run release-3 (byte for byte those of s34 and t45), the top with the slice's
+               own report (record: runs/release_3.rst)
 ============== ============================================================================
