@@ -95,9 +95,11 @@ needed for a channel controller's acknowledge from an earlier flush to fall, so 
 are specified.
 
 The AXI4-Lite master must be reset together with ``rst_axi_n``, because a transfer in progress is
-dropped without a response. At power-up the block's AXI4-Lite outputs stay unknown until the
-first ``axi_clk`` edge after the resets end, which resets them. A master's sample on that edge
-can therefore still see an unknown value, and every later sample sees a known one.
+dropped without a response. While ``axi_clk`` is stopped the block's AXI4-Lite outputs keep their
+values, which are unknown at power-up and can include a BVALID or RVALID of the dropped transfer.
+After any reset of the AXI4-Lite domain during which ``axi_clk`` is stopped, as at power-up, the
+first ``axi_clk`` edge resets them, and the master must keep BREADY and RREADY low until after
+that edge (interface specification, Timing at the ports).
 
 After ``rst_n`` rises, every host ``ready`` stays low until the slices are out of reset and all
 four channels have finished the flush handshake. The host needs no other sequencing and simply
@@ -495,9 +497,10 @@ The run itself takes 10 operations a word, 1,280 cycles on the top's 128-word ma
 structure), and the interface specification bounds it at 4,096 ``clk`` cycles after the drain. On an
 idle engine the BIST simulation of the routed netlists of run release-2, with the slow corner's
 delays, took 1,289 ``clk`` cycles from start to done from the pins, 1,291 from AXI4-Lite and 1,299
-from the TAP (``runs/excerpts/bist_netlist_r2.txt``). ``bist_done``, ``bist_fail`` and the fail
-bits then hold, and the host ports stay closed, until the next core reset. After that reset the
-engine starts with empty buffers.
+from the TAP (``runs/excerpts/bist_netlist_r2.txt``). ``bist_fail`` and the fail bits can rise
+during the run and are final once ``bist_done`` is 1 (interface specification, BIST). All three
+then hold, and the host ports stay closed, until the next core reset. After that reset the engine
+starts with empty buffers.
 
 The TAP has BYPASS, IDCODE and MBIST and no boundary-scan register. ``IDCODE`` is a parameter of
 ``merc_top`` (32'h1000_0001 by default), so a different value needs a rebuild.

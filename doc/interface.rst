@@ -281,7 +281,8 @@ Test and TAP
    * - ``bist_done``, ``bist_fail``
      - out
      - 1, 1
-     - all BIST controllers done, any failed
+     - all BIST controllers done, any failed (``bist_fail`` rises as soon as a macro fails and is
+       final once ``bist_done`` is 1)
    * - ``tck``, ``tms``, ``tdi``
      - in
      - 1 each
@@ -304,7 +305,7 @@ On every valid/ready pair a transfer happens in a cycle where valid and ready ar
 rising edge of ``clk``. Once valid is high it stays high, with a stable payload, until the
 transfer. This holds for the host's valids towards the engine and for the engine's valids (DRS,
 NDR, BISnp, channel command and write beat) towards the outside. The only exception is a reset,
-which withdraws the engine's valids (see Resets).
+which withdraws the engine's valids (see Clocks and resets).
 
 Every engine ``ready`` output comes straight from a register, so it never depends combinationally
 on a valid. A ready may be high before valid arrives. No port accepts a transfer while the logic
@@ -425,7 +426,9 @@ SLVERR, and nothing is posted, when 16 snoops are outstanding or a BIST start ha
 
 The host answers with ``host_birsp`` (ID and an opcode, which is recorded only). Before its BIRsp
 the host may send a write-back, an ordinary MemWr to the line, and the write-back is answered by
-its NDR as usual. BIRsp is never held by a full slice, because it takes no entry.
+its NDR as usual. BIRsp takes no entry, so it never waits for a credit, but it waits until every
+MemWr accepted before it has entered its slice, so ``host_birsp_ready`` can stay low while such a
+MemWr waits for a write-lane credit.
 
 A snoop completes once its BIRsp has been accepted and every MemWr to the line accepted before the
 BIRsp is in the merge buffer. With the flush flag it also waits for a channel write of the line,
@@ -523,7 +526,8 @@ On a read or fill both beats are decoded, single errors corrected when ``CTRL.ec
 the CRC recomputed over the corrected data and compared with the corrected m[31:0] when
 ``CTRL.crc_check`` = 1. With ``ecc_check`` = 0 the beats are taken as received and no CE or UE is
 counted. With ``crc_check`` = 0 no CRC is compared. A fill is bad when either beat is
-uncorrectable, the CRC mismatches or the stored poison bit is 1.
+uncorrectable, the CRC mismatches or the stored poison bit is 1. With ``ecc_check`` = 0 no beat is
+uncorrectable, so only a CRC mismatch or the stored poison bit makes a fill bad.
 
 .. list-table:: Error events, counted per slice in ``ERRCNT``
    :header-rows: 1
@@ -541,7 +545,9 @@ uncorrectable, the CRC mismatches or the stored poison bit is 1.
 
 Events are counted for every channel read, also for a fill that the line no longer needs. A
 change of ``CTRL`` applies to channel reads that arrive a few cycles after the AXI4-Lite write, so
-a testbench should change it only while no channel read is outstanding.
+a testbench should change it only while no channel read is outstanding. A line held in the buffer
+keeps the decode of its fill, so after a change of ``CTRL`` a read of a line that the engine never
+wrote may return either decode.
 
 Write-back
 ~~~~~~~~~~
@@ -567,7 +573,10 @@ bytes, the poison is the last such write's bit ORed with the bits of the partial
 Otherwise it is the OR of the partial writes' bits and the fill's badness, where the fill counts
 whenever the partial writes together leave a byte unwritten. When they cover every byte without a
 full write, whether the fill counts is order free, because it depends on whether the fill landed
-before the last byte was written.
+before the last byte was written. Where partial writes after the last full write (or, without
+one, after the first write) enable every byte between them, the poison may also be the OR of the
+bits of such a run ending at Wk, because the line can leave the buffer after a write-back and its
+refill then contributes nothing.
 
 Channels
 --------
@@ -654,12 +663,14 @@ No control output is unknown after a reset. The host, channel, BIST outputs and 
 known from the fifth ``clk`` edge of ``rst_n``. ``tdo`` is known while ``trst_n`` is low and after
 it.
 
-The AXI4-Lite outputs are registers on ``axi_clk``, which does not run during the core reset. At
-power-up they are unknown until the first rising edge of ``axi_clk`` after the resets end, which
-resets them, and known from then on. The master samples them only on ``axi_clk`` edges, so its
-sample at that first edge may still see an unknown value, and every later sample sees a known one.
-A four-state check of these outputs therefore starts at the first ``axi_clk`` edge, not at the
-release of the resets.
+The AXI4-Lite outputs are registers on ``axi_clk``, which does not run during the core reset, so
+while it is stopped they keep their values, including a BVALID or RVALID of a transfer that
+``rst_axi_n`` drops. After any reset of the AXI4-Lite domain during which ``axi_clk`` is stopped,
+as at power-up, the first ``axi_clk`` edge resets the AXI4-Lite outputs, and the master must keep
+BREADY and RREADY low until after that edge. The master samples the outputs only on ``axi_clk``
+edges, so its sample at that first edge may still see the old values (unknown at power-up), and
+every later sample sees known ones. A four-state check of these outputs therefore starts at the
+first ``axi_clk`` edge, not at the release of the resets.
 
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -678,13 +689,14 @@ A reset of one domain alone
        on the last ``axi_clk`` edge before the reset (a snoop post, a counter or status clear, a
        BIST start) is held with the stopped clock and takes effect after the reset. The read-write
        registers (``CTRL``, ``SNP_ADDR_LO``, ``SNP_ADDR_HI``) keep their values, and every read-only
-       field returns to its reset value. A TAP start whose update comes during the reset is ignored.
+       field returns to its reset value. A TAP start whose update comes during the reset is
+       ignored, one in the two ``clk`` cycles after ``rst_n`` rises may be, and a later one runs.
    * - ``rst_axi_n`` alone
      - The read-write registers return to their reset values (``CTRL.ecc_check`` = 1,
        ``CTRL.crc_check`` = 1). An AXI4-Lite transfer in progress is dropped without a response, so
        the master must be reset with it. The counters and the other read-only fields are in the core
-       domain and are not cleared. Host and channel traffic continues. A snoop post or BIST start
-       in progress either takes effect whole or not at all.
+       domain and are not cleared. Host and channel traffic continues. A snoop post, BIST start, or
+       counter or ``STATUS`` clear in progress either takes effect whole or not at all.
    * - ``trst_n`` alone
      - The TAP goes to Test-Logic-Reset with IDCODE in its instruction register. A BIST start
        requested through the TAP before the reset still runs, and the reset never requests one.
@@ -801,8 +813,9 @@ On an accepted start the engine drains before it tests:
    and the slices are idle (no entry, no dirty line and no line with a fill or write-back in
    flight). Clean unreferenced lines are simply dropped, and every dirty line has been written
    to the channel first.
-4. The run ends within 4,096 ``clk`` cycles of its beginning. ``bist_done`` and ``STATUS.bist_done``
-   then rise, and ``bist_fail`` is 1 if any macro failed.
+4. The run ends within 4,096 ``clk`` cycles of its beginning, and ``bist_done`` and
+   ``STATUS.bist_done`` then rise. ``bist_fail`` and the fail bits rise as soon as a macro fails and
+   are final once ``bist_done`` is 1.
 
 ``bist_busy`` is 1 from the accepted start until done. ``bist_done`` and ``bist_fail`` hold until the
 next core reset, and the host ports stay closed until then. The macro contents are lost. After the

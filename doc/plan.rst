@@ -708,7 +708,7 @@ The full-rate condition is ``RD_ENTRIES`` of at least 12 and ``WR_ENTRIES`` of a
 take read-lane entries, and for the cycles of credit return and retirement that the count leaves
 out. The testbench runs the workload at L = 24 and L = 32 and reaches 1,000 lines per 1,000 cycles
 at both, with at most 12 and 14 reads outstanding per slice. The rotation in which reads and writes
-visit the slices in different orders reaches only 970 (design review, Open misses).
+visit the slices in different orders also reaches 1,000.
 
 The other common resources hold the same rate with room to spare. The read-return buffer needs a
 line from steering until DRS has sent it, about L + 18 cycles at one read a cycle, so 50 of its 128
