@@ -7,6 +7,8 @@ module merc_channel_model (
   input  logic wr_stall,
   input  logic beat_gaps,
   input  logic rd_hold,
+  input  int latency_min,
+  input  int latency_max,
   input  logic check_reset_quiet,
   input  logic judge,
 
@@ -38,7 +40,6 @@ module merc_channel_model (
   logic [287:0] write_beats[$];
   int writes_commanded;
   int writes_completed;
-  int latency;
   int flush_wait;
   int flush_delay;
   bit beat1_next;
@@ -54,12 +55,6 @@ module merc_channel_model (
   logic [287:0] last_wr_data;
 
   initial begin
-    latency = 24;
-    if ($value$plusargs("ch_latency=%d", latency)) begin
-      if (latency < 2) begin
-        latency = 2;
-      end
-    end
     writes_commanded = 0;
     writes_completed = 0;
     flush_wait = 0;
@@ -185,7 +180,10 @@ module merc_channel_model (
         end else begin
           entry.address = cmd_addr;
           entry.writes_before = writes_commanded;
-          entry.due = cycle + latency;
+          entry.due = cycle + latency_min;
+          if (latency_max > latency_min) begin
+            entry.due += random.below(latency_max - latency_min + 1);
+          end
           entry.ready = 0;
           entry.line = '0;
           reads.push_back(entry);
@@ -198,7 +196,7 @@ module merc_channel_model (
         end
       end
 
-      // read beats: beat 0 'latency' cycles after its command, beat 1 next (or later with gaps), reads in order;
+      // read beats: beat 0 its latency after its command, beat 1 next (or later with gaps), reads in order;
       // rd_hold keeps the next read back for as long as it is high
       rd_valid <= 1'b0;
       if (beat1_next) begin

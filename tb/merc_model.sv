@@ -292,6 +292,7 @@ package merc_model;
     longint ndr_cycle = -1;
     longint first_valid = -1;
     longint done_cycle = -1;
+    bit overdue = 0;
     logic [511:0] seen_data;
     bit seen_poison;
   endclass

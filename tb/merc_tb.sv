@@ -9,6 +9,7 @@ module merc_tb;
   logic clk;
   logic tck;
   bit tck_run;
+  bit tck_held;
   longint cycle;
 
   initial begin
@@ -25,7 +26,7 @@ module merc_tb;
     tck = 1'b0;
     forever begin
       #10.0;
-      if (tck_run || tck) begin
+      if ((tck_run || tck) && !tck_held) begin
         tck = ~tck;
       end
     end
@@ -129,6 +130,8 @@ module merc_tb;
   logic wr_stall[4];
   logic beat_gaps;
   logic rd_hold[4];
+  int channel_latency_min;
+  int channel_latency_max;
   logic reset_quiet;
   logic reset_acted;
   logic outputs_judged;
@@ -294,6 +297,8 @@ module merc_tb;
       .wr_stall(wr_stall[n]),
       .beat_gaps(beat_gaps),
       .rd_hold(rd_hold[n]),
+      .latency_min(channel_latency_min),
+      .latency_max(channel_latency_max),
       .check_reset_quiet(reset_quiet),
       .judge(outputs_judged),
       .cmd_valid(ch_cmd_valid[n]),
@@ -344,6 +349,11 @@ module merc_tb;
   int auto_writeback_percent;
   int birsp_delay_max;
 
+  // requests of the progress run, and those still to be served
+  bit progress_on;
+  host_request progress_requests[$];
+  host_request progress_waiting[$];
+
   // reset and flush bookkeeping seen at the ports
   int rst_low_cycles;
   int axi_rst_low_cycles;
@@ -356,6 +366,13 @@ module merc_tb;
   // ---------------------------------------------------------------------------------------------------------------
   // request helpers
 
+  function automatic void watch_progress(host_request request);
+    if (progress_on) begin
+      progress_requests.push_back(request);
+      progress_waiting.push_back(request);
+    end
+  endfunction
+
   function automatic host_request push_read(logic [45:0] address, longint not_before = 0);
     host_request request;
     request = new();
@@ -366,6 +383,7 @@ module merc_tb;
     request.not_before = not_before;
     read_tag++;
     m.req_queue.push_back(request);
+    watch_progress(request);
     return request;
   endfunction
 
@@ -379,6 +397,7 @@ module merc_tb;
     request.not_before = not_before;
     update_tag++;
     m.req_queue.push_back(request);
+    watch_progress(request);
     return request;
   endfunction
 
@@ -396,6 +415,7 @@ module merc_tb;
     request.not_before = not_before;
     update_tag++;
     m.rwd_queue.push_back(request);
+    watch_progress(request);
     return request;
   endfunction
 
@@ -3616,6 +3636,435 @@ module merc_tb;
     wait_quiet();
   endtask
 
+  // ---------------------------------------------------------------------------------------------------------------
+  // progress: no request waits without bound while the engine serves later ones
+
+  // Bounds, each well above what the rules need. A MemRd waits for the fills ahead of it in its slice's read
+  // lane (14 entries of two beats each), about 45 cycles with reads returned within 6. A whole dirty line
+  // waits for the write-backs ahead of it, at most the 38 busy lines at which its slice stops retiring, two
+  // beats each. A MemFlush waits for one such write-back, here behind random stalls of every port.
+  localparam int READ_BOUND = 200;
+  localparam int WRITEBACK_BOUND = 1000;
+  localparam int FLUSH_BOUND = 2000;
+
+  int read_bound;
+  int writeback_bound;
+  int flush_bound;
+
+  // A MemRd is served by its DRS and a MemFlush by its NDR. A MemWr is served by the first channel write
+  // of its line that holds it, both beats taken, as the channel model sees it.
+  function automatic longint served_at(host_request request);
+    line_record record;
+    int need;
+    longint first;
+    if (!request.write) begin
+      return request.done_cycle;
+    end
+    if (request.accepted < 0 || !m.lines.exists(request.address)) begin
+      return -1;
+    end
+    record = m.lines[request.address];
+    need = record.accepted_before(request.accepted + 1);
+    first = -1;
+    foreach (record.written[i]) begin
+      if (record.written[i].k >= need && (first < 0 || record.written[i].cycle < first)) begin
+        first = record.written[i].cycle;
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic int progress_kind(host_request request);
+    if (request.write) begin
+      return 1;
+    end
+    return (request.opcode == OP_MEM_FLUSH) ? 2 : 0;
+  endfunction
+
+  function automatic int progress_bound(host_request request);
+    case (progress_kind(request))
+      0: return read_bound;
+      1: return writeback_bound;
+      default: return flush_bound;
+    endcase
+  endfunction
+
+  function automatic void report_overdue(host_request request);
+    int kind;
+    int later;
+    string shape;
+    kind = progress_kind(request);
+    shape = "partial";
+    if (request.enables == ALL_BYTES) begin
+      shape = "whole";
+    end
+    later = 0;
+    foreach (progress_requests[i]) begin
+      if (progress_kind(progress_requests[i]) == kind && progress_requests[i].accepted > request.accepted &&
+          served_at(progress_requests[i]) >= 0) begin
+        later++;
+      end
+    end
+    case (kind)
+      0: fail($sformatf("cycle %0d: MemRd tag %h to line %h, accepted at cycle %0d, has no DRS after %0d cycles, while %0d MemRd accepted after it were answered",
+                        cycle, request.tag, request.address, request.accepted, read_bound, later), "read overdue");
+      1: fail($sformatf("cycle %0d: line %h, written by MemWr tag %h (be %s) at cycle %0d, not written back to ch%0d after %0d cycles, while %0d lines written after it were",
+                        cycle, request.address, request.tag, shape, request.accepted, request.address[1:0], writeback_bound, later), "write-back overdue");
+      default: fail($sformatf("cycle %0d: MemFlush tag %h to line %h, accepted at cycle %0d, has no NDR after %0d cycles, while %0d MemFlush accepted after it were answered",
+                              cycle, request.tag, request.address, request.accepted, flush_bound, later),
+                    "flush overdue");
+    endcase
+  endfunction
+
+  // a request past its bound is reported once, as soon as it passes it
+  always @(posedge clk) begin
+    host_request waiting[$];
+    waiting.delete();
+    foreach (progress_waiting[i]) begin
+      host_request request;
+      request = progress_waiting[i];
+      if (progress_bound(request) > 0 && served_at(request) < 0) begin
+        if (!request.overdue && request.accepted >= 0 && cycle - request.accepted > progress_bound(request)) begin
+          request.overdue = 1;
+          report_overdue(request);
+        end
+        waiting.push_back(request);
+      end
+    end
+    progress_waiting = waiting;
+  end
+
+  // slowest request of each kind in one case, once every one has been served
+  task automatic progress_figures(string name, int limit = 20000);
+    string kinds[3];
+    int bounds[3];
+    int count[3];
+    int over[3];
+    longint worst[3];
+    host_request slowest[3];
+    int waited;
+
+    kinds = '{"read", "writeback", "flush"};
+    bounds = '{read_bound, writeback_bound, flush_bound};
+    waited = 0;
+    while (progress_waiting.size() > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int k = 0; k < 3; k++) begin
+      count[k] = 0;
+      over[k] = 0;
+      worst[k] = -1;
+      slowest[k] = null;
+    end
+    foreach (progress_requests[i]) begin
+      host_request request;
+      int kind;
+      longint wait_cycles_of;
+      request = progress_requests[i];
+      kind = progress_kind(request);
+      if (bounds[kind] > 0) begin
+        count[kind]++;
+        if (served_at(request) < 0) begin
+          fail($sformatf("cycle %0d progress %s: %s of tag %h to line %h (accepted at cycle %0d) still not done %0d cycles after the traffic stopped",
+                         cycle, name, kinds[kind], request.tag, request.address, request.accepted, limit));
+        end else begin
+          wait_cycles_of = served_at(request) - request.accepted;
+          if (wait_cycles_of > bounds[kind]) begin
+            over[kind]++;
+          end
+          if (wait_cycles_of > worst[kind]) begin
+            worst[kind] = wait_cycles_of;
+            slowest[kind] = request;
+          end
+        end
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (count[k] > 0 && slowest[k] != null) begin
+        $display("FIGURE progress_%s_%s_worst_cycles %0d", name, kinds[k], worst[k]);
+        note($sformatf("progress %s: %0d %s waits, the slowest %0d cycles (tag %h, line %h, accepted at cycle %0d), %0d over the bound of %0d",
+                       name, count[k], kinds[k], worst[k], slowest[k].tag, slowest[k].address, slowest[k].accepted,
+                       over[k], bounds[k]));
+      end
+    end
+    progress_requests.delete();
+    progress_waiting.delete();
+  endtask
+
+  // a line that no request has touched
+  function automatic logic [45:0] new_line(int slice);
+    logic [45:0] address;
+    do begin
+      address = {4'hA, 40'(random.next()), 2'(slice)};
+    end while (m.lines.exists(address));
+    return address;
+  endfunction
+
+  // one MemRd to a new line of one slice offered in every cycle, every channel returning reads 1 to 6
+  // cycles after the command
+  task automatic progress_reads(int slice, int cycles);
+    int latency;
+    wait_quiet();
+    latency = channel_latency_min;
+    channel_latency_min = 1;
+    channel_latency_max = 6;
+    read_bound = READ_BOUND;
+    progress_on = 1;
+    repeat (cycles) begin
+      @(posedge clk);
+      while (m.req_queue.size() < 2) begin
+        void'(push_read(new_line(slice)));
+      end
+    end
+    progress_on = 0;
+    wait_quiet();
+    progress_figures($sformatf("reads_slice%0d", slice));
+    read_bound = 0;
+    channel_latency_min = latency;
+    channel_latency_max = latency;
+  endtask
+
+  // one MemWr to a new line of one slice in the given share of cycles, either whole or partial and so
+  // whole only after its fill, every channel returning reads at the given latency
+  task automatic progress_writes(int slice, int cycles, int percent, bit whole, int latency);
+    int saved;
+    string shape;
+    logic [45:0] address;
+    logic [511:0] data;
+    logic [63:0] enables;
+    wait_quiet();
+    saved = channel_latency_min;
+    channel_latency_min = latency;
+    channel_latency_max = latency;
+    writeback_bound = WRITEBACK_BOUND;
+    progress_on = 1;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (m.rwd_queue.size() < 2 && random.chance(percent)) begin
+        address = new_line(slice);
+        data = random.line();
+        enables = whole ? ALL_BYTES : partial_enables();
+        void'(push_write(address, data, enables));
+      end
+    end
+    progress_on = 0;
+    wait_quiet();
+    shape = "partial";
+    if (whole) begin
+      shape = "whole";
+    end
+    progress_figures($sformatf("%s_writes_slice%0d_latency%0d", shape, slice, latency));
+    writeback_bound = 0;
+    channel_latency_min = saved;
+    channel_latency_max = saved;
+  endtask
+
+  // random reads, writes and flushes over 1,024 lines of one slice, with random stalls of every port
+  task automatic progress_flushes(int slice, int cycles);
+    logic [45:0] address;
+    logic [511:0] data;
+    logic [63:0] enables;
+    bit poison;
+    bit stall;
+    wait_quiet();
+    beat_gaps = 1;
+    flush_bound = FLUSH_BOUND;
+    progress_on = 1;
+    for (int step = 0; step < cycles; step++) begin
+      bit window;
+      @(posedge clk);
+      if (m.req_queue.size() < 2 && random.chance(60)) begin
+        if (random.chance(17)) begin
+          void'(push_flush(pool_address(slice, 1024)));
+        end else begin
+          void'(push_read(pool_address(slice, 1024)));
+        end
+      end
+      if (m.rwd_queue.size() < 2 && random.chance(50)) begin
+        address = pool_address(slice, 1024);
+        data = random.line();
+        enables = random.chance(25) ? ALL_BYTES : partial_enables();
+        poison = random.chance(5);
+        void'(push_write(address, data, enables, poison));
+      end
+      window = (step % 500) >= 400 && (step % 500) < 448;
+      for (int n = 0; n < 4; n++) begin
+        stall = random.chance(15);
+        cmd_stall[n] <= window || stall;
+        stall = random.chance(25);
+        wr_stall[n] <= window || stall;
+      end
+      stall = random.chance(30);
+      drs_stall <= (step % 700 >= 600) || stall;
+      stall = random.chance(30);
+      ndr_stall <= (step % 900 >= 820) || stall;
+    end
+    progress_on = 0;
+    @(posedge clk);
+    for (int n = 0; n < 4; n++) begin
+      cmd_stall[n] <= 1'b0;
+      wr_stall[n] <= 1'b0;
+    end
+    drs_stall <= 1'b0;
+    ndr_stall <= 1'b0;
+    beat_gaps = 0;
+    wait_quiet();
+    progress_figures($sformatf("mixed_slice%0d_latency%0d", slice, channel_latency_min));
+    flush_bound = 0;
+  endtask
+
+  task automatic run_progress();
+    int slice;
+    slice = seed % 4;
+    progress_reads(slice, 3000);
+    progress_writes((slice + 1) % 4, 5000, 100, 1, channel_latency_min);
+    progress_writes((slice + 2) % 4, 5000, 40, 0, channel_latency_min);
+    progress_writes((slice + 3) % 4, 5000, 40, 0, 2);
+    progress_flushes((slice + 3) % 4, 6000);
+    progress_flushes(slice, 6000);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // tap_reset: trst_n after an MBIST Update-DR, before the core has seen the request
+
+  // MBIST DR scan with bit 0 = start up to Update-DR. tck then stops after its falling edge, which comes
+  // 0.1 ns after a rising edge of clk, and trst_n is low for 2 ns from offset_ns after that edge, so with
+  // offset_ns below 1.0 no clk edge lies between the update and the reset.
+  task automatic tap_update_then_trst(bit start, real offset_ns);
+    logic [63:0] data_out;
+    logic ignored;
+
+    tap_reset();
+    tap_shift(1, 4, {60'd0, IR_MBIST}, data_out);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    for (int i = 0; i < 48; i++) begin
+      tap_step(i == 47, (i == 0) ? start : 1'b0, ignored);
+    end
+    tap_step(1'b1, 1'b0, ignored);
+    tck_held = 1;
+
+    // falling edge in Update-DR, then trst_n with tck stopped and tms high
+    #12.0;
+    @(posedge clk);
+    #0.1;
+    tck = 1'b0;
+    #(offset_ns);
+    trst_n = 1'b0;
+    #2.0;
+    trst_n = 1'b1;
+    #20.0;
+    tck_held = 0;
+  endtask
+
+  // a start requested through the TAP runs as after any start: drain, run, done without a fault
+  task automatic expect_tap_start_runs(string what, inout int ran);
+    logic [31:0] status;
+    logic [31:0] bist_status;
+    int waited;
+    bit closed;
+
+    waited = 0;
+    closed = 0;
+    while (bist_done !== 1'b1 && waited < 6000) begin
+      @(posedge clk);
+      waited++;
+      if (host_req_ready === 1'b0) begin
+        closed = 1;
+      end
+    end
+    reg_read(REG_STATUS, status);
+    reg_read(REG_BIST_STATUS, bist_status);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0 || !closed || status[3:0] !== 4'b1010 || bist_status[2:0] !== 3'b010)
+    begin
+      fail($sformatf("cycle %0d: MBIST start updated on tck, %s: %0d cycles later bist_done %b bist_fail %b, host_req_ready %s, STATUS %h, BIST_STATUS %h; a start requested before trst_n must run",
+                     cycle, what, waited, bist_done, bist_fail, closed ? "fell" : "stayed high", status,
+                     bist_status));
+    end else begin
+      ran++;
+      note($sformatf("TAP start with %s: bist_done %0d cycles after the reset, no fault", what, waited));
+    end
+    core_reset(16);
+    wait_host_ready();
+    reg_expect(REG_STATUS, 32'hF, 32'h0, $sformatf("STATUS after the core reset that follows the start with %s", what));
+  endtask
+
+  // no BIST: the host ports stay open and STATUS and BIST_STATUS stay 0
+  task automatic expect_no_bist(string what);
+    int misses;
+    misses = 0;
+    for (int i = 0; i < 1000; i++) begin
+      @(posedge clk);
+      if (host_req_ready !== 1'b1 || bist_done !== 1'b0) begin
+        misses++;
+        if (misses == 1) begin
+          fail($sformatf("cycle %0d: %s started BIST (host_req_ready %b bist_done %b)", cycle, what, host_req_ready,
+                         bist_done));
+        end
+      end
+    end
+    reg_expect(REG_STATUS, 32'hF, 32'h0, $sformatf("STATUS after %s", what));
+    reg_expect(REG_BIST_STATUS, 32'h7, 32'h0, $sformatf("BIST_STATUS after %s", what));
+  endtask
+
+  task automatic run_tap_reset();
+    real offsets[7];
+    logic [63:0] data_out;
+    int ran;
+
+    // trst_n alone never starts BIST: after an update with bit 0 clear, in Run-Test/Idle with MBIST loaded,
+    // and in an MBIST scan that has shifted bit 0 = 1 in without its update
+    tap_update_then_trst(1'b0, 0.5);
+    expect_no_bist("trst_n 0.5 ns after an MBIST update with bit 0 clear");
+    tap_reset();
+    tap_shift(1, 4, {60'd0, IR_MBIST}, data_out);
+    tck_run = 0;
+    #100.0;
+    tms = 1'b1;
+    trst_n = 1'b0;
+    #30.0;
+    trst_n = 1'b1;
+    #30.0;
+    tck_run = 1;
+    expect_no_bist("trst_n with tck stopped in Run-Test/Idle and MBIST loaded");
+    tap_reset();
+    tap_shift(1, 4, {60'd0, IR_MBIST}, data_out);
+    fork
+      tap_shift(0, 48, 64'd1, data_out);
+      begin
+        repeat (30) @(posedge tck);
+        tap_abort = 1;
+        @(negedge tck);
+        trst_n = 1'b0;
+        repeat (2) @(negedge tck);
+        tms = 1'b1;
+        trst_n = 1'b1;
+      end
+    join
+    tap_abort = 0;
+    expect_no_bist("trst_n of two tck cycles in an MBIST scan with bit 0 = 1 shifted in");
+    tap_step(1'b0, 1'b0, data_out[0]);
+    tap_expect_idcode("after trst_n in an MBIST scan");
+
+    // clk edges between the update and trst_n
+    ran = 0;
+    tap_update_then_trst(1'b1, 30.0);
+    expect_tap_start_runs("trst_n 30 ns after the update edge", ran);
+
+    // no clk edge between them
+    offsets = '{0.3, 0.4, 0.5, 0.6, 0.7, 0.8, 0.9};
+    ran = 0;
+    foreach (offsets[i]) begin
+      tap_update_then_trst(1'b1, offsets[i]);
+      expect_tap_start_runs($sformatf("trst_n %0.1f ns after the update edge, no clk edge between", offsets[i]), ran);
+    end
+    $display("FIGURE tap_starts_run_after_early_trst %0d", ran);
+    note($sformatf("BIST ran after %0d of the 7 TAP starts followed by trst_n before a clk edge", ran));
+    tap_reset();
+  endtask
+
   // the design's own assertions are left off until its first reset has acted
   initial begin
     $assertoff;
@@ -3630,6 +4079,16 @@ module merc_tb;
     read_tag = 16'h0;
     update_tag = 16'h8000;
     watchdog_limit = 200000;
+    channel_latency_min = 24;
+    if ($value$plusargs("ch_latency=%d", channel_latency_min) && channel_latency_min < 2) begin
+      channel_latency_min = 2;
+    end
+    channel_latency_max = channel_latency_min;
+    tck_held = 0;
+    progress_on = 0;
+    read_bound = 0;
+    writeback_bound = 0;
+    flush_bound = 0;
     axi_abort = 0;
     tap_abort = 0;
     auto_birsp = 0;
@@ -3682,11 +4141,20 @@ module merc_tb;
       "buffer_full": run_buffer_full();
       "errors": run_errors();
       "snoops": run_snoops();
-      "ordering": run_ordering();
-      "resets": run_resets();
+      // the bench list has room for twelve runs, so progress opens the ordering run and tap_reset the resets run
+      "ordering": begin
+        run_progress();
+        run_ordering();
+      end
+      "resets": begin
+        run_tap_reset();
+        run_resets();
+      end
       "bist": run_bist();
       "bist_fault": run_bist_fault();
       "control": run_control();
+      "progress": run_progress();
+      "tap_reset": run_tap_reset();
       "model": begin
       end
       default: fail($sformatf("unknown run %s", test_name));
