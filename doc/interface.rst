@@ -415,6 +415,12 @@ so that each slice receives one of each every four cycles, every channel returni
 cycles after the command and no back-pressure, the engine accepts 1,000 lines per 1,000 cycles in
 each direction once the pipeline has filled.
 
+No request waits without bound while the engine serves later ones. With one request a cycle to new
+lines of one slice and every ready high, a MemRd is answered within 200 cycles of its handshake when
+the channel returns reads 1 to 6 cycles after the command. At channel latency 24 (or 2), every MemWr,
+whole or partial, is held by a channel write of its line within 1,000 cycles of its handshake, and in
+random traffic with stalls on every port a MemFlush is answered within 2,000 cycles.
+
 Snoops
 ------
 
@@ -854,8 +860,9 @@ The MBIST register captures [0] busy, [1] done, [2] fail and [47:3] macro fail b
 synchronized from the core. Its bits cross one by one, so a capture can mix two moments. Once a
 capture shows done = 1, the next capture holds the final fail bits. Update-DR with bit 0 = 1
 requests a start. The request is a level that crosses into the core through ``merc_sync`` and is
-held until the core's acknowledge returns, and the core takes its rising edge like the other
-sources. ``trst_n`` can only lower the request, so a TAP reset never starts BIST.
+held until the core's acknowledge returns, whatever ``trst_n`` does meanwhile, and the core takes
+its rising edge like the other sources. The request is cleared only while ``trst_n`` and ``rst_n``
+are both low, as at power-up, so a TAP reset never starts BIST and never cancels a start.
 
 Scan
 ----

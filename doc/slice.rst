@@ -160,8 +160,8 @@ Read-lane request
        with the write lane, row written; the entry's whole, dirty and write-back bits are taken from the
        line's next state, so a merge in this same cycle counts
    * - t+2
-     - the row is in place; a read whose row is clear and whose line is whole is selected (lowest entry
-       first) into the issue register
+     - the row is in place; a read whose row is clear and whose line is whole is selected (round-robin
+       among the entries) into the issue register
    * - t+3
      - the eight data macros are read at the line, both halves at once; the line's poison is sampled
    * - t+4
@@ -172,9 +172,15 @@ Read-lane request
      - beat 1 from the hold register; the entry is done and retires, returning its credit
        (``crd_rd`` one cycle after retirement)
 
-A read whose line is not whole makes the line want a fill. The directory's fill pick takes the lowest such
-line, the channel unit issues the read command, and the read waits until the line's whole bit is set by
-the fill's landing.
+A read whose line is not whole makes the line want a fill. The directory's fill pick takes the next such
+line above the line it picked last, the channel unit issues the read command, and the read waits until
+the line's whole bit is set by the fill's landing.
+
+Every choice among waiting work in the slice is round-robin: the fill and write-back picks over the 64
+lines, and the read issue, slow merge, completion and retirement of each lane over its entries. Each
+search starts above the line or entry that was picked last, so a steady stream of new requests can't hold
+back one that waits. A lowest-first search would serve a line of high index only once the stream
+stopped.
 
 Write
 ~~~~~
@@ -199,7 +205,7 @@ Write
    * - t+4
      - ``cpl_valid``; once taken the entry retires and ``crd_wr`` follows
 
-A write that cannot merge at once waits in its entry and is picked later, lowest entry first, for the
+A write that cannot merge at once waits in its entry and is picked later, round-robin, for the
 byte-valid read in one cycle and the merge in the next. A partial line is dirty and not whole, so it
 gets a fill. A whole dirty line gets a write-back, also when a fill of it is still in flight: if a second
 write covers the bytes that the first left out, the line is written back at once and the fill lands later

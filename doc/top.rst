@@ -96,8 +96,9 @@ send one beat a cycle while its lines leave at once. A line that waits for the w
 that slice one cycle of ``rsp_ready``.
 
 The write port takes one line a cycle, chosen round-robin among the four staging registers.
-DRS drains written lines in any order: the lowest written line is read, and its data stays on
-the macro outputs until the DRS skid takes it, while the next read starts in the same cycle.
+DRS drains written lines in any order: the next written line above the one drained last is read,
+so no line waits behind a stream of newer ones, and its data stays on the macro outputs until the DRS
+skid takes it, while the next read starts in the same cycle.
 The bypass is used when no line is written and no read is waiting, and the DRS skid is ready.
 If several slices offer beat 1 in such a cycle, a second round-robin arbiter picks one and the
 others go to the buffer. A bypassed line releases its reservation without being written.
@@ -239,9 +240,10 @@ runs on the free clock, a ``rst_axi_n`` that ends while the core clock is runnin
 domain on three edges too. The stretched reset is a core register, and its release also tells the
 core that the AXI domain has been reset and that its commands may be taken (see Clocks).
 
-``trst_n`` acts asynchronously on the TAP controller, both instruction registers, the MBIST
-request and ``tdo``. These are ``DFFASRHQNx1_ASAP7_75t_R`` cells instantiated in
-``merc_top_tap_reg``. The TAP data registers share one 48-bit shift register, which has no reset. The update
+``trst_n`` acts asynchronously on the TAP controller, both instruction registers and ``tdo``.
+The MBIST request is cleared asynchronously only while ``trst_n`` and ``rst_n`` are both low, as at
+power-up, so a TAP reset after Update-DR never drops a request that the core has not acknowledged.
+These are ``DFFASRHQNx1_ASAP7_75t_R`` cells instantiated in ``merc_top_tap_reg``. The TAP data registers share one 48-bit shift register, which has no reset. The update
 stages and ``tdo`` are clocked on the falling edge of ``tck`` through one inverter.
 
 Memory BIST

@@ -1,8 +1,9 @@
 // Merge-buffer directory: line address lookup, per-line state, allocation and the channel work picks.
 // Each buffer line holds one line address, found by a fully associative lookup that both lanes begin at
 // the port and finish in their compare cycle. A lane that misses takes a line that has never been used, or
-// else evicts a clean line that no entry refers to and that has no fill or write-back in flight. The lowest line that needs a
-// fill and the lowest line that needs a write-back are held in two pick registers for the channel side.
+// else evicts a clean line that no entry refers to and that has no fill or write-back in flight. The next line that needs a
+// fill and the next line that needs a write-back, each searched round from the line picked last, are held in two pick
+// registers for the channel side.
 module merc_slice_directory
   import merc_pkg::*;
 #(
@@ -98,6 +99,17 @@ module merc_slice_directory
     return vector & (~vector + LINES'(1));
   endfunction
 
+  // lowest set bit above the last pick, else the lowest set bit
+  function automatic logic [LINES-1:0] after(logic [LINES-1:0] vector, logic [IW-1:0] last);
+    logic [LINES-1:0] above;
+    logic [LINES-1:0] upper;
+    for (int l = 0; l < LINES; l++) begin
+      above[l] = IW'(l) > last;
+    end
+    upper = vector & above;
+    return |upper ? lowest(upper) : lowest(vector);
+  endfunction
+
   function automatic logic [LINES-1:0] reverse(logic [LINES-1:0] vector);
     logic [LINES-1:0] result;
     for (int l = 0; l < LINES; l++) begin
@@ -172,6 +184,8 @@ module merc_slice_directory
   logic [LINES-1:0] snapshot_onehot;
   logic [LINES-1:0] writeback_done_onehot;
   logic [LINES-1:0] fill_pick_onehot;
+  logic [LINES-1:0] fill_next;
+  logic [LINES-1:0] writeback_next;
   logic [LINES-1:0] whole_kept;
   logic [LINES-1:0] dirty_kept;
   logic [LINES-1:0] writeback_kept;
@@ -293,7 +307,7 @@ module merc_slice_directory
   assign fill_done_onehot = decode(fill_done, fill_done_line);
   assign snapshot_onehot = decode(snapshot, snapshot_line);
   assign writeback_done_onehot = decode(writeback_done, writeback_done_line);
-  assign fill_pick_onehot = fill_pick_valid ? '0 : lowest(fill_needed);
+  assign fill_pick_onehot = fill_pick_valid ? '0 : fill_next;
 
   // next line state; a fill's poison is applied before a merge of the same cycle
   assign whole_kept = whole | (valid_write_whole ? valid_write_onehot : '0);
@@ -346,12 +360,17 @@ module merc_slice_directory
   assign fill_needed = line_valid & ~whole & ~fill_busy & (dirty | read_wait);
   assign writeback_needed = line_valid & dirty & whole & ~writeback_busy;
 
+  // Each pick register keeps the line picked last, and the next search starts above that line, so a
+  // steady stream of new lines can't hold back a line of higher index.
+  assign fill_next = after(fill_needed, fill_pick_line);
+  assign writeback_next = after(writeback_needed, writeback_pick_line);
+
   always_ff @(posedge clk) begin
     if (!fill_pick_valid) begin
-      fill_pick_line <= encode(lowest(fill_needed));
+      fill_pick_line <= encode(fill_next);
     end
     if (!writeback_pick_valid) begin
-      writeback_pick_line <= encode(lowest(writeback_needed));
+      writeback_pick_line <= encode(writeback_next);
     end
     if (!rst_n) begin
       fill_pick_valid <= 1'b0;

@@ -2,7 +2,8 @@
 // In its compare cycle a request takes the lowest free entry of its lane and its row in the matrix. A write
 // merges once its row is clear and completes on cpl_; a read issues to the buffer once its row is clear and
 // its line whole; a flush or a snoop with the flush flag follows the write-backs of its line to see one that
-// holds every earlier write. Each lane retires at most one entry a cycle and returns a credit for it.
+// holds every earlier write. Each lane retires at most one entry a cycle and returns a credit for it. Where
+// several entries wait for the same step, the search starts above the entry that took it last.
 module merc_slice_entries
   import merc_pkg::*;
 #(
@@ -93,6 +94,7 @@ module merc_slice_entries
 
   localparam int IW = BUFFER_INDEX_W;
   localparam int CPL_N = READ_ENTRIES + WRITE_ENTRIES;
+  localparam int CPL_W = $clog2(CPL_N);
 
   typedef enum logic [1:0] {
     R_ACTIVE,
@@ -125,6 +127,64 @@ module merc_slice_entries
 
   function automatic logic [CPL_N-1:0] lowest_cpl(logic [CPL_N-1:0] vector);
     return vector & (~vector + CPL_N'(1));
+  endfunction
+
+  // round-robin picks: the lowest set bit above the last pick, else the lowest set bit
+  function automatic logic [READ_ENTRIES-1:0] next_rd(logic [READ_ENTRIES-1:0] vector, logic [RD_W-1:0] last);
+    logic [READ_ENTRIES-1:0] upper;
+    for (int k = 0; k < READ_ENTRIES; k++) begin
+      upper[k] = vector[k] && RD_W'(k) > last;
+    end
+    return |upper ? lowest_rd(upper) : lowest_rd(vector);
+  endfunction
+
+  function automatic logic [WRITE_ENTRIES-1:0] next_wr(logic [WRITE_ENTRIES-1:0] vector, logic [WR_W-1:0] last);
+    logic [WRITE_ENTRIES-1:0] upper;
+    for (int j = 0; j < WRITE_ENTRIES; j++) begin
+      upper[j] = vector[j] && WR_W'(j) > last;
+    end
+    return |upper ? lowest_wr(upper) : lowest_wr(vector);
+  endfunction
+
+  function automatic logic [CPL_N-1:0] next_cpl(logic [CPL_N-1:0] vector, logic [CPL_W-1:0] last);
+    logic [CPL_N-1:0] upper;
+    for (int c = 0; c < CPL_N; c++) begin
+      upper[c] = vector[c] && CPL_W'(c) > last;
+    end
+    return |upper ? lowest_cpl(upper) : lowest_cpl(vector);
+  endfunction
+
+  function automatic logic [RD_W-1:0] encode_rd(logic [READ_ENTRIES-1:0] onehot);
+    logic [RD_W-1:0] result;
+    result = '0;
+    for (int k = 0; k < READ_ENTRIES; k++) begin
+      if (onehot[k]) begin
+        result = result | RD_W'(k);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [WR_W-1:0] encode_wr(logic [WRITE_ENTRIES-1:0] onehot);
+    logic [WR_W-1:0] result;
+    result = '0;
+    for (int j = 0; j < WRITE_ENTRIES; j++) begin
+      if (onehot[j]) begin
+        result = result | WR_W'(j);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [CPL_W-1:0] encode_cpl(logic [CPL_N-1:0] onehot);
+    logic [CPL_W-1:0] result;
+    result = '0;
+    for (int c = 0; c < CPL_N; c++) begin
+      if (onehot[c]) begin
+        result = result | CPL_W'(c);
+      end
+    end
+    return result;
   endfunction
 
   // read-lane entries
@@ -174,7 +234,12 @@ module merc_slice_entries
   logic [READ_ENTRIES-1:0] read_finish;
 
   logic [CPL_N-1:0] cpl_candidate;
-  logic [CPL_N-1:0] cpl_lowest;
+  logic [CPL_N-1:0] cpl_next;
+  logic [CPL_W-1:0] cpl_last;
+  logic [RD_W-1:0] issue_last;
+  logic [WR_W-1:0] slow_last;
+  logic [RD_W-1:0] r_retire_last;
+  logic [WR_W-1:0] w_retire_last;
   logic [CPL_N-1:0] cpl_pick;
   logic [CPL_N-1:0] cpl_held;
   logic cpl_load;
@@ -250,9 +315,9 @@ module merc_slice_entries
     .wr_clear(wr_clear)
   );
 
-  // slow merge: the lowest write whose row is clear
+  // slow merge: the next write whose row is clear
   assign slow_ready = w_open & wr_clear;
-  assign slow_onehot = lowest_wr(slow_ready);
+  assign slow_onehot = next_wr(slow_ready, slow_last);
   assign slow_valid = |slow_ready;
 
   always_comb begin
@@ -266,12 +331,12 @@ module merc_slice_entries
     end
   end
 
-  // read issue: the lowest read whose row is clear and whose line is whole
+  // read issue: the next read whose row is clear and whose line is whole
   for (genvar k = 0; k < READ_ENTRIES; k++) begin : g_issue
     assign issue_ready_vector[k] = r_read[k] && r_stage[k] == R_ACTIVE && rd_clear[k] && r_whole[k];
   end
 
-  assign issue_onehot = lowest_rd(issue_ready_vector);
+  assign issue_onehot = next_rd(issue_ready_vector, issue_last);
   assign issue_valid = |issue_ready_vector;
   assign issue_take = issue_ready ? issue_onehot : '0;
 
@@ -301,22 +366,22 @@ module merc_slice_entries
     assign cpl_candidate[WRITE_ENTRIES + k] = r_flush[k] && r_stage[k] == R_ACTIVE && r_phase[k] == P_COMPLETE;
   end
 
-  // The tag is selected from the lowest candidate whatever cpl_ready is, so that the late ready only
+  // The tag is selected from the next candidate whatever cpl_ready is, so that the late ready only
   // loads the register
   assign cpl_load = !cpl_valid || cpl_ready;
   assign cpl_taken = cpl_valid && cpl_ready;
-  assign cpl_lowest = lowest_cpl(cpl_candidate);
-  assign cpl_pick = cpl_load ? cpl_lowest : '0;
+  assign cpl_next = next_cpl(cpl_candidate, cpl_last);
+  assign cpl_pick = cpl_load ? cpl_next : '0;
 
   always_comb begin
     cpl_pick_tag = '0;
     for (int j = 0; j < WRITE_ENTRIES; j++) begin
-      if (cpl_lowest[j]) begin
+      if (cpl_next[j]) begin
         cpl_pick_tag = write_tags[j];
       end
     end
     for (int k = 0; k < READ_ENTRIES; k++) begin
-      if (cpl_lowest[WRITE_ENTRIES + k]) begin
+      if (cpl_next[WRITE_ENTRIES + k]) begin
         cpl_pick_tag = r_tag[k];
       end
     end
@@ -325,7 +390,7 @@ module merc_slice_entries
   always_ff @(posedge clk) begin
     if (cpl_load) begin
       cpl_tag <= cpl_pick_tag;
-      cpl_opcode <= |cpl_lowest[CPL_N-1:WRITE_ENTRIES];
+      cpl_opcode <= |cpl_next[CPL_N-1:WRITE_ENTRIES];
     end
     if (!rst_n) begin
       cpl_valid <= 1'b0;
@@ -347,8 +412,35 @@ module merc_slice_entries
     assign w_retire_ready[j] = retire_allowed && w_valid[j] && w_state[j] == W_DONE;
   end
 
-  assign r_retire = lowest_rd(r_retire_ready);
-  assign w_retire = lowest_wr(w_retire_ready);
+  assign r_retire = next_rd(r_retire_ready, r_retire_last);
+  assign w_retire = next_wr(w_retire_ready, w_retire_last);
+
+  // last picks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_last <= '0;
+      slow_last <= '0;
+      cpl_last <= '0;
+      r_retire_last <= '0;
+      w_retire_last <= '0;
+    end else begin
+      if (issue_valid && issue_ready) begin
+        issue_last <= issue_entry;
+      end
+      if (slow_go) begin
+        slow_last <= slow_slot;
+      end
+      if (cpl_load && cpl_candidate != '0) begin
+        cpl_last <= encode_cpl(cpl_next);
+      end
+      if (r_retire != '0) begin
+        r_retire_last <= encode_rd(r_retire);
+      end
+      if (w_retire != '0) begin
+        w_retire_last <= encode_wr(w_retire);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < READ_ENTRIES; k++) begin

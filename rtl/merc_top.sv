@@ -797,6 +797,7 @@ module merc_top
   ) u_tap (
     .tck(tck),
     .trst_n(trst_n),
+    .rst_n(rst_n),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),

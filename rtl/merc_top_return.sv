@@ -1,6 +1,7 @@
 // Read-return buffer: 128 lines of 512 data bits plus tag and poison in nine 128x64 macros.
 // Each read reserves a line at steering. The four slices' staged lines are written round-robin
-// through the single write port, one line a cycle, and DRS drains written lines in any order.
+// through the single write port, one line a cycle, and DRS drains written lines round from the line
+// drained last.
 // When no line is written and none is being read out, a slice's beat 1 goes with its staged
 // beat 0 straight into the DRS register and its reserved line is released unused.
 module merc_top_return
@@ -199,10 +200,23 @@ module merc_top_return
     return {found, index};
   endfunction
 
+  // the lowest set line above the last one, else the lowest set line
+  function automatic logic [RRB_INDEX_W:0] next_line(input logic [RRB_LINES-1:0] lines,
+                                                     input logic [RRB_INDEX_W-1:0] last);
+    logic [RRB_LINES-1:0] upper;
+    logic [RRB_INDEX_W:0] upper_first;
+    for (int line = 0; line < RRB_LINES; line++) begin
+      upper[line] = lines[line] && RRB_INDEX_W'(line) > last;
+    end
+    upper_first = lowest_line(upper);
+    return upper_first[RRB_INDEX_W] ? upper_first : lowest_line(lines);
+  endfunction
+
   // drain: the next written line is kept in a register, so the macro read address and the clears
   // start at a flop; a read leaves its data on the macro outputs until it is pushed
   logic drain_valid;
   logic [RRB_INDEX_W-1:0] drain_index;
+  logic [RRB_INDEX_W-1:0] drain_last;
   logic [RRB_INDEX_W:0] drain_first;
   logic [RRB_INDEX_W:0] drain_second;
 
@@ -252,11 +266,12 @@ module merc_top_return
   assign reserved_after_take = reserved | (RRB_LINES'(1) << reserve_index);
 
   // The next free line and the next written line are searched from the registers alone, each twice:
-  // as they stand and without the line that is taken in this cycle. The take only selects.
+  // as they stand and without the line that is taken in this cycle. The take only selects. Written lines
+  // are searched round from the line drained last, so a steady stream of new lines can't hold one back.
   assign {first_found, first_free} = lowest_line(~reserved);
   assign {second_found, second_free} = lowest_line(~reserved_after_take);
-  assign drain_first = lowest_line(written);
-  assign drain_second = lowest_line(written & ~(RRB_LINES'(1) << drain_index));
+  assign drain_first = next_line(written, drain_last);
+  assign drain_second = next_line(written & ~(RRB_LINES'(1) << drain_index), drain_index);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,12 +281,16 @@ module merc_top_return
       reserve_index <= '0;
       drain_valid <= 1'b0;
       drain_index <= '0;
+      drain_last <= '0;
     end else begin
       written <= (written | written_set) & ~written_clear;
       reserved <= (reserved | reserve_set) & ~reserve_clear;
       reserve_valid <= reserve_take ? second_found : first_found;
       reserve_index <= reserve_take ? second_free : first_free;
       {drain_valid, drain_index} <= read_start ? drain_second : drain_first;
+      if (read_start) begin
+        drain_last <= drain_index;
+      end
     end
   end
 

@@ -1,13 +1,14 @@
 // IEEE 1149.1 TAP with BYPASS, IDCODE and a 48-bit MBIST data register. The controller, the
-// instruction register, the MBIST request and tdo are reset by trst_n directly; one shift
-// register serves every data register. Update stages and tdo change on the falling edge of tck.
-// The MBIST request is a level held until the core's acknowledge returns: a trst_n can only
-// lower it, so a reset of the TAP never looks like a new request.
+// instruction register and tdo are reset by trst_n directly; one shift register serves every data
+// register. Update stages and tdo change on the falling edge of tck. The MBIST request is a level
+// held until the core's acknowledge returns, whatever trst_n does meanwhile, and is cleared only
+// while trst_n and rst_n are both low, as at power-up.
 module merc_top_tap #(
   parameter logic [31:0] IDCODE = 32'h1000_0001
 ) (
   input  logic tck,
   input  logic trst_n,
+  input  logic rst_n,
   input  logic tms,
   input  logic tdi,
   output logic tdo,
@@ -47,6 +48,7 @@ module merc_top_tap #(
   logic [3:0] ir_next;
   logic [47:0] dr;
   logic request_next;
+  logic request_reset_n;
   logic tdo_next;
   logic [48:0] synced;
   logic [47:0] status;
@@ -95,7 +97,7 @@ module merc_top_tap #(
     .RESET_VALUE(TEST_LOGIC_RESET)
   ) u_state (
     .clk(tck),
-    .trst_n(trst_n),
+    .reset_n(trst_n),
     .d(state_next),
     .q(state)
   );
@@ -115,7 +117,7 @@ module merc_top_tap #(
     .RESET_VALUE(4'b0001)
   ) u_ir_shift (
     .clk(tck),
-    .trst_n(trst_n),
+    .reset_n(trst_n),
     .d(ir_shift_next),
     .q(ir_shift)
   );
@@ -134,7 +136,7 @@ module merc_top_tap #(
     .RESET_VALUE(IR_IDCODE)
   ) u_ir (
     .clk(tck_n),
-    .trst_n(trst_n),
+    .reset_n(trst_n),
     .d(ir_next),
     .q(ir)
   );
@@ -166,16 +168,21 @@ module merc_top_tap #(
   // MBIST request, the update stage of the MBIST register
   always_comb begin
     request_next = mbist_request;
-    if ((state == TEST_LOGIC_RESET) || ack) begin
+    if (ack) begin
       request_next = 1'b0;
     end else if ((state == UPDATE_DR) && select_mbist && dr[0]) begin
       request_next = 1'b1;
     end
   end
 
+  // A trst_n alone must not drop a request that the core has not taken yet. The clear is released
+  // with the controller held in or resting in Test-Logic-Reset, where request_next keeps the cleared
+  // value, so its timing against tck can't set the request.
+  assign request_reset_n = trst_n | rst_n;
+
   merc_top_tap_reg u_request (
     .clk(tck_n),
-    .trst_n(trst_n),
+    .reset_n(request_reset_n),
     .d(request_next),
     .q(mbist_request)
   );
@@ -192,7 +199,7 @@ module merc_top_tap #(
 
   merc_top_tap_reg u_tdo (
     .clk(tck_n),
-    .trst_n(trst_n),
+    .reset_n(trst_n),
     .d(tdo_next),
     .q(tdo)
   );

@@ -1,10 +1,10 @@
-// TAP register on the kit's flop with asynchronous set and reset, cleared or set by trst_n
+// TAP register on the kit's flop with asynchronous set and reset, cleared or set by reset_n
 module merc_top_tap_reg #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic clk,
-  input  logic trst_n,
+  input  logic reset_n,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
@@ -17,14 +17,14 @@ module merc_top_tap_reg #(
         .QN(q_n),
         .D(d[i]),
         .RESETN(1'b1),
-        .SETN(trst_n),
+        .SETN(reset_n),
         .CLK(clk)
       );
     end else begin : g_reset
       DFFASRHQNx1_ASAP7_75t_R u_flop (
         .QN(q_n),
         .D(d[i]),
-        .RESETN(trst_n),
+        .RESETN(reset_n),
         .SETN(1'b1),
         .CLK(clk)
       );

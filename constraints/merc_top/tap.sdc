@@ -11,7 +11,10 @@ set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 # trst_n resets the TAP asynchronously and directly. Its release is bounded by a quarter of the tck
 # period and has no removal check: it rises with tms high, and in Test-Logic-Reset with tms high the D
 # input of every TAP flop equals its reset value, so a release inside the recovery or removal window of
-# either tck edge leaves each flop at that value. The top's bench checks both at every release.
+# either tck edge leaves each flop at that value. The top's bench checks both at every release. The
+# MBIST request is cleared by trst_n and rst_n together. A release by rst_n comes while trst_n holds the
+# controller in Test-Logic-Reset, where the request's D input is 0 as well, and takes the reset pins'
+# bound in test.sdc.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
