@@ -477,7 +477,10 @@ run on the 55,000-cell slice netlist (ENTRIES = 20) and the 33,500-cell top netl
 Die outline at RTL freeze. The layout's floorplan stage, run on the frozen RTL (layout of commit
 2391352), gives slices of 96.50 x 208.98 um at the 53.0% start utilization (one more north-face pin
 and whole rows at both faces), a north band of 34.56 um and a die of 487.08 x 243.54 um, 118,624
-um2 (0.119 mm2). That outline is the goal that later layouts are held to.
+um2 (0.119 mm2). That outline is the goal that later layouts are held to, so the slice's floorplan
+keeps the frozen core of 774 rows and 1,787 sites, and a later change of the RTL moves the slice's
+start utilization instead of the outline (53.2% with the round-robin picks of the slice, within a
+point of the 53% target).
 
 Port-buffer strip. The top's six lowest rows (1.62 um above the core's south edge) hold one port
 buffer for each channel pin, right under the slice pin that it serves, and the slices stand on

@@ -21,6 +21,12 @@ set core_east_margin 1.08
 set band_layer_use {M2 0.25 M4 0.70 M6 0.60}
 set band_far_layer_use 0.60
 
+# Slice core at RTL freeze: 774 rows and 1,787 sites (96.50 x 208.98 um), the floorplan's solution for the frozen
+# RTL. It fixes the die outline that the layouts are held to, so a later RTL change keeps it and its start utilization
+# moves instead.
+set frozen_slice_rows 774
+set frozen_slice_sites 1787
+
 # slice macro column: five macros with at least this gap each
 set macro_column_count 5
 set macro_column_gap 4.0

@@ -51,6 +51,10 @@ if {$height < $column_height} {
 }
 set rows [expr {int(ceil($height / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+puts [format "floorplan: the area solves for %d rows and %d sites; the frozen core is %d rows and %d sites" \
+  $rows $sites $frozen_slice_rows $frozen_slice_sites]
+set rows $frozen_slice_rows
+set sites $frozen_slice_sites
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space 0
 source $platform/openRoad/make_tracks.tcl
 
@@ -81,6 +85,7 @@ set far_tracks [expr {$rows * $row_height * $band_far_layer_use * [[[ord::get_db
 puts [format "floorplan: band %.1f um for %d north-face wires at %.1f tracks a um; %.0f M6 tracks over the slice" \
   $band $north_wires $band_density $far_tracks]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.1f%%, macro column %.1f um" \
-  $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $slice_utilization $column_height]
+  $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}] $column_height]
 
 save_stage floorplan
