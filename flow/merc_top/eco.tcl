@@ -4,9 +4,10 @@ source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/merc_top/timing.tcl
 
 set setup_margin 5
-# The router's hold at FF was within 3 ps of sign-off's; a wider margin put hundreds of hold buffers into the
-# crowded north band and left router markers there
-set hold_margin 2
+# Sign-off times hold at SS with the maximum RC, and read 3.2 ps less than the router on an input of layout t50
+# (host_rwd_addr[40] to u_rwd_skid.skid_data[633], +2.2 ps here, -1.0 ps there). Only ends under the margin get
+# delay; before that was so, a margin this wide put hundreds of hold buffers into the crowded north band.
+set hold_margin 4
 
 open_stage route
 set ::clock_tree_built 1
@@ -118,38 +119,6 @@ proc buffer_slew_misses {} {
   return [llength $buffered]
 }
 
-# A channel output's path runs inside its slice up to the slice pin, and its port buffer, placed for good under that
-# pin, is the only top cell on it, which repair leaves alone. Where such a path misses setup, the buffer takes the next
-# faster threshold voltage of the same footprint, so nothing moves and no wire changes (layout t48: -3.1 ps at
-# ch0_cmd_addr[28], with 762 ps inside slice 0 and 52 ps in its BUFx2 port buffer).
-proc speed_channel_port_buffers {margin} {
-  set block [ord::get_db_block]
-  set faster {_R _L _L _SL}
-  set swapped 0
-  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
-    set port [get_full_name [get_property $path endpoint]]
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL" || ![string match ch*_* $port]} {
-      continue
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![string match port_buffer_* [$inst getName]] || ![regexp {^(.*)(_R|_L)$} $master -> base vt]} {
-        continue
-      }
-      set next [[ord::get_db] findMaster $base[dict get $faster $vt]]
-      $inst setDoNotTouch 0
-      $inst swapMaster $next
-      $inst setDoNotTouch 1
-      incr swapped
-      puts [format "eco: %s misses setup by %.1f ps, its port buffer %s becomes %s" $port \
-        [expr {-[get_property $path slack]}] [$inst getName] [$next getName]]
-    }
-  }
-  return $swapped
-}
-
 proc read_text {path} {
   set file [open $path]
   set text [read $file]
@@ -178,13 +147,8 @@ foreach vt $cell_vts {
   }
 }
 set routed [llength [regexp -all -inline {violation type:} [read_text [file join $::env(BUILD_DIR) route_drc.rpt]]]]
-# two passes reach the fastest port buffer
-foreach pass {1 2} {
-  speed_channel_port_buffers $setup_margin
-}
-
 # Rounds also go on while the router's markers remain, since each round routes the touched nets again and clears
-# markers left by the route (layout t49: 9 after one round, where a third had cleared them on the layout before)
+# markers left by the route (layout t49: 9 after its one round, where the layout before had none after its third)
 set max_rounds 3
 set round 0
 set drop_eco 0

@@ -19,3 +19,7 @@ The trials t36 to t38 are that flow with one part or another left out.
 - ``s33_slice_edge_m5.diff``: slice layout s33 (``clock_and_grid.rst``), an M5 pair just inside
   the slice's east edge wherever no macro or its keep-out stands. It applies to commit 59c1fbe.
   The top t40 on it failed flat timing by 3.2 ps of hold at SS.
+- ``t49_port_buffer_vt.diff``: top layout t49 (``progress_and_tap.rst``), a faster threshold voltage
+  for the port buffer of a channel output on which the router reads a setup miss. It applies to
+  the commit that follows a2ce8af, and it ran as committed at a2ce8af. Sign-off read +91 ps on the
+  output that the router read at -3.1 ps, so the flow leaves the buffers as placed.
