@@ -49,6 +49,14 @@ output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The slice's own bench, with directed cases at its ports. Among them is the round-robin order of the
+# slice's completions, which the top's bench can't check because the specification leaves the order of
+# NDRs free.
+[[extra_bench]]
+top = "merc_slice_tb"
+files = ["tests/unit/merc_slice_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]

@@ -366,6 +366,32 @@ module merc_slice_tb;
     write_lane(addr, tag, data, be, 1'b0);
   endtask
 
+  // A host write and a read-lane request in the same cycle, once both lanes have a credit. It drives both
+  // lanes itself rather than forking the two drivers, since the sign-off command's coverage build did not
+  // compile forks in the bench's main initial block.
+  task automatic write_and_request(logic [43:0] write_addr, int write_tag, logic [63:0] be, logic [1:0] opcode,
+                                   logic [43:0] read_addr, int read_tag);
+    while (rd_credits == 0 || wr_credits == 0) @(negedge clk);
+    expect_line[write_addr] = merge(expected(write_addr), pattern(write_tag), be);
+    rd_credits--;
+    wr_credits--;
+    wrq_valid = 1;
+    wrq_addr = write_addr;
+    wrq_tag = 16'(write_tag);
+    wrq_data = pattern(write_tag);
+    wrq_be = be;
+    wrq_poison = 0;
+    req_valid = 1;
+    req_opcode = opcode;
+    req_addr = read_addr;
+    req_tag = 16'(read_tag);
+    req_index = 7'(read_tag);
+    req_cycle[read_tag] = cycle;
+    @(negedge clk);
+    wrq_valid = 0;
+    req_valid = 0;
+  endtask
+
   initial begin
     int tag;
     int refetched;
@@ -407,13 +433,9 @@ module merc_slice_tb;
 
     // case 3: two half-line writes in consecutive cycles, then a read in the next cycle: latency 4
     a = 44'h308;
-    fork
-      begin
-        host_write(a, 5, pattern(5), 64'h0000_0000_FFFF_FFFF);
-        host_write(a, 6, pattern(6), 64'hFFFF_FFFF_0000_0000);
-        read_lane(LANE_READ, a, 7);
-      end
-    join
+    host_write(a, 5, pattern(5), 64'h0000_0000_FFFF_FFFF);
+    host_write(a, 6, pattern(6), 64'hFFFF_FFFF_0000_0000);
+    read_lane(LANE_READ, a, 7);
     wait_read(7, 50);
     check(read_data[7] == expected(a), "case 3 read data");
     check(read_first[7] - req_cycle[7] == 4, $sformatf("case 3 beat 0 latency %0d", read_first[7] - req_cycle[7]));
@@ -424,12 +446,8 @@ module merc_slice_tb;
 
     // case 3b: a full write one cycle before the read
     a = 44'h30C;
-    fork
-      begin
-        host_write(a, 8, pattern(8), '1);
-        read_lane(LANE_READ, a, 9);
-      end
-    join
+    host_write(a, 8, pattern(8), '1);
+    read_lane(LANE_READ, a, 9);
     wait_read(9, 50);
     check(read_data[9] == expected(a), "case 3b read data");
     check(read_first[9] - req_cycle[9] == 4, $sformatf("case 3b beat 0 latency %0d", read_first[9] - req_cycle[9]));
@@ -496,10 +514,7 @@ module merc_slice_tb;
 
     // case 7: same-cycle read and write to one line, the write is ordered first
     a = 44'h730;
-    fork
-      host_write(a, 70, pattern(70), '1);
-      read_lane(LANE_READ, a, 70);
-    join
+    write_and_request(a, 70, '1, LANE_READ, a, 70);
     wait_read(70, 100);
     check(read_data[70] == expected(a), "case 7 read sees the same-cycle write");
     wait_quiet(300);
@@ -508,19 +523,12 @@ module merc_slice_tb;
     a = 44'h734;
     host_write(a, 71, pattern(71), '1);
     wait_quiet(300);
-    fork
-      host_write(44'h738, 72, pattern(72), 64'h0F);
-      begin
-        @(second_beat);
-        while (second_beat_addr != 44'h738) @(second_beat);
-        @(negedge clk);
-        host_write(44'h73C, 73, pattern(73), 64'hFF);
-        fork
-          host_write(a, 74, pattern(74), 64'hFF00);
-          read_lane(LANE_READ, a, 74);
-        join
-      end
-    join
+    host_write(44'h738, 72, pattern(72), 64'h0F);
+    @(second_beat);
+    while (second_beat_addr != 44'h738) @(second_beat);
+    @(negedge clk);
+    host_write(44'h73C, 73, pattern(73), 64'hFF);
+    write_and_request(a, 74, 64'hFF00, LANE_READ, a, 74);
     wait_read(74, 100);
     check(read_data[74] == expected(a), "case 7b read sees the same-cycle write");
     wait_quiet(300);
@@ -545,10 +553,7 @@ module merc_slice_tb;
     stall = 1;
     for (int i = 0; i < 40; i++) begin
       a = 44'h900 + 44'(i % 5);
-      fork
-        host_write(a, 100 + i, pattern(100 + i), {$urandom(), $urandom()});
-        read_lane(LANE_READ, 44'h900 + 44'((i * 3) % 5), 100 + i);
-      join
+      write_and_request(a, 100 + i, {$urandom(), $urandom()}, LANE_READ, 44'h900 + 44'((i * 3) % 5), 100 + i);
     end
     stall = 0;
     rsp_ready = 1;
@@ -655,6 +660,30 @@ module merc_slice_tb;
     wait_quiet(500);
     check(writes_done.exists(a) && memory_poison[a] == 1'b1, "case 12b written back poisoned");
 
+    // case 13: completions are picked round-robin over the write slots and then the read-lane entries, from
+    // above the last pick. A full write in slot 0 and a flush of an absent line in read-lane entry 0 are
+    // sent in one cycle and reach the pick together. After a lone flush the write goes first, and after a
+    // lone write the flush does.
+    wait_quiet(300);
+    read_lane(LANE_FLUSH, 44'hE000, 700);
+    wait_cpl(700, 20);
+    idle_cycles(10);
+    write_and_request(44'hE008, 702, '1, LANE_FLUSH, 44'hE004, 701);
+    wait_cpl(701, 40);
+    wait_cpl(702, 40);
+    check(cpl_cycle.exists(701) && cpl_cycle.exists(702) && cpl_cycle[702] < cpl_cycle[701],
+          "case 13 after a flush's completion, a write's completion goes before a flush's of the same cycle");
+    wait_quiet(300);
+    host_write(44'hE00C, 703, pattern(703), '1);
+    wait_cpl(703, 20);
+    idle_cycles(10);
+    write_and_request(44'hE014, 705, '1, LANE_FLUSH, 44'hE010, 704);
+    wait_cpl(704, 40);
+    wait_cpl(705, 40);
+    check(cpl_cycle.exists(704) && cpl_cycle.exists(705) && cpl_cycle[704] < cpl_cycle[705],
+          "case 13 after a write's completion, a flush's completion goes before a write's of the same cycle");
+    wait_quiet(300);
+
     // case 11: memory BIST over the nine macros once the slice is idle
     bist_mode = 1;
     @(negedge clk);
@@ -668,9 +697,12 @@ module merc_slice_tb;
     end
     check(bist_done && !bist_fail && bist_macro_fail == '0, "case 11 BIST passes");
 
+    // the last line is also the verdict that the sign-off command reads
     if (errors == 0) begin
       $display("PASS merc_slice_tb (%0d checks)", checks);
+      $display("BENCH PASS");
     end else begin
+      $display("BENCH FAIL: %0d of %0d checks failed", errors, checks);
       $fatal(1, "FAIL merc_slice_tb: %0d of %0d checks failed", errors, checks);
     end
     $finish;
@@ -678,6 +710,7 @@ module merc_slice_tb;
 
   initial begin
     #200000;
+    $display("BENCH FAIL: time-out");
     $fatal(1, "FAIL merc_slice_tb: time-out, credits %0d %0d idle %0b", rd_credits, wr_credits, idle);
   end
 
