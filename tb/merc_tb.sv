@@ -2739,6 +2739,45 @@ module merc_tb;
     end
   endtask
 
+  // A MemFlush of a line whose write-back is held at the channel waits for that write-back, whichever
+  // buffer line holds it. From an empty buffer a slice puts each new line that the write lane brings into
+  // the lowest line never used (slice document, Directory), so 64 rounds of one whole new line a slice,
+  // each written back behind a stalled write port and then flushed, reach every buffer line of every slice.
+  task automatic flush_behind_writeback_every_line();
+    logic [45:0] address [4];
+    host_request write [4];
+    host_request flush [4];
+
+    core_reset(16);
+    wait_host_ready();
+    for (int line = 0; line < 64; line++) begin
+      for (int n = 0; n < 4; n++) begin
+        wr_stall[n] <= 1'b1;
+      end
+      for (int s = 0; s < 4; s++) begin
+        address[s] = new_line(s);
+        write[s] = push_write(address[s], random.line(), ALL_BYTES);
+      end
+      for (int s = 0; s < 4; s++) begin
+        wait_done(write[s]);
+      end
+      for (int s = 0; s < 4; s++) begin
+        flush[s] = push_flush(address[s]);
+      end
+      wait_cycles(100);
+      for (int s = 0; s < 4; s++) begin
+        if (flush[s].done_cycle >= 0) begin
+          fail($sformatf("cycle %0d: flush of line %h (buffer line %0d of slice %0d) answered at cycle %0d while its write-back was held at the channel",
+                         cycle, address[s], line, s, flush[s].done_cycle));
+        end
+      end
+      for (int n = 0; n < 4; n++) begin
+        wr_stall[n] <= 1'b0;
+      end
+      wait_quiet();
+    end
+  endtask
+
   task automatic run_ordering();
     logic [45:0] address;
     host_request first;
@@ -4144,6 +4183,7 @@ module merc_tb;
       // the bench list has room for twelve runs, so progress opens the ordering run and tap_reset the resets run
       "ordering": begin
         run_progress();
+        flush_behind_writeback_every_line();
         run_ordering();
       end
       "resets": begin
