@@ -79,9 +79,11 @@ foreach net [tree_leaf_nets $clock_port] {
   }
 }
 
-# Each macro gets a leaf buffer of its own, a copy of the nearest leaf driver fed from that driver's input net, so it
-# sits at the same depth of the tree. Hung on the leaf net itself, the macro's clock pins and the wire to them slowed
-# the edge at that leaf's registers past the clock-path slew limit.
+# Each macro gets a leaf buffer of its own, fed from the input net of the nearest leaf driver, so it sits at the same
+# depth of the tree. Hung on the leaf net itself, the macro's clock pins and the wire to them slowed the edge at that
+# leaf's registers past the clock-path slew limit. The buffer is the tree's strongest, whatever the leaf driver is: a
+# copy of a BUFx4 leaf driver reached 219 ps at SS at macro 2's clock pins, 17 um away (flat clock-slew check of
+# release-5).
 set macro_pins {}
 foreach iterm $macro_clock_iterms {
   dict lappend macro_pins [$iterm getInst] $iterm
@@ -101,7 +103,7 @@ dict for {macro iterms} $macro_pins {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$macro_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_macro_$macro_count]
   set net [odb::dbNet_create $block clknet_macro_$macro_count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -113,7 +115,7 @@ dict for {macro iterms} $macro_pins {
   # the macro's halo, the buffer dropped 0.90% of VSS there (slice IR at f2f5a39); detailed placement legalizes it
   $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s on its own leaf buffer %s, a copy of %s (%s), %.1f um away" [$macro getName] \
+  puts [format "clock tree: %s on its own leaf buffer %s, beside %s (%s), %.1f um away" [$macro getName] \
     [$buffer getName] [$best getName] [[$best getMaster] getName] [um $best_distance]]
   incr macro_count
 }
