@@ -10,7 +10,10 @@ specified in the interface specification, and the clocking and test structure in
 The views and figures given here are those of release 1.1, made by run release-2 from commit
 96a373e. Release 1.1 replaces release 1.0 (run release-1 of commit 0b429da). Its RTL, its
 constraints by mode and its pin order are those of release 1.0, but both levels were laid out
-again, so every view is new and the timing and supply figures have changed.
+again, so every view is new and the timing and supply figures have changed. The RTL has changed since
+release 1.1: the slices and the read-return buffer pick waiting work round-robin, and the TAP's
+BIST request survives a ``trst_n`` after Update-DR. The interface specification gives that
+behaviour, and no release carries views of it yet.
 
 Clocks
 ------
@@ -82,9 +85,10 @@ Resets
      - with ``tms`` high, in the middle of a ``tck`` phase or while ``tck`` is stopped
 
 All three are active low and asynchronous at the pin. ``rst_n`` and ``rst_axi_n`` each enter a
-two-flop synchronizer on ``clk``, and ``trst_n`` resets the TAP flops directly. The TAP has flops on
-both edges of ``tck``. With ``tms`` high at the release, every TAP flop's D input equals its reset
-value, so a release close to either edge still leaves the TAP in Test-Logic-Reset, and the block's
+two-flop synchronizer on ``clk``, and ``trst_n`` resets the TAP flops directly, but for the MBIST
+request, which ``trst_n`` and ``rst_n`` clear only together (interface specification, TAP). The TAP
+has flops on both edges of ``tck``. With ``tms`` high at the release, every TAP flop's D input equals
+its reset value, so a release close to either edge still leaves the TAP in Test-Logic-Reset, and the block's
 constraints give ``trst_n`` no removal check. A gate-level simulation still reports such a release
 as a removal miss at the falling-edge flops, so release it in the middle of a phase. At power-up the
 chip asserts all three with ``clk`` running and holds each for at least its minimum length. They may

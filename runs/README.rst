@@ -726,3 +726,149 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0 (DRC pass)
      - 9,030
      - release_3.rst, excerpts/merc_top_signoff_t46.txt, ir/t46
+   * - s36
+     - slice
+     - 31f8a36 (round-robin picks; outline solved from the area)
+     - GDS and views
+     - +14.6 (router)
+     - 0
+     - +9.7 (FF, router)
+     - 
+     - 0
+     - 
+     - progress_and_tap.rst
+   * - t47
+     - top
+     - 31f8a36, on s36
+     - scan stitch stopped (DPL-0033); die 487.94 x 244.08 um, over the die-area goal
+     - -78 at placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - progress_and_tap.rst
+   * - s37
+     - slice
+     - 2cab7bb (the frozen core)
+     - GDS and views; sign-off's slack and electrical checks pass
+     - +15.0 (router)
+     - 0
+     - +12.4 (FF, router)
+     - 
+     - 0
+     - 11,338
+     - progress_and_tap.rst
+   * - t48
+     - top
+     - 2cab7bb, on s37
+     - GDS after three ECO rounds
+     - -3.1 (router, ch0_cmd_addr[28])
+     - -5.2
+     - +1.7 (FF, router)
+     - 
+     - 0
+     - 
+     - progress_and_tap.rst
+   * - t49
+     - top
+     - a2ce8af without the markers rounds, on s37
+     - GDS after one ECO round
+     - +5.8 (router)
+     - 0
+     - +2.2 (FF, router)
+     - 
+     - 9
+     - 
+     - progress_and_tap.rst, patches/t49_port_buffer_vt.diff
+   * - t50
+     - top
+     - a2ce8af, on s37
+     - GDS; sign-off's slack check fails hold at SS by 1.0 ps on one input
+     - +5.8 (router), +91.3 at ch0_cmd_addr[28] (sign-off)
+     - 0
+     - +2.2 (FF, router), -1.0 (SS, sign-off)
+     - 
+     - 0
+     - 
+     - progress_and_tap.rst
+   * - t51
+     - top
+     - a1e9041, on s37
+     - GDS; sign-off's slack and electrical checks pass
+     - +27.9 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 
+     - 0
+     - 
+     - progress_and_tap.rst
+   * - release-4
+     - both
+     - a1e9041, clean checkout
+     - make signoff stopped during the slice's sign-off: its mutant draw caught 25 of 30 (bar 26);
+       the slice's layout that of s37
+     - slice +15.0 (router)
+     - 0
+     - slice +12.4 (FF, router)
+     - 
+     - 
+     - 
+     - progress_and_tap.rst, mutants_slice.rst
+   * - s38
+     - slice
+     - 81e5b2d, clean checkout (release-5)
+     - whole sign-off: SIGNOFF PASS, 27 checks (48 min)
+     - +36.8
+     - 0
+     - +6.9 (FF)
+     - 
+     - 0 (DRC pass)
+     - 11,259
+     - progress_and_tap.rst, excerpts/merc_slice_signoff_r5.txt
+   * - t52
+     - top
+     - 81e5b2d, clean checkout (release-5), after s38
+     - whole sign-off: SIGNOFF FAIL, 28 checks pass, crossings fails on the order of two entries;
+       own checks pass but the clock slew (219.06 ps at SS); hand-off 13 of 13
+     - +27.9; flat +6.4
+     - 0
+     - +3.4 (FF); flat +3.4
+     - 
+     - 0 (DRC pass)
+     - 9,141
+     - progress_and_tap.rst, excerpts/merc_top_signoff_r5.txt, clock_slew_r5.txt, handoff_r5.txt,
+       bist_netlist_r5.txt, ir/release-5
+   * - t53
+     - top
+     - release-5's layout, configuration and bench of b7e6b73, after s38
+     - whole sign-off: SIGNOFF PASS, 29 checks (39 min)
+     - +27.9
+     - 0
+     - +3.4 (FF)
+     - 
+     - 0 (DRC pass)
+     - 9,141
+     - progress_and_tap.rst, excerpts/merc_top_signoff_t53.txt
+   * - s39
+     - slice
+     - 396c778 (every macro's leaf clock buffer a BUFx12f)
+     - GDS and views; sign-off's parasitics only
+     - +30.7 (router)
+     - 0
+     - +10.6 (FF, router)
+     - 
+     - 0
+     - 
+     - progress_and_tap.rst
+   * - t54
+     - top
+     - 396c778, on s39
+     - GDS; sign-off's parasitics only; flat clock slew in func at SS 85.45 ps, none over
+     - +26.8 (router)
+     - 0
+     - +6.1 (FF, router)
+     - 
+     - 0
+     - 
+     - progress_and_tap.rst

@@ -229,3 +229,61 @@ Sign-off's gatesim check was run with the new case on the same copy (``--only lo
 and final netlists from three random starts and from all ones, and each stalls run prints ``hold ended
 by write-back 2, 3 snoops completed then`` on both netlists. The top's configuration
 (``signoff/merc_top.toml``, which CI runs) was not drawn again.
+
+Draw on the round-robin RTL
+---------------------------
+
+The round-robin picks of commit 31f8a36 moved two of the main draw's mutants into the new logic of the
+entry tables. The slice's whole sign-off of release-4 (commit a1e9041, ``progress_and_tap.rst``)
+caught 25 of 30, under the 85% bar:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1715 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Mutant
+     - What changes at the ports
+     - Answer
+   * - 22
+     - ``merc_slice_entries.sv:433``, bit 2 of ``cpl_candidate`` inverted in the condition that loads
+       the completion pick's last entry
+     - The last entry is set to 0 in every cycle with no completion waiting, and is left as it was
+       when write slot 2 alone waits. Completions then come in another order, which the
+       specification leaves free, so the top's bench can't see it. At the slice's ``cpl_`` port the
+       order is the design's own (slice document, Write).
+     - Case 13 of the slice's bench (below). Caught.
+   * - 21
+     - ``merc_slice_entries.sv:173``, bit 0 of the encoded entry stuck at 1 in the write lane's
+       retirement pick
+     - The write lane's retirement search starts one entry late after an even entry. Only the order
+       in which waiting write-lane entries retire changes, and with it which slot a later write
+       takes. No answer or credit count changes, and two entries wait to retire together only while
+       the retirement hold is on.
+     - None: not reached.
+
+Case 13 of the slice's bench (``tests/unit/merc_slice_tb.sv``) sends a full write (slot 0) and a flush
+of an absent line (read-lane entry 0) in one cycle, so that both reach the completion pick in the same
+cycle. After a lone flush the write must complete first, and after a lone write the flush must. Mutant
+22 fails the first check and a lowest-first completion pick the second, both copied into the RTL by
+hand. The bench is listed as the slice's extra bench, so that the sign-off command's coverage and
+mutant checks run it too:
+
+.. code-block:: text
+
+   signoff run signoff/merc_slice.toml --only lock,design,bench,mutants -j 12 --out build/signoff/xm
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 235 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+The main draw catches 26 of 30 (86.7%) and the control draw 17 of 20 (85%): the slice's bench also
+catches control mutant 103, the idle output's term of the slice's busy units. With the top's bench alone
+the main draw stays at 25 of 30, which is what the command's release bars (``signoff run --release``)
+would count. Survivors 1, 6 and 17 remain for the reasons above.

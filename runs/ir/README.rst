@@ -29,4 +29,7 @@ t45            the top with its clock cells on the M5 pairs, M5 pairs between th
 t46            the whole sign-off runs s35 and t46 of the layouts of the stopped release
                run release-3 (byte for byte those of s34 and t45), the top with the slice's
                own report (record: runs/release_3.rst)
+release-5      both levels of the release run of commit 81e5b2d, with the round-robin RTL
+               and the frozen slice core (layouts s38 and t52; record:
+               runs/progress_and_tap.rst)
 ============== ============================================================================

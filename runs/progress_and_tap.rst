@@ -1,0 +1,197 @@
+Round-robin picks and the TAP's BIST request (layouts s36 to t51)
+=================================================================
+
+Two defects at the ports of ``merc_top`` needed RTL changes after the layouts of release 1.1 and
+release-3: a line that needs a fill or a write-back waited as long as newer lines of its slice kept
+needing one, and a BIST start through the TAP was lost when ``trst_n`` followed Update-DR within
+about one ``clk`` period. Both were mended in one change of the RTL (commit 31f8a36), and both
+levels were laid out again from it.
+
+Waiting work
+------------
+
+The slice's directory loaded its fill pick and write-back pick registers with the lowest line that
+needed one. The write lane takes never-used and evicted lines from the low end, so a steady stream
+keeps lines of low index needing fills and write-backs, and a line of high index is not picked
+while the stream lasts. The bench's progress checks (commit 738583f, in the ordering run and alone
+as ``+test=progress``) show it on the RTL before the change:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 536: MemRd tag 0040 to line 2bf0e1500565, accepted at cycle 335, has no DRS
+   after 200 cycles, while 86 MemRd accepted after it were answered
+   BENCH FAIL cycle 4311: line 2a1324e68376, written by MemWr tag 8023 (be whole) at cycle 3310,
+   not written back to ch2 after 1000 cycles, while 314 lines written after it were
+
+Each pick now searches from the line after the one that it picked last, which its register still
+holds. The other lowest-first choices among waiting work had the same weakness by the same
+argument and now start above their last pick too: the read issue, slow merge, completion and both
+lanes' retirements in the slice's entry tables, and the drain of the top's read-return buffer. The
+progress checks of commit 738583f were not run against the entry tables' or the return buffer's
+change alone, so no figure shows what each of those mends by itself. Allocation of free entries,
+lines and snoop IDs stays lowest-first.
+
+.. list-table:: Slowest waits in the progress checks (simulator, seed 1)
+   :header-rows: 1
+
+   * - Case (bound)
+     - Before (RTL of 738583f)
+     - After (RTL of 31f8a36)
+   * - MemRd, one a cycle to one slice, reads returned 1 to 6 cycles after the command (200)
+     - 2,909 cycles
+     - 43
+   * - whole MemWr, one a cycle, latency 24 (1,000)
+     - 5,038 cycles, 38 lines over
+     - 145
+   * - partial MemWr in 40% of the cycles, latency 24 (1,000)
+     - 4,971 cycles, 26 over
+     - 235
+   * - partial MemWr in 40% of the cycles, latency 2 (1,000)
+     - 4,991 cycles, 37 over
+     - 150
+   * - MemFlush in random traffic with stalls, two slices (2,000)
+     - 3,746 and 4,323 cycles
+     - 172 and 244
+
+All twelve bench runs pass in the simulator on the RTL of 31f8a36. The workload keeps 1,000 lines
+per 1,000 cycles at channel latency 24 and 32, both rotations reach 1,000 (random slice bits 790),
+and the ordering run's buffer-hit latency check (11 cycles at most) passes.
+
+The TAP's BIST request
+----------------------
+
+The request was cleared by ``trst_n`` directly and in Test-Logic-Reset, and the core takes it only
+through ``u_tap_sync``, two flops on ``clk``. The bench's tap_reset check (in the resets run and
+alone as ``+test=tap_reset``) stops ``tck`` after its falling edge in Update-DR, 0.1 ns after a
+``clk`` edge, and pulls ``trst_n`` low 0.3 to 0.9 ns after that edge for 2 ns. On the RTL before
+the change BIST ran after none of the 7 starts:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 16391: MBIST start updated on tck, trst_n 0.3 ns after the update edge, no clk
+   edge between: 6000 cycles later bist_done 0 bist_fail 0, host_req_ready stayed high, STATUS
+   00000000, BIST_STATUS 00000000
+
+The request now clears only on the core's acknowledge, and its asynchronous clear is ``trst_n`` OR
+``rst_n``, so it acts only while both are low, as at power-up. After the change BIST ran after all 7
+starts, 1,271 cycles from the reset to ``bist_done``, and ``trst_n`` alone still never started it.
+The four-state reset check (``make xcheck``) passes.
+
+Layouts
+-------
+
+The round-robin picks add 383 cells to the slice's synthesized netlist (56,344). The slice's
+outline was solved from its area at 53% on every run, so on layout s36 it grew to 96.71 x
+209.52 um, and the top's die (t47) to 487.94 x 244.08 um, 119,096 um2, over the die-area goal of
+118,624 um2 set at freeze. That top also stopped at its scan stitch on an endcap outside its row
+(DPL-0033). Since commit 2cab7bb the slice keeps the frozen core of 774 rows and 1,787 sites, and
+its start utilization moves to 53.2% instead (s37). The router read setup +15.0 ps and hold
++12.4 ps on s37, and sign-off's slack and electrical checks passed on it.
+
+On the top, the router read a setup miss of 3.1 ps at ``ch0_cmd_addr[28]`` (t48), 762 ps of it inside
+slice 0. A faster port buffer (t49) met the router's reading, but sign-off read +91.3 ps at that
+output with it, so it is not in the flow (``patches/t49_port_buffer_vt.diff``). The router's
+reading of the channel outputs is a weakness that the README lists. t49 also ended its one ECO
+round with 9 router markers at two read-return macros' M4 pins, since rounds ran only while timing
+missed. They now also run while markers remain (t50: none after round 2). Sign-off's slack check
+on t50 failed hold at SS by 1.0 ps on ``host_rwd_addr[40]`` to ``u_rwd_skid.skid_data[633]``, where
+the router read +2.2 ps. The ECO's hold margin went from 2 to 4 ps (t51: 30 hold buffers). Sign-off's
+slack and electrical checks then passed, with setup +27.9 ps and hold +3.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - s34, release-2's slice (sign-off)
+     - +38.4
+     - +8.5
+     - 55,961 cells synthesized, core 96.50 x 208.98 um at 53.0%
+   * - s37 (router)
+     - +15.0
+     - +12.4
+     - 56,344 cells, the same core at 53.2%
+   * - t46, release-3's top (sign-off)
+     - +39.2
+     - +4.6
+     - 
+   * - t51 (sign-off, slack check alone)
+     - +27.9
+     - +3.4
+     - 30 hold buffers from the ECO's 4 ps margin
+
+Release run release-4 (stopped)
+-------------------------------
+
+``make signoff`` and then ``make handoff`` were started at 10:13 in a fresh clone of commit a1e9041
+with an empty build folder. The slice's layout was byte for byte that of s37 (setup +15.04 ps, hold
++12.42 ps on the router's extraction). Its sign-off passed every check that had ended after 29
+minutes but the mutant draw, which caught 25 of 30 against the bar of 26 (``mutants_slice.rst``):
+two of the survivors lay in the new round-robin logic of the entry tables and change only the order
+of completions and of write-lane retirements. The run was stopped at 10:50, during the slice's
+exceptions audits, since the slice could no longer pass and the top's levels check reads its
+verdict. The top, the own checks and the hand-off were not run.
+
+The slice's bench then gained a case that checks the round-robin order of completions at the
+slice's ports, and joined the slice's sign-off as its extra bench (commit 81e5b2d). With it the
+mutant draw catches 26 of 30, and 17 of 20 in control logic.
+
+Release run release-5
+---------------------
+
+``make signoff`` and then ``make handoff`` ran from 11:12 to 13:42 in a fresh clone of commit 81e5b2d
+with an empty build folder. The layouts were byte for byte those of s37 and t51.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Figures
+   * - sign-off, slice (s38)
+     - SIGNOFF PASS, 27 checks (48 min)
+     - setup +36.8 ps at SS, hold +6.9 ps at FF, 78.34 mW, IR 0.379% VDD and 0.468% VSS (0.8%
+       share), mutants 26 of 30 and 17 of 20, lines 100%, branches 99.7%
+   * - sign-off, top (t52)
+     - SIGNOFF FAIL: 28 checks pass, crossings fails (40 min)
+     - ``other/rst_n: rst_n: matches no crossing that an earlier entry has not taken``; setup
+       +27.9 ps, hold +3.4 ps, 411.6 mW, IR 1.135% VDD and 1.163% VSS (1.6% share), die
+       118,620 um2, mutants 29 of 30 and 19 of 20
+   * - scan shift, flat timing, IR maps, targets, four-state reset check
+     - pass
+     - flat: setup +6.4 ps at SS, hold +3.4 ps at FF, in func, shift and bist; IR maps: no clock
+       cell over its level's share, the top's own at most 1.015% (``clkbuf_macro_6``, VSS), the
+       levels added 1.430% at 1 x and 1.788% at 1.25 x; SLVT 11.1%; channels 11.934 um; slice
+       utilization 53.5% at its floorplan
+   * - clock-path slew
+     - fails at SS and TT
+     - 219.06 ps at SS (20 pins), 139.44 ps at TT (12), 96.87 ps at FF, at
+       ``u_slice0/clkbuf_macro_2/Y``
+   * - hand-off
+     - 13 of 13 pass
+     - every view checked against its layout, the pin order, and the BIST simulation of the routed
+       netlists: 1,289 cycles from start to done from the pins, 1,291 from AXI4-Lite and 1,299
+       from the TAP, with and without planted faults
+
+The crossings check took rst_n's path to the TAP request's clear by the static entry for the reset
+pins, which stood first and names no destination, so the request's own entry matched nothing. The
+entry now comes first (commit 3166dd3). The top's draw left one survivor, bit 50 of the read
+lane's write-back lookup stuck at 0 in slice 2's directory, and the ordering run now flushes a line
+behind a held write-back on every buffer line of every slice (commit b7e6b73). With both, the
+top's whole sign-off ran again on release-5's build (t53, ``signoff run signoff/merc_top.toml -j 8
+--record`` in a clone of b7e6b73 whose build folder was release-5's, output to a folder of its own):
+SIGNOFF PASS, 29 checks, with the same figures, and its draw caught 30 of 30 and 19 of 20. The
+slice's report that the levels check read was s38's.
+
+In each slice the clock-path slew check found data macro 2's leaf clock buffer, a copy of the
+nearest leaf driver and so a BUFx4 16.9 um from the macro, driving both clock pins at 219.06 ps at
+SS. Macro 5's buffer, a BUFx8 copy, reached 116.0 ps, and a leaf input of a gated subtree 100.1 ps.
+Since commit 396c778 every macro's leaf buffer is a BUFx12f at the same depth. On the trial layouts
+s39 and t54 of that flow, with the parasitics of both levels extracted by the sign-off command
+(``--only parasitics``), the flat check in func at SS reads 85.45 ps at worst over 75,563 clock
+pins, none over. TT, FF, shift and bist, and the whole sign-off of that flow, were not run.
+
+Not run or not met: the whole sign-off of the top did not pass within the release run itself, and
+the release run's clock-slew check failed, so release-5 is not a release.
