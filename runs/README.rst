@@ -864,7 +864,7 @@ without macros. Each row names its commit and, where one exists, its record in t
    * - t54
      - top
      - 396c778, on s39
-     - GDS; sign-off's parasitics only; flat clock slew in func at SS 85.45 ps, none over
+     - GDS; sign-off's parasitics only; flat clock slew 85.45 ps at SS, 63.05 ps at FF, none over
      - +26.8 (router)
      - 0
      - +6.1 (FF, router)

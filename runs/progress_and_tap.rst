@@ -113,6 +113,10 @@ slack and electrical checks then passed, with setup +27.9 ps and hold +3.4 ps.
      - +15.0
      - +12.4
      - 56,344 cells, the same core at 53.2%
+   * - s38, release-5's slice (sign-off), the layout of s37
+     - +36.8
+     - +6.9
+     - 
    * - t46, release-3's top (sign-off)
      - +39.2
      - +4.6
@@ -190,8 +194,9 @@ nearest leaf driver and so a BUFx4 16.9 um from the macro, driving both clock pi
 SS. Macro 5's buffer, a BUFx8 copy, reached 116.0 ps, and a leaf input of a gated subtree 100.1 ps.
 Since commit 396c778 every macro's leaf buffer is a BUFx12f at the same depth. On the trial layouts
 s39 and t54 of that flow, with the parasitics of both levels extracted by the sign-off command
-(``--only parasitics``), the flat check in func at SS reads 85.45 ps at worst over 75,563 clock
-pins, none over. TT, FF, shift and bist, and the whole sign-off of that flow, were not run.
+(``--only parasitics``), the flat check reads 85.45 ps at SS and 63.05 ps at FF at worst over
+75,563 clock pins, in func, shift and bist, none over. TT, for which that extraction wrote no
+parasitics, and the whole sign-off of that flow were not run.
 
 Not run or not met: the whole sign-off of the top did not pass within the release run itself, and
 the release run's clock-slew check failed, so release-5 is not a release.
