@@ -4,6 +4,13 @@ SHELL := /bin/bash
 BUILD ?= build
 LEVELS := merc_slice merc_top
 
+# Committed files whose content the build has seen get their recorded dates back, so that a new checkout redoes
+# only the stages whose inputs' content changed (scripts/content_dates.py)
+CONTENT_DATES := $(shell python3 scripts/content_dates.py $(BUILD))
+ifneq ($(.SHELLSTATUS),0)
+$(error scripts/content_dates.py failed: $(CONTENT_DATES))
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/post.mk
