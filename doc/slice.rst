@@ -475,8 +475,11 @@ under random back-pressure on every output, 80 lines through the 64-line buffer 
 whole by two writes while its fill is held in the channel model (written back, flushed and written again
 before the held fill, which carries an uncorrectable beat, lands, while 70 full writes to other lines
 force evictions; the line must stay in the buffer, its late fill is counted as one UE event and neither
-changes nor poisons it), and a BIST run. Deliberately broken copies of the RTL (read never whole at compare, rows not written, same-cycle write
-not ordered first) were seen to fail the assertions or the bench. The assertions start after the first
+changes nor poisons it), a write and a flush whose completions reach the completion pick in one cycle,
+which must go in the pick's round-robin order, six writes waiting to retire under the retirement hold, after
+which two later writes take the lowest free slots and must complete lower slot first, and a BIST run.
+Deliberately broken copies of the RTL (read never whole at compare, rows not written, same-cycle write not
+ordered first) were seen to fail the assertions or the bench. The assertions start after the first
 reset: in four-state simulation of the engine the slice's reset input is known and high for a few cycles
 before the first reset reaches it, while its state is still unknown. The top-level testbench is separate and
 was not run here.

@@ -287,3 +287,61 @@ The main draw catches 26 of 30 (86.7%) and the control draw 17 of 20 (85%): the 
 catches control mutant 103, the idle output's term of the slice's busy units. With the top's bench alone
 the main draw stays at 25 of 30, which is what the command's release bars (``signoff run --release``)
 would count. Survivors 1, 6 and 17 remain for the reasons above.
+
+Write-lane retirement under the hold
+------------------------------------
+
+Survivor 21 moves the write lane's retirement search one entry up after an even entry. Two write-lane
+entries wait to retire together only under the retirement hold, so the order shows at the ports only
+through the slots that later writes take and the completion order that follows from them. Case 14 of the
+slice's bench holds the channel's write port and sends full writes to new lines, one at a time, until 39
+dirty lines without an entry hold retirement. Six more writes then complete and wait to retire in slots 0
+to 5, and a flush of an absent line is held at ``cpl_`` with ``cpl_ready`` low. One write-back is let
+through, so three writes retire before the two-cycle-old count holds again. A new write takes the lowest
+free slot, the write port is drained, every other write retires, and a second write takes the lowest free
+slot. Both then reach the completion pick together behind the flush, and the bench computes the expected
+slots from the slice document's rules (lowest free slot, round-robin retirement and completion) and checks
+that the lower slot completes first.
+
+On the unmodified RTL the first write takes slot 1 and the second slot 0. With the mutant copied by hand
+into a scratch copy of the RTL (``w_retire_last`` loaded with bit 0 set), slots 2, 4 and 0 retire first,
+the writes take slots 0 and 1, and the bench fails:
+
+.. code-block:: text
+
+   FAIL [1985] case 14 writes expected in slots 1 (tag 851) and 0 (tag 852) complete lower slot first
+   BENCH FAIL: 1 of 1382 checks failed
+
+The case adds about 490 cycles to the slice's bench. The draw on the same RTL, with the case in the bench:
+
+.. code-block:: text
+
+   signoff run signoff/merc_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/slice_m21
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 206 s
+   PASS  mutants      2 of 2 items passed, 469 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (release-5 RTL and bench)
+     - With case 14
+     - Bar
+   * - all modules
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
+     - 85%
+   * - control logic
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+     - 70%
+
+Mutant 21 is caught by the slice's bench (``merc_slice_tb.seed=1``). With the top's bench alone, which the
+command's release bars count, the main draw stays at 25 of 30 (83.3%), since completion order and slot
+choice are free at the engine's host ports. Survivors 1, 6 and 17 remain, for the reasons above. The
+control draw's survivors in this draw are 92 (one read-lane row of the matrix never written), 102 (the
+March element's end at address 0 inverted) and 104 (one term of the channel unit's busy flag).

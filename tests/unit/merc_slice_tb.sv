@@ -4,6 +4,7 @@ module merc_slice_tb;
   import merc_pkg::*;
 
   localparam int LATENCY = 24;
+  localparam int HOLD_ABOVE = BUFFER_LINES - ENTRIES - 6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -354,6 +355,24 @@ module merc_slice_tb;
     return data;
   endfunction
 
+  // round-robin pick: the lowest member above the last pick, else the lowest member
+  function automatic int round_robin(logic [WR_ENTRIES-1:0] members, int last);
+    for (int j = last + 1; j < WR_ENTRIES; j++) begin
+      if (members[j]) return j;
+    end
+    for (int j = 0; j < WR_ENTRIES; j++) begin
+      if (members[j]) return j;
+    end
+    return -1;
+  endfunction
+
+  function automatic int lines_written();
+    int total;
+    total = 0;
+    foreach (writes_done[address]) total += writes_done[address];
+    return total;
+  endfunction
+
   // expected host view of a line
   logic [511:0] expect_line [logic [43:0]];
 
@@ -683,6 +702,97 @@ module merc_slice_tb;
     check(cpl_cycle.exists(704) && cpl_cycle.exists(705) && cpl_cycle[704] < cpl_cycle[705],
           "case 13 after a write's completion, a flush's completion goes before a write's of the same cycle");
     wait_quiet(300);
+
+    // case 14: write-lane retirement under the retirement hold. With the channel's write port held, full
+    // writes to new lines, one at a time and each from slot 0, leave HOLD_ABOVE + 1 dirty lines without an
+    // entry, so retirement is held. Six more writes complete and wait to retire in slots 0 to 5. One
+    // write-back let through ends the hold for three retirements, taken round-robin from above slot 0, and
+    // a write sent then takes the lowest free slot. Once the write port drains, every other waiting write
+    // retires and a second write takes the lowest free slot. Behind a flush completion held at cpl_, both
+    // writes reach the completion pick together and the lower slot must complete first.
+    begin
+      logic [WR_ENTRIES-1:0] waiting;
+      logic [WR_ENTRIES-1:0] in_use;
+      int last;
+      int freed;
+      int first_slot;
+      int second_slot;
+      int lines_before;
+      int start;
+
+      // dirty lines up to the hold
+      ch_wr_ready = 0;
+      for (int i = 0; i <= HOLD_ABOVE; i++) begin
+        host_write(44'hF000 + 44'(4 * i), 800 + i, pattern(800 + i), '1);
+        start = cycle;
+        while (wr_credits < WR_ENTRIES && cycle - start < 30) @(negedge clk);
+      end
+      check(wr_credits == WR_ENTRIES, "case 14 each write retires while the dirty lines are within the limit");
+      idle_cycles(4);
+
+      // six writes wait to retire
+      for (int i = 0; i < WR_ENTRIES; i++) begin
+        host_write(44'hF100 + 44'(4 * i), 840 + i, pattern(840 + i), '1);
+      end
+      for (int i = 0; i < WR_ENTRIES; i++) begin
+        wait_cpl(840 + i, 50);
+      end
+      idle_cycles(20);
+      check(wr_credits == 0, "case 14 retirement held with every write completed");
+      waiting = '1;
+      in_use = '1;
+      last = 0;
+
+      // flush completion held at cpl_
+      cpl_ready = 0;
+      read_lane(LANE_FLUSH, 44'hF400, 850);
+      idle_cycles(8);
+      check(cpl_valid && cpl_opcode == 1'b1 && cpl_tag == 16'(850), "case 14 flush completion held at cpl_");
+
+      // The count that the hold goes by is two cycles old, so three writes retire before it holds again
+      lines_before = lines_written();
+      ch_wr_ready = 1;
+      idle_cycles(2);
+      ch_wr_ready = 0;
+      idle_cycles(30);
+      check(lines_written() == lines_before + 1, "case 14 one write-back let through");
+      freed = wr_credits;
+      check(freed == 3, $sformatf("case 14 three writes retire after one write-back (%0d)", freed));
+      for (int i = 0; i < freed; i++) begin
+        last = round_robin(waiting, last);
+        waiting[last] = 1'b0;
+        in_use[last] = 1'b0;
+      end
+
+      // first write into the lowest free slot
+      first_slot = round_robin(~in_use, -1);
+      in_use[first_slot] = 1'b1;
+      host_write(44'hF200, 851, pattern(851), '1);
+
+      // write port drained, every waiting write retires
+      ch_wr_ready = 1;
+      start = cycle;
+      while (wr_credits < WR_ENTRIES - 1 && cycle - start < 300) @(negedge clk);
+      check(wr_credits == WR_ENTRIES - 1, "case 14 the waiting writes retire once the write-backs drain");
+      in_use = in_use & ~waiting;
+
+      // second write, then both completions
+      second_slot = round_robin(~in_use, -1);
+      host_write(44'hF204, 852, pattern(852), '1);
+      idle_cycles(8);
+      cpl_ready = 1;
+      wait_cpl(850, 20);
+      wait_cpl(851, 20);
+      wait_cpl(852, 20);
+      check(cpl_cycle.exists(850) && cpl_cycle.exists(851) && cpl_cycle.exists(852) &&
+            cpl_cycle[850] < cpl_cycle[851] && cpl_cycle[850] < cpl_cycle[852], "case 14 held flush completes first");
+      check(cpl_cycle.exists(851) && cpl_cycle.exists(852) &&
+            (cpl_cycle[852] < cpl_cycle[851]) == (second_slot < first_slot),
+            $sformatf("case 14 writes expected in slots %0d (tag 851) and %0d (tag 852) complete lower slot first",
+                      first_slot, second_slot));
+      wait_quiet(500);
+      check(rd_credits == RD_ENTRIES && wr_credits == WR_ENTRIES, "case 14 credits home");
+    end
 
     // case 11: memory BIST over the nine macros once the slice is idle
     bist_mode = 1;
