@@ -412,7 +412,10 @@ Test structure
 --------------
 
 The nine macros are reached through their wrappers' BIST ports by one ``merc_bist_march``; ``bist_mode``
-selects BIST on all of them. ``scan_out`` is tied low, because the chains are stitched in the layout.
+selects BIST on all of them. A run takes 643 cycles from the cycle in which ``bist_start`` is high to the
+first cycle with ``bist_done``: one to register the start, the 640 operation cycles of March C- on 64
+words, and two for the compare of the last read. ``scan_out`` is tied low, because the chains are
+stitched in the layout.
 Registers that load under one enable use ``merc_clock_gate``: the store slots, the line addresses, the
 read-lane entry payloads, the input registers and the fill, write-back and read-return data registers
 (about 100 clock gates).
@@ -477,7 +480,9 @@ before the held fill, which carries an uncorrectable beat, lands, while 70 full 
 force evictions; the line must stay in the buffer, its late fill is counted as one UE event and neither
 changes nor poisons it), a write and a flush whose completions reach the completion pick in one cycle,
 which must go in the pick's round-robin order, six writes waiting to retire under the retirement hold, after
-which two later writes take the lowest free slots and must complete lower slot first, and a BIST run.
+which two later writes take the lowest free slots and must complete lower slot first, a read and then a
+flush in read-lane entry 1 (a snoop holds entry 0) that each meet a same-cycle write held back by a fill
+landing, and a BIST run that must take 643 cycles from start to done.
 Deliberately broken copies of the RTL (read never whole at compare, rows not written, same-cycle write not
 ordered first) were seen to fail the assertions or the bench. The assertions start after the first
 reset: in four-state simulation of the engine the slice's reset input is known and high for a few cycles

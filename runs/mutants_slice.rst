@@ -345,3 +345,76 @@ command's release bars count, the main draw stays at 25 of 30 (83.3%), since com
 choice are free at the engine's host ports. Survivors 1, 6 and 17 remain, for the reasons above. The
 control draw's survivors in this draw are 92 (one read-lane row of the matrix never written), 102 (the
 March element's end at address 0 inverted) and 104 (one term of the channel unit's busy flag).
+
+Control survivors 92, 102 and 104
+---------------------------------
+
+Mutant 92 sits at row 1 of the matrix (traced in the draw's mutated netlist): a request in read-lane entry 1
+never gets its row, so it does not wait for earlier writes to its line. Case 15 of the slice's bench is the
+same-cycle write of case 7b with the request steered into entry 1. A plain snoop of the same line, its BIRsp
+held back, takes entry 0 and keeps the clean line from eviction. A fill landing makes the same-cycle write
+wait for a slow merge, so only entry 1's row keeps the read from returning the old line, and a flush in the
+same place from completing before the write-back that holds the write. Two checks confirm at the ports that
+neither line was read from the channel.
+
+Mutant 102 inverts ``address == '0`` in the March controller's element end, so each descending element
+touches only word 63 and the run is 252 cycles shorter while BIST still passes. No stuck bit separates it
+from the RTL, since the ascending elements find every stuck-at fault, and the macro model injects no
+coupling fault. Case 11 now checks the run's length from start to done: 643 cycles, the 640 operation
+cycles of March C- on 64 words (plan, Test structure), one cycle to register the start and two for the
+compare of the last read. The three extra cycles were taken from the controller and written into the slice
+document, so this figure describes the design as built.
+
+Mutant 104 drops ``read_head != read_tail`` from the channel unit's busy flag, which feeds only the slice's
+``idle``. A non-empty read queue is always covered by the directory's busy term: a line is fill-busy from the
+cycle it is picked until the verdict four cycles after its second read beat, and the directory's busy is
+registered from those bits, so it is high from two cycles after the pick until after the queue empties. The
+queue can hold an entry without a fill only if read beats arrive with no command, which the interface
+specification (Channel ports) forbids. In development builds on the unmodified RTL and on a copy with the
+mutant (Verilator seeds 1 to 5), every slice output was logged every cycle and the logs were identical; no
+test was written, and it stays a survivor.
+
+On hand-made copies of the RTL with each mutant:
+
+.. code-block:: text
+
+   FAIL [2146] case 15 read in entry 1 sees the same-cycle write
+   FAIL [2197] case 15 flush in entry 1 completes after the write-back of the same-cycle write
+   FAIL [2629] case 11 BIST start to done in 391 cycles, expected 643
+
+For mutant 92 the matrix's own assertion stops the run first, at cycle 2142; the lines above come from a run
+with more errors allowed. The draw on the same RTL with cases 14 and 15 and the length check:
+
+.. code-block:: text
+
+   signoff run signoff/merc_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/slice_m22
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 310 s
+   PASS  mutants      2 of 2 items passed, 486 s
+
+   mutants all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   mutants control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+   lines            100 % (at least 90), 680 of 680 covered
+   branches         99.673 % (at least 90), 305 of 306 covered; not rtl/merc_slice_channel.sv:88 (else)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - slice_m21 (case 14)
+     - slice_m22 (cases 14, 15, BIST length)
+     - Bar
+   * - all modules
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+     - 85%
+   * - control logic
+     - 17 of 20 (85%)
+     - 19 of 20 (95%)
+     - 70%
+
+With the top's bench alone, which the release bars count, the figures stay at 25 of 30 and 16 of 20, since
+the new cases are in the slice's own bench. The top's bench and the gate-level simulation were not run
+with these cases, and neither changed.

@@ -794,18 +794,83 @@ module merc_slice_tb;
       check(rd_credits == RD_ENTRIES && wr_credits == WR_ENTRIES, "case 14 credits home");
     end
 
-    // case 11: memory BIST over the nine macros once the slice is idle
-    bist_mode = 1;
-    @(negedge clk);
-    bist_start = 1;
-    @(negedge clk);
-    bist_start = 0;
+    // case 15: case 7b with the request in read-lane entry 1. A plain snoop of the same line, its BIRsp held
+    // back, takes entry 0 first, and it also keeps the clean line from being evicted by the writes to other
+    // lines. The fill landing makes the same-cycle write wait for a slow merge, so only the row of entry 1
+    // keeps the read from returning the old line, and the flush from completing before the write-back that
+    // holds the write.
     begin
       int start;
+      int writes_before;
+
+      // read in entry 1
+      a = 44'h11004;
+      host_write(a, 900, pattern(900), '1);
+      wait_cpl(900, 50);
       start = cycle;
-      while (!bist_done && cycle - start < 5000) @(negedge clk);
+      while (!writes_done.exists(a) && cycle - start < 100) @(negedge clk);
+      read_lane(LANE_SNOOP, a, 9);
+      host_write(44'h11008, 901, pattern(901), 64'h0F);
+      @(second_beat);
+      while (second_beat_addr != 44'h11008) @(second_beat);
+      @(negedge clk);
+      host_write(44'h1100C, 902, pattern(902), 64'hFF);
+      write_and_request(a, 903, 64'hFF00, LANE_READ, a, 903);
+      wait_read(903, 100);
+      check(read_data.exists(903) && read_data[903] == expected(a), "case 15 read in entry 1 sees the same-cycle write");
+      check(!channel_reads.exists(a), "case 15 read line kept in the buffer");
+      birsp(9);
+      start = cycle;
+      while (!snoop_done.exists(9) && cycle - start < 50) @(negedge clk);
+      check(snoop_done.exists(9), "case 15 first snoop done after its BIRsp");
+
+      // flush in entry 1
+      a = 44'h11010;
+      host_write(a, 904, pattern(904), '1);
+      wait_cpl(904, 50);
+      start = cycle;
+      while (!writes_done.exists(a) && cycle - start < 100) @(negedge clk);
+      writes_before = writes_done.exists(a) ? writes_done[a] : 0;
+      read_lane(LANE_SNOOP, a, 10);
+      host_write(44'h11014, 905, pattern(905), 64'h0F);
+      @(second_beat);
+      while (second_beat_addr != 44'h11014) @(second_beat);
+      @(negedge clk);
+      host_write(44'h11018, 906, pattern(906), 64'hFF);
+      write_and_request(a, 907, 64'hFF00, LANE_FLUSH, a, 908);
+      wait_cpl(908, 300);
+      check(cpl_cycle.exists(908) && writes_done[a] == writes_before + 1 && last_write_cycle[a] <= cpl_cycle[908],
+            "case 15 flush in entry 1 completes after the write-back of the same-cycle write");
+      check(line_of(a) == expected(a), "case 15 channel holds the flushed line");
+      check(!channel_reads.exists(a), "case 15 flushed line kept in the buffer");
+      birsp(10);
+      start = cycle;
+      while (!snoop_done.exists(10) && cycle - start < 50) @(negedge clk);
+      check(snoop_done.exists(10), "case 15 second snoop done after its BIRsp");
+      wait_quiet(500);
+      check(rd_credits == RD_ENTRIES && wr_credits == WR_ENTRIES, "case 15 credits home");
     end
-    check(bist_done && !bist_fail && bist_macro_fail == '0, "case 11 BIST passes");
+
+    // case 11: memory BIST over the nine macros once the slice is idle. March C- spends 10 operations on
+    // each of the 64 words, one a cycle (plan, Test structure). The start is registered in the cycle it
+    // is high, and done rises two cycles after the last operation, once its read has been compared.
+    bist_mode = 1;
+    @(negedge clk);
+    begin
+      int start;
+      int length;
+      int expected_length;
+      expected_length = 1 + 10 * BUFFER_LINES + 2;
+      bist_start = 1;
+      start = cycle;
+      @(negedge clk);
+      bist_start = 0;
+      while (!bist_done && cycle - start < 5000) @(negedge clk);
+      length = cycle - start;
+      check(bist_done && !bist_fail && bist_macro_fail == '0, "case 11 BIST passes");
+      check(length == expected_length,
+            $sformatf("case 11 BIST start to done in %0d cycles, expected %0d", length, expected_length));
+    end
 
     // the last line is also the verdict that the sign-off command reads
     if (errors == 0) begin
