@@ -42,8 +42,9 @@ define eq_job
 		status=$$?; tail -n 3 eqcheck.log; exit $$status
 endef
 
+# synthesis reads the functional constraints and the files they source, never the layout's own
 define level_rules
-$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl $$(RTL_$(1)) $$(wildcard constraints/$(1)/*.sdc)
+$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl $$(RTL_$(1)) $$(filter-out %/layout.sdc,$$(wildcard constraints/$(1)/*.sdc))
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	$$(GATESYN) tools/synth.tcl $(1) $$(@D) constraints/$(1)/func.sdc $$(SYNTH_FLAGS_$(1)) $$(RTL_$(1)) \
