@@ -872,3 +872,36 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0
      - 
      - progress_and_tap.rst
+   * - s40
+     - slice
+     - 584caf1, release run release-6
+     - whole sign-off: SIGNOFF PASS, 27 checks
+     - +56.3
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0 (DRC pass)
+     - 11,341
+     - progress_and_tap.rst, excerpts/merc_slice_signoff_r6.txt
+   * - t55
+     - top
+     - 584caf1, release run release-6, on s40
+     - whole sign-off: SIGNOFF FAIL, slack (hold on host inputs)
+     - +51.4
+     - 0
+     - -12.4 (FF)
+     - 
+     - 0 (DRC pass)
+     - 8,983
+     - progress_and_tap.rst, excerpts/merc_top_signoff_r6.txt
+   * - t56
+     - top
+     - 88e8008 (host inputs keep 25 ps more hold in layout), on s40
+     - GDS; sign-off's slack group only: pass
+     - +3.9
+     - 0
+     - +5.6 (FF)
+     - 
+     - 0
+     - 
+     - progress_and_tap.rst

@@ -200,3 +200,83 @@ parasitics, and the whole sign-off of that flow were not run.
 
 Not run or not met: the whole sign-off of the top did not pass within the release run itself, and
 the release run's clock-slew check failed, so release-5 is not a release.
+
+Release run release-6
+---------------------
+
+``make signoff`` ran from 16:02 in a fresh clone of commit 584caf1 (every macro's leaf clock buffer a
+BUFx12f) with an empty build folder. The router's figures of both levels equalled those of the trials s39
+and t54.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Figures
+   * - sign-off, slice (s40)
+     - SIGNOFF PASS, 27 checks (65 min with the layout)
+     - setup +56.3 ps at SS, hold +10.6 ps at FF, 78.87 mW, mutants 26 of 30 and 17 of 20
+   * - sign-off, top (t55)
+     - SIGNOFF FAIL: 28 checks pass, slack fails (49 min)
+     - setup +51.4 ps; hold -12.4 ps at FF (64 endpoints), -5.9 ps at SS (6), -6.2 ps at TT (7), every
+       miss from a host input into a skid buffer; 412.2 mW
+   * - scan shift
+     - pass
+     -
+   * - flat timing, IR maps, targets, clock-path slew, four-state reset check, hand-off
+     - not run
+     - the run was stopped during flat timing once the top had failed
+
+The worst miss, from the sign-off report (func, FF):
+
+.. code-block:: text
+
+   host_rwd_data[12] to u_rwd_skid.skid_data[77]$_DFF_P_/D
+     0.4012   input external delay, at the reference register u_return.g_stage[2].u_stage.band_data[119]
+     0.4624   data arrival time
+     0.4748   data required time (clock at the skid register 0.4645)
+    -0.0124   slack (VIOLATED)
+
+The router had read +6.0 ps of hold at FF at worst. The port budgets count from a reference register at
+the mean clock arrival, which the constraints pick in each timing session. Sign-off times each corner
+alone, while the router holds SS and FF in one session and so picks one register for both. Timing the
+routed top with the router's extraction on this path gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reference arrival at FF
+     - Hold slack at FF
+   * - router, SS and FF
+     - 418.4 ps
+     - +7.0 ps
+   * - router, FF alone
+     - 406.3 ps
+     - -5.1 ps
+   * - sign-off, FF
+     - 401.2 ps
+     - -12.4 ps
+
+17.2 ps of the 19.4 ps gap comes from the reference register's arrival, the rest from extraction. At SS
+the gap is at least 23 ps (router +17.2 ps at worst over every endpoint, sign-off -5.9 ps on
+``host_rwd_data[41]``). In the router's two-corner session 207 host and channel input endpoints had less
+than 30 ps of hold at FF and 13 at SS. The same cause fits the channel outputs' false setup misses
+listed as a weakness: on layout t54 the router read +104.5 ps on ``ch0_cmd_addr[28]`` in either session,
+so it was not seen there.
+
+The layout constraints now ask 25 ps more hold of every host input (commit 88e8008), and synthesis no
+longer reruns when only the layout's constraints change (commit 3ae6b5c). The top was laid out again on
+release-6's slice from its first stage after placement (trial t56). The router ended at setup +10.1 ps
+and hold +4.8 ps with no marker, after 882 hold buffers at global route, 186 markers after routing and
+one ECO round. The sign-off command's timing group alone on t56 (``signoff run signoff/merc_top.toml
+--only slack -j 4``):
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 468 s
+   figures: period_ns=1.111 setup_slack_ns=0.003912 hold_slack_ns=0.00559
+
+Setup is now bound by ``host_rwd_valid`` into ``u_rwd_skid.skid_valid``, whose path carries four delay
+cells for its short branch (+3.9 ps at SS), where release-6 had +51.4 ps on another path.
