@@ -14,8 +14,11 @@ source [file join [file dirname [info script]] tap.sdc]
 # The router holds both corners in one session and times the host ports against one reference register for
 # both, where sign-off takes each corner alone with a register at that corner's mean arrival. On release-6 the
 # router read +7.0 ps of hold at FF from host_rwd_data[12] into the write-data skid buffer, and sign-off
-# -12.4 ps, 17.2 ps of it from the reference register's arrival. The host inputs keep 25 ps more hold here.
+# -12.4 ps, 17.2 ps of it from the reference register's arrival. The host inputs keep 25 ps more hold here,
+# and 25 ps more setup than their budget of 440 ps: flat timing counts the slices' registers into the mean
+# arrival, and on release-7 read -11.2 ps of setup from host_rwd_valid where the router had read +10.1 ps.
 set_input_delay {*}$core_outside -min -25 $host_in
+set_input_delay {*}$core_outside -max 465 $host_in
 
 # scan_en is held in every mode that sign-off times (0 in func and bist, 1 in shift) and changes only
 # between shift and capture. Layout gives it a buffer tree that reaches every scan flop and clock gate
