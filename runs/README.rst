@@ -905,3 +905,36 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0
      - 
      - progress_and_tap.rst
+   * - s41
+     - slice
+     - 88e8008, release run release-7
+     - whole sign-off: SIGNOFF PASS, 27 checks
+     - +56.3
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0 (DRC pass)
+     - 11,341
+     - progress_and_tap.rst, excerpts/merc_slice_signoff_r7.txt
+   * - t57
+     - top
+     - 88e8008, release run release-7, on s41
+     - whole sign-off: SIGNOFF PASS, 29 checks; flat setup -11.2 ps at SS
+     - +3.9
+     - 0
+     - +5.6 (FF)
+     - 
+     - 0 (DRC pass)
+     - 9,232
+     - progress_and_tap.rst, excerpts/merc_top_signoff_r7.txt, flat_timing_r7.txt
+   * - t58
+     - top
+     - 5c0df98 (host inputs keep 25 ps more setup in layout), on s40
+     - GDS; sign-off's slack group only: pass; flat func +28.2 ps at SS, hold +3.6 ps at FF
+     - +43.4
+     - 0
+     - +3.6 (FF)
+     - 
+     - 0
+     - 
+     - progress_and_tap.rst

@@ -418,3 +418,6 @@ with more errors allowed. The draw on the same RTL with cases 14 and 15 and the 
 With the top's bench alone, which the release bars count, the figures stay at 25 of 30 and 16 of 20, since
 the new cases are in the slice's own bench. The top's bench and the gate-level simulation were not run
 with these cases, and neither changed.
+
+The slice's whole sign-off in release run release-7 (s41, commit 88e8008) drew the same mutants and left
+the same survivors: 27 of 30 (1, 6 and 17 survive) and 19 of 20 in control logic (104 survives).

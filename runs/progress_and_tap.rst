@@ -280,3 +280,112 @@ one ECO round. The sign-off command's timing group alone on t56 (``signoff run s
 
 Setup is now bound by ``host_rwd_valid`` into ``u_rwd_skid.skid_valid``, whose path carries four delay
 cells for its short branch (+3.9 ps at SS), where release-6 had +51.4 ps on another path.
+
+Release run release-7
+---------------------
+
+``make signoff SIGNOFF_JOBS=10`` and then ``make handoff`` ran from 18:07 in a fresh clone of commit
+88e8008 with an empty build folder. The slice's layout was byte for byte release-6's, and the top's that of
+trial t56.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Figures
+   * - sign-off, slice (s41)
+     - SIGNOFF PASS, 27 checks (74 min with the layout; the exceptions audit alone about an hour)
+     - setup +56.3 ps at SS, hold +10.6 ps at FF, 78.87 mW, IR 0.395% VDD and 0.384% VSS (0.8%
+       share), mutants 27 of 30 and 19 of 20, lines 100%, branches 99.7%
+   * - sign-off, top (t57)
+     - SIGNOFF PASS, 29 checks (47 min)
+     - setup +3.9 ps at SS, hold +5.6 ps at FF, 414.0 mW, IR 1.093% VDD and 1.167% VSS (1.6%
+       share), die 118,620 um2, mutants 30 of 30 and 19 of 20
+   * - scan shift
+     - pass
+     -
+   * - flat timing
+     - fails at SS in func and bist
+     - setup -11.2 ps on one endpoint, ``host_rwd_valid`` to ``u_rwd_skid.skid_valid``; hold +5.6 ps
+       at FF; shift passes
+   * - IR maps
+     - pass
+     - no clock cell over its level's share; the top's own at most 1.030% (``clkbuf_macro_6``, VSS);
+       levels added 1.411% at 1 x and 1.764% at 1.25 x on a clock cell, 1.452% and 1.815% on the
+       rail (``runs/ir/release-7``)
+   * - targets
+     - pass
+     - SLVT 14.9% (slice 15.4%, top 12.0%); channels 11.934 um; slice utilization 53.5%
+   * - four-state reset check
+     - pass
+     -
+   * - clock-path slew
+     - fails: 4 of 9 sessions killed
+     - the five sessions that ran read at most 89.14 ps at SS (``clkbuf_leaf_0__13513_/A``), 73.01 ps
+       at TT and 68.39 ps at FF over 75,891 clock pins, none over; shift at TT and bist at SS, TT and FF
+       ended with status 137
+   * - hand-off
+     - 13 of 13 pass
+     - every view checked against its layout, the pin order, and the BIST simulation of the routed
+       netlists: 1,289 cycles from start to done from the pins, 1,291 from AXI4-Lite and 1,299 from
+       the TAP, with and without planted faults (``runs/excerpts/handoff_r7.txt``,
+       ``runs/excerpts/bist_netlist_r7.txt``)
+
+The clock-path slew check's sessions for shift at TT and for bist at SS, TT and FF were killed (status
+137) when the machine ran out of memory, while flat timing sessions of trial t58 ran beside them, so the
+check fails in the release run. The four sessions ran again afterwards on the same build
+(``MODES=bist CORNERS="SS TT FF"`` and ``MODES=shift CORNERS=TT`` with ``scripts/clock_slew.sh``, each
+into a folder of its own) and read 89.14 ps (bist SS), 73.01 ps (bist TT and shift TT) and 68.39 ps (bist
+FF), none over (``runs/excerpts/clock_slew_r7.txt``). Every mode and corner of release-7's layouts is
+then under the plan's 100 ps, though not within the release run itself. The BUFx12f macro leaf buffers
+took the worst pin from 219.06 ps on release-5 to 89.14 ps.
+
+Flat timing missed setup at SS by 11.2 ps on one endpoint, in func and bist
+(``runs/excerpts/flat_timing_r7.txt``):
+
+.. code-block:: text
+
+   host_rwd_valid to u_rwd_skid.skid_valid$_DFF_P_/D
+     1267.74  input external delay, 440 ps after the reference u_slice0/u_store.g_slot[5].slot_data[349]
+     1786.68  data arrival time, through hold49179, hold49180, hold30750 and hold30043
+     1775.49  data required time
+      -11.19  slack (VIOLATED)
+
+The top's own sign-off read +3.9 ps on the same path, with the reference at the top's register
+``u_return.g_stage[3].u_stage.high_data[83]`` 15 ps earlier: flat timing counts the slices' registers
+into the mean arrival. The router had read +10.1 ps. The path carries four delay cells, which the hold
+repair put on the input's shared branch. A query at FF on the same netlist and parasitics with ideal
+clocks (own sta session) read 200.4 ps for the shortest path through both of the newer cells; with the
+clock arrivals of the sign-off report (reference 401 ps, skid register 464 ps) that leaves about 140
+ps of hold, by arithmetic, not by a run with propagated clocks.
+
+The layout constraints now ask 465 ps rather than 440 ps of setup of the host inputs as well
+(commit 5c0df98). The top laid out again on release-6's slice (trial t58, from its first stage after
+placement) ended in the router at setup +10.4 ps and hold +4.5 ps with no marker. The sign-off
+command on it:
+
+.. code-block:: text
+
+   signoff run signoff/merc_top.toml --only slack -j 6 --out build/signoff/t58_slack
+   PASS  slack        63 of 63 items passed, 364 s
+   figures: period_ns=1.111 setup_slack_ns=0.043445 hold_slack_ns=0.00362
+
+Flat timing of t58 (``scripts/flat_timing.sh`` with the top's netlist and parasitics from a run of the
+parasitics group alone, ``build/signoff/t58_par``, and release-6's slice) in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - +28.2 ps
+     - +30.5 ps
+   * - FF
+     - +240.2 ps
+     - +3.6 ps
+
+The bist and shift sessions of t58 were stopped, to leave the machine's memory to the release's
+clock-slew sessions. The whole sign-off of t58 and a release run of commit 5c0df98 have not been run.
