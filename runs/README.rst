@@ -938,3 +938,25 @@ without macros. Each row names its commit and, where one exists, its record in t
      - 0
      - 
      - progress_and_tap.rst
+   * - s42
+     - slice
+     - 809eda4, release run release-8
+     - whole sign-off: SIGNOFF PASS, 27 checks
+     - +56.3
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0 (DRC pass)
+     - 11,341
+     - progress_and_tap.rst, excerpts/merc_slice_signoff_r8.txt
+   * - t59
+     - top
+     - 809eda4, release run release-8, on s42
+     - whole sign-off: SIGNOFF PASS, 29 checks; flat +28.2 ps at SS, hold +3.6 ps at FF
+     - +43.4
+     - 0
+     - +3.6 (FF)
+     - 
+     - 0 (DRC pass)
+     - 9,084
+     - progress_and_tap.rst, excerpts/merc_top_signoff_r8.txt, flat_timing_r8.txt

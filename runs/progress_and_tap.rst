@@ -389,3 +389,74 @@ parasitics group alone, ``build/signoff/t58_par``, and release-6's slice) in fun
 
 The bist and shift sessions of t58 were stopped, to leave the machine's memory to the release's
 clock-slew sessions. The whole sign-off of t58 and a release run of commit 5c0df98 have not been run.
+
+Release run release-8
+---------------------
+
+``make signoff SIGNOFF_JOBS=10`` and then ``make handoff`` ran from 22:32 in a fresh clone of commit
+809eda4 with an empty build folder, and took 2 h 22 min and 7 min. CI and testbench simulations ran
+beside it during the layouts and the two sign-offs, and nothing else ran during the project's own
+checks. The slice's DEF is
+byte for byte release-7's, and the top's that of trial t58.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Figures
+   * - sign-off, slice (s42)
+     - SIGNOFF PASS, 27 checks (57 min with the layout)
+     - setup +56.3 ps at SS, hold +10.6 ps at FF, 78.87 mW, IR 0.395% VDD and 0.384% VSS (0.8%
+       share), mutants 27 of 30 and 19 of 20, lines 100%, branches 99.7%
+   * - sign-off, top (t59)
+     - SIGNOFF PASS, 29 checks (40 min with the layout)
+     - setup +43.4 ps at SS, hold +3.6 ps at FF, 413.5 mW, IR 1.093% VDD and 1.185% VSS (1.6%
+       share), die 118,623 um2, mutants 30 of 30 and 19 of 20
+   * - scan shift
+     - pass
+     -
+   * - flat timing
+     - pass
+     - setup +28.2 ps at SS, hold +3.6 ps at FF, in func, shift and bist
+   * - IR maps
+     - pass
+     - no clock cell over its level's share; the top's own at most 1.037% (``clkbuf_0__13502_``, VSS);
+       levels added 1.411% at 1 x and 1.763% at 1.25 x on a clock cell, 1.451% and 1.814% on the
+       rail (``runs/ir/release-8``)
+   * - targets
+     - pass
+     - SLVT 14.1% (slice 15.4%, top 7.6%); channels 11.934 um; slice utilization 53.5%
+   * - four-state reset check
+     - pass
+     -
+   * - clock-path slew
+     - pass
+     - 87.01 ps at SS (``u_slice1/clkbuf_0_clk/A``), 69.22 ps at TT and 64.28 ps at FF over 75,891
+       clock pins, none over 100 ps, in func, shift and bist
+   * - hand-off
+     - 13 of 13 pass
+     - every view checked against its layout, the pin order, and the BIST simulation of the routed
+       netlists: 1,289 cycles from start to done from the pins, 1,291 from AXI4-Lite and 1,299 from
+       the TAP, with and without planted faults
+
+Flat timing now passes on the path that failed in release-7 (``host_rwd_valid`` into
+``u_rwd_skid.skid_valid``), since the layout constraints ask 465 ps of setup of the host inputs. The
+worst setup path is now a channel input into the slice (``runs/excerpts/flat_timing_r8.txt``):
+
+.. code-block:: text
+
+   ch3_cmd_ready to u_slice3/u_channel.read_full$_SDFF_PP0_/D, func SS
+     1377.94  input external delay, 560 ps after the reference u_slice0/u_directory.g_line[40].address[5]
+     1735.33  data arrival time
+     1763.49  data required time
+       28.16  slack (MET)
+
+The worst hold path at FF runs between two of the top's registers, ``u_snoop.to_host[1]`` into the scan
+input of ``u_rwd_skid.out_data[60]``, at +3.6 ps, the same figure as the top's own sign-off. The top's
+own cells fell from 62,254 on release-7 to 61,455 placed, and its SLVT share from 12.0% to 7.6%; the
+cause of that fall was not traced. The clock-path slew check ran all nine sessions, with nothing else
+using the machine's memory.
+
+The top's floorplan check reads the same 39 passes and one miss as on release-7
+(``runs/excerpts/floorplan_top_r8.txt``). Excerpts of the run: ``runs/excerpts/*_r8.txt``.

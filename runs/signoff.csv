@@ -52,16 +52,16 @@ merc_top,bench_rotation_window_start_ns,563
 merc_top,bench_tap_starts_run_after_early_trst,7
 merc_top,bench_workload_window_end_ns,2898
 merc_top,bench_workload_window_start_ns,674
-merc_top,cell_area_um2,9231.59
+merc_top,cell_area_um2,9084.24
 merc_top,core_area_um2,117836
 merc_top,die_area_um2,118623
 merc_top,excepted_endpoints,4764
 merc_top,exceptions,21
-merc_top,hold_slack_ns,0.00559
+merc_top,hold_slack_ns,0.00362
 merc_top,max_delays_ns,16.111
 merc_top,period_ns,1.111
-merc_top,power_mw,414.004
-merc_top,setup_slack_ns,0.003912
+merc_top,power_mw,413.507
+merc_top,setup_slack_ns,0.043445
 merc_top,synth_cells,34778
 merc_top,timed_endpoints,89912
-merc_top,wire_length_um,1.47295e+06
+merc_top,wire_length_um,1.49158e+06
