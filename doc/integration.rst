@@ -7,13 +7,17 @@ through its own M8 and M9 mesh. Every host and channel pin is on the long south 
 reset, AXI4-Lite, test and TAP pins are on the east edge. The ports and their protocols are
 specified in the interface specification, and the clocking and test structure in the plan.
 
-The views and figures given here are those of release 1.1, made by run release-2 from commit
-96a373e. Release 1.1 replaces release 1.0 (run release-1 of commit 0b429da). Its RTL, its
-constraints by mode and its pin order are those of release 1.0, but both levels were laid out
-again, so every view is new and the timing and supply figures have changed. The RTL has changed since
-release 1.1: the slices and the read-return buffer pick waiting work round-robin, and the TAP's
-BIST request survives a ``trst_n`` after Update-DR. The interface specification gives that
-behaviour, and no release carries views of it yet.
+The views and figures given here are those of release 1.2, made by run release-8 from commit
+809eda4. Release 1.2 replaces release 1.1 (run release-2 of commit 96a373e). Its constraints by mode
+and its pin order are those of release 1.1, but its RTL is new. The slices and the read-return
+buffer now pick waiting work round-robin, and the TAP's BIST request survives a ``trst_n`` after
+Update-DR. The interface specification gives that behaviour. Both levels were laid out again, so
+every view is new and the timing and supply figures have changed. On this run both levels pass
+sign-off, and so do the project's own checks (Estimates and open items).
+
+The top was laid out to 25 ps more setup and 25 ps more hold on every host input than its sign-off
+constraints ask. That margin stays in the layout's own constraints and is not in the SDC of the
+hand-off, so the host budgets in Port timing are the ones that the block is signed off to.
 
 Clocks
 ------
@@ -51,8 +55,8 @@ cycles after ``rst_n`` rises. It follows ``clk`` while ``scan_en`` is 1 (the blo
 constraints give it edges 1, 2 and 3).
 
 The timing views carry no generated clock on ``axi_clk``, only a combinational arc from ``clk`` to
-it. For a sharp edge at ``clk`` at SS it is 550 to 568 ps rising and 589 to 606 ps falling on the
-views of run release-2. A generated clock on the output port would have ended the clock path there
+it. For a sharp edge at ``clk`` at SS it is 516 to 533 ps rising and 532 to 549 ps falling on the
+views of run release-8. A generated clock on the output port would have ended the clock path there
 and left the chip nothing to time the master's side by. The chip therefore declares the clock on the
 view's pin itself, for example on an instance ``u_engine``:
 
@@ -187,23 +191,33 @@ from the ``clk`` pin. They assume that the chip's register at the far end of eac
 at about the same moment as the block's, so the chip's tree delivers ``clk`` to the block's pin
 earlier than to its own registers by the block's insertion delay. The timing views include that
 delay and tabulate it against the transition at the pin. The figures below are for a sharp edge
-at the pin, from the views of the layouts of run release-2.
+at the pin, read from the clock tree path arcs of the func views of run release-8 (the shift views
+give the same to the picosecond). Every register on ``clk`` captures on its rising edge, and the
+falling edge is listed for completeness.
 
 .. list-table:: Clock insertion from the ``clk`` pin
    :header-rows: 1
 
    * - Corner
-     - Earliest clock pin
-     - Latest clock pin
+     - Earliest clock pin, rising edge
+     - Latest clock pin, rising edge
+     - Earliest clock pin, falling edge
+     - Latest clock pin, falling edge
    * - SS
-     - 649 ps
-     - 885 ps
+     - 596 ps
+     - 794 ps
+     - 607 ps
+     - 819 ps
    * - TT
-     - 463 ps
-     - 638 ps
+     - 438 ps
+     - 584 ps
+     - 451 ps
+     - 605 ps
    * - FF
-     - 356 ps
-     - 509 ps
+     - 340 ps
+     - 463 ps
+     - 348 ps
+     - 480 ps
 
 Some pins are static or asynchronous. The constraints bound them with ``set_max_delay
 -ignore_clock_latency`` and give them no hold check, as listed below. The timing views can't carry
@@ -240,7 +254,7 @@ The pin order given to the fabric neighbour is ``doc/merc_top_pins.txt``. It is 
 routed top's DEF by ``scripts/pin_order.py`` (``make pin-order``), and ``make handoff`` writes it
 again and fails where the committed file differs. For each pin it gives the edge, group, layer,
 offset of the pin's centre line from the die's south-west corner along the edge, width and depth. On
-the final layout of run release-2 the south edge carries 3,829 pins from west to east in the groups
+the final layout of run release-8 the south edge carries 3,829 pins from west to east in the groups
 below. Within a group the buses follow the port order of ``merc_top``, and each bus is in ascending
 bit order.
 
@@ -299,23 +313,28 @@ drop in the package and the chip's supply network above the bumps is not in any 
      - Measured
      - Run
    * - power
-     - 406.8 mW, each slice counted at 77.95 mW; of it about 273.7 mW in the 45 macros, each at
-       its Liberty view's power plus the specification's estimate (Estimates and open items)
-     - release-2
+     - 413.5 mW, each slice counted at 78.87 mW. Of it about 274.3 mW is in the 45 macros, each at
+       its Liberty view's power plus the specification's estimate (Estimates and open items).
+     - release-8
    * - static drop of the top's grid
-     - 1.399% VDD, 1.341% VSS at 1 x (1.748% VDD at 1.25 x). The worst VDD point is a clock buffer
-       at the south end of the centre column, and the worst VSS point a read-return macro.
-     - release-2
+     - 1.093% VDD, 1.185% VSS at 1 x (1.481% VSS at 1.25 x). The worst VDD point is a read-return
+       macro, and the worst VSS point the port buffer of a host input at the south edge.
+     - release-8
    * - static drop of the slice's grid
-     - 0.447% VDD, 0.488% VSS at 1 x
-     - release-2
+     - 0.395% VDD, 0.384% VSS at 1 x. The worst VDD point is the leaf clock buffer
+       ``clkbuf_leaf_121_clk``.
+     - release-8
    * - static drop over the slices, levels added
-     - 1.545% at 1 x, 1.931% at 1.25 x (VSS, in ``u_slice0``)
-     - ``scripts/ir_maps.py`` on release-2
+     - 1.451% at 1 x, 1.814% at 1.25 x (VSS, in ``u_slice0``)
+     - ``scripts/ir_maps.py`` on release-8
    * - drop at clock cells, levels added
-     - 1.545% at 1 x, 1.931% at 1.25 x (VSS, ``u_slice0/clkbuf_macro_7``), within the limit, but 32
-       of the top's own clock cells are over its share (see Open items)
-     - ``scripts/ir_maps.py`` on release-2
+     - 1.411% at 1 x, 1.763% at 1.25 x (VSS, ``u_slice0/clkbuf_2_0__f__013344_``), within the limit
+     - ``scripts/ir_maps.py`` on release-8
+   * - drop at clock cells, each level alone
+     - No clock cell is over its level's share. The top's 890 own clock cells reach at most 1.037%
+       (``clkbuf_0__13502_``, VSS) against 1.1%. The slice's worst is ``clkbuf_leaf_121_clk``, the
+       worst VDD point of its grid, against 0.5%.
+     - ``scripts/ir_maps.py`` on release-8
 
 Hand-off views
 --------------
@@ -326,7 +345,7 @@ parasitics that the level's sign-off run extracted from the same DEF, and each i
 The LEF is checked against the DEF (pins, sides, layers, order, obstructions and supply straps),
 every timing view against the layout's own timing at each port within 2 ps, the pin order against
 the committed file, and memory BIST is simulated on the routed netlists. On the layouts of run
-release-2 every one of these checks passed.
+release-8 every one of these checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +413,11 @@ uncertainty and no path exception.
   paths out of it).
 - ``tdo`` has falling-edge arcs from ``tck``. ``tms`` and ``tdi`` have setup and hold arcs to the
   rising edge, and ``trst_n`` has setup arcs to both edges.
+- ``rst_n`` also has a setup arc to the falling edge of ``tck`` on the views of run release-8. It
+  ends at the TAP's MBIST request, which ``rst_n`` and ``trst_n`` clear together, and the 10 ns
+  bound of ``rst_n`` in Port timing applies to it.
 
-The func views also serve BIST. No BIST view was written from the layouts of run release-2. One
+The func views also serve BIST. No BIST view was written from the layouts of run release-8. One
 written from the top of run signoff-6 at SS and FF differed from the func view only in the reset
 pins, whose setup arcs were looser in BIST (``rst_axi_n`` by 212 to 218 ps at SS and 103 to 106 ps
 at FF, ``rst_n`` by under 4 ps), and in ``test_mode``, which has no arc in BIST. The shift views
@@ -444,18 +466,18 @@ capture. The TAP flops and the two stages of each reset synchronizer are not on 
    * - 0 to 35
      - slice s on chains 9s to 9s+8
      - ``clk``
-     - 1,413 to 1,414
+     - 1,415 to 1,416
    * - 36 to 43
      - top core
      - ``clk``
-     - 1,409 to 1,410
+     - 1,410 to 1,411
    * - 44
      - top AXI4-Lite registers
      - ``axi_clk``, which follows ``clk`` in shift
      - 175
 
 The lengths come from the scan shift simulation of every chain on the routed netlists of run
-release-2 (``scripts/scan_shift.sh``). At 100 MHz the longest chain takes 14.1 us to shift.
+release-8 (``scripts/scan_shift.sh``). At 100 MHz the longest chain takes 14.2 us to shift.
 The chains are stitched by location in the layout, and several of them invert. Their order and the
 polarity of each flop are listed by the scan stitch in ``build/merc_top/scan_chains.txt`` and
 ``build/merc_slice/scan_chains.txt``.
@@ -499,9 +521,9 @@ accepted. The start closes ``host_req_ready`` and refuses new snoop posts, lets 
 posted complete, and waits until the engine is empty, with every dirty line written to its channel.
 The run itself takes 10 operations a word, 1,280 cycles on the top's 128-word macros (plan, Test
 structure), and the interface specification bounds it at 4,096 ``clk`` cycles after the drain. On an
-idle engine the BIST simulation of the routed netlists of run release-2, with the slow corner's
+idle engine the BIST simulation of the routed netlists of run release-8, with the slow corner's
 delays, took 1,289 ``clk`` cycles from start to done from the pins, 1,291 from AXI4-Lite and 1,299
-from the TAP (``runs/excerpts/bist_netlist_r2.txt``). ``bist_fail`` and the fail bits can rise
+from the TAP (``runs/excerpts/bist_netlist_r8.txt``). ``bist_fail`` and the fail bits can rise
 during the run and are final once ``bist_done`` is 1 (interface specification, BIST). All three
 then hold, and the host ports stay closed, until the next core reset. After that reset the engine
 starts with empty buffers.
@@ -514,35 +536,54 @@ Estimates and open items
 
 The register-file macros have typical-only Liberty views. Every timing view and timing figure of
 the block rests on them and is an estimate. The specification takes each 64x64 macro at 1.0 mW
-and each 128x64 at 1.4 mW for IR analysis (48.6 mW for the 45). Sign-off adds those figures to the
-power that each macro's Liberty view states at the workload, 4.99 mW for a 64x64 and 5.05 mW for a
-128x64, so the power and IR figures above count about 6.0 and 6.5 mW a macro, 273.7 mW for the 45.
-They are therefore estimates, and above the specification's condition: the chip's supply can take
-the block's drop figures as bounds for that condition, not as its value.
+and each 128x64 at 1.4 mW for IR analysis (48.6 mW for the 45). The locked limits give those
+figures as macro power, which sign-off adds to the power that each macro's Liberty view states at
+the workload. On run release-8 that view gives 4.99 to 5.05 mW for a 64x64 and 4.97 to 5.12 mW for
+a 128x64, so the power and IR figures above count about 6.0 and 6.45 mW a macro, 274.3 mW for the
+45. They are therefore estimates at more than the specification's power, and the chip's supply can
+take the block's drop figures as bounds for the specification's condition, not as its value.
 
-The design is not signed off yet. The README's status and ``signoff/pending`` hold the open items
-with their latest figures, and these concern the chip:
+Run release-8 signs the block off. Both levels give SIGNOFF PASS, and the project's own checks
+pass on the same layouts. These are the scan shift simulation, flat timing over both levels, the IR
+maps and clock cells (Supply), the targets, the slew on clock paths and the four-state check of the
+control outputs after reset. The timing figures of that run are listed below.
 
-- On the layouts of run release-2, 32 of the top's own clock cells drop more than the top's
-  1.1% share, three of them on both rails, up to 1.399%. All stand in the centre column, 29 of them
-  between the read-return macro columns and three at the column's south end, where the worst
-  (``clkbuf_0__13499_``) is the root buffer of a gated subtree. The IR record of release-2 lists
-  them cell by cell. With the levels added, every clock cell meets the specification's 2% at
-  1.25 x (Supply). The flow since release 1.1 holds all of them under the share on a trial layout
-  (worst 1.087%), which no release run has yet confirmed.
-- The slice's worst drop and its worst clock cell (``clkbuf_macro_7``) both read 0.488% on VSS,
-  against the slice's 0.5% share for clock cells. They stand at the slice's east edge, in the gap
-  between two of the east column's macros, where the rows run 4.2 um past the last M5 strap pair to
-  the edge. With the levels added, ``u_slice0/clkbuf_macro_7`` is the worst clock cell of the
-  block, at 1.931% at 1.25 x against the specification's 2%.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Setup (SS)
+     - Hold (FF)
+     - Run
+   * - sign-off of ``merc_slice``
+     - +56.3 ps
+     - +10.6 ps
+     - release-8
+   * - sign-off of ``merc_top``
+     - +43.4 ps
+     - +3.6 ps
+     - release-8
+   * - flat timing over both levels, in func, shift and BIST
+     - +28.2 ps
+     - +3.6 ps
+     - ``scripts/flat_timing.sh`` on release-8
+
+The slew on clock paths reads at most 87.01 ps at SS, 69.22 ps at TT and 64.28 ps at FF, in every
+mode, at each of the 75,891 clock pins of the flat layout, against the 100 ps of the block's
+constraints (``scripts/clock_slew.sh`` on release-8).
+
+``signoff/pending`` keeps the items that remain open, with their figures. Two of them concern the
+chip, and so does one gap of the hand-off:
+
+- The slice's clock-cell margin stays listed, although no clock cell is over its share on run
+  release-8 (Supply).
+- The macro power that sign-off counts is the specification's estimate added to the Liberty view's
+  own, as described above.
 - The hand-off has no BIST timing view, since the func view serves (Timing views), and no scan
   description of its own beyond the scan stitch's lists.
 
-The top's rails keep 0.2 points of margin under the top's 1.6% share on run release-2 (1.399% VDD,
-1.341% VSS at 406.8 mW), so the VSS shortfall of release 1.0 is no longer open.
-
 The remaining open items do not concern the chip. They are the cells that layout adds beyond the
-first estimates, the top's north band, which the floorplan check finds 31.49 um high against the
-34.50 um that the slice outline was solved for, the slice views that the top's own layout reads,
-whose hold differs from the slice's sign-off parasitics (flat timing covers the boundary), and one
-surviving mutant in the BIST controller's idle address.
+first estimates, the top's north band, which the floorplan check finds 31.49 um high on the placed
+top of run release-8 against the 34.50 um that the slice outline was solved for, the slice views
+that the top's own layout reads, whose hold differs from the slice's sign-off parasitics (flat
+timing covers the boundary), and one surviving mutant in the BIST controller's idle address.
