@@ -57,6 +57,55 @@ All twelve bench runs pass in the simulator on the RTL of 31f8a36. The workload 
 per 1,000 cycles at channel latency 24 and 32, both rotations reach 1,000 (random slice bits 790),
 and the ordering run's buffer-hit latency check (11 cycles at most) passes.
 
+Cases for the other picks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three progress cases were added to the ordering run later, each with the stream that a lowest-first
+choice starves. A read that finds its line whole can issue as soon as it arrives, so reads offered
+every cycle to eight whole lines of one slice keep its read lane full of ready reads. A flush of a
+line that the buffer doesn't hold is complete at once, so with ``host_ndr_ready`` low in half the
+cycles the read lane fills with flushes that wait for the completion port. With ``host_drs_ready``
+low for 150 cycles the read-return buffer fills, and reads to new lines of all four slices then keep
+it full. Each case was run on the RTL of 809eda4 and on that RTL with one mend made lowest-first
+again: the entry tables' ``next_rd``, ``next_wr`` and ``next_cpl`` together, or the drain's
+``next_line``.
+
+.. list-table:: Slowest waits in the new cases (simulator, seed 1)
+   :header-rows: 1
+
+   * - Case (bound)
+     - RTL of 809eda4
+     - Entry tables lowest-first
+     - Drain lowest-first
+   * - MemRd to eight whole lines of one slice (200)
+     - 29 cycles
+     - 1,015 cycles, 8 over
+     - 29
+   * - MemFlush to lines not held, NDR ready in half the cycles (2,000)
+     - 55
+     - 2,992 cycles, 4 over
+     - 55
+   * - MemRd to new lines of four slices after a 150-cycle DRS stall (350)
+     - 255
+     - 259
+     - 1,649 cycles, 101 over
+
+With the entry tables' picks made lowest-first one at a time, the read case fails with ``next_rd``
+alone (1,015 cycles) and the flush case with ``next_cpl`` alone (2,996 cycles). Seeds 2 to 5 pass on
+the RTL of 809eda4, with at most 29, 277 and 61 cycles. A read accepted in the DRS stall also waits
+for the stall, so that case's bound is the read bound plus 150, and after the stall every read waits
+129 cycles, one round of the buffer.
+
+No case was found for the slow merge or the retirements. A waiting write loses the merge port only
+to a fill landing, at most every other cycle, and while the write lane is full an entry takes 11
+cycles or more from its merge to a new waiting write, so the writes below a waiting one run out.
+Streams of partial writes to new lines of one slice, and of partial writes to eight lines beside
+read misses, gave no completion slower than 61 cycles with ``next_wr`` alone lowest-first. A
+retirement that waits delays only a credit, because its read or flush has been answered already. A
+snoop completes at its retirement, but retirements pile up only under the retirement hold, and no
+case drives that with a snoop. The ordering run grows from 57,026 to 62,948 cycles and takes about
+5 s before and after (4.8 to 5.7 s over two runs of each).
+
 The TAP's BIST request
 ----------------------
 

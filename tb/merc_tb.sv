@@ -3953,6 +3953,90 @@ module merc_tb;
     flush_bound = 0;
   endtask
 
+  // One MemRd offered a cycle to eight lines of one slice that are whole in its buffer. Each read can
+  // issue as soon as it arrives, so the read lane stays full of ready reads and refills at the rate it
+  // issues them, two cycles a line. A read then waits only for the other 13 entries of its lane.
+  task automatic progress_hits(int slice, int cycles);
+    logic [45:0] lines[8];
+    wait_quiet();
+    foreach (lines[i]) begin
+      lines[i] = new_line(slice);
+      void'(push_read(lines[i]));
+    end
+    wait_quiet();
+    read_bound = READ_BOUND;
+    progress_on = 1;
+    repeat (cycles) begin
+      @(posedge clk);
+      while (m.req_queue.size() < 2) begin
+        void'(push_read(lines[random.below(8)]));
+      end
+    end
+    progress_on = 0;
+    wait_quiet();
+    progress_figures($sformatf("hit_reads_slice%0d", slice));
+    read_bound = 0;
+  endtask
+
+  // One MemRd offered a cycle to new lines of the four slices in turn, with host_drs_ready held low at
+  // first so that the read-return buffer fills. From then on lines reach the buffer as fast as DRS drains
+  // them, so the backlog stays and every read waits about one round of the 128 lines. One slice alone
+  // returns a line every two cycles and can't keep the backlog. A read accepted in the stall also waits
+  // for the stall, so the bound is widened by its length.
+  task automatic progress_returns(int stall, int cycles);
+    int latency;
+    int slice;
+    wait_quiet();
+    latency = channel_latency_min;
+    channel_latency_min = 1;
+    channel_latency_max = 6;
+    read_bound = READ_BOUND + stall;
+    progress_on = 1;
+    slice = 0;
+    drs_stall <= 1'b1;
+    for (int step = 0; step < stall + cycles; step++) begin
+      @(posedge clk);
+      if (step == stall) begin
+        drs_stall <= 1'b0;
+      end
+      while (m.req_queue.size() < 2) begin
+        void'(push_read(new_line(slice)));
+        slice = (slice + 1) % 4;
+      end
+    end
+    progress_on = 0;
+    wait_quiet();
+    progress_figures($sformatf("returns_stall%0d", stall));
+    read_bound = 0;
+    channel_latency_min = latency;
+    channel_latency_max = latency;
+  endtask
+
+  // One MemFlush offered a cycle to new lines of one slice, with host_ndr_ready low in about half the
+  // cycles. A flush of a line that the buffer doesn't hold is complete at once, so the read lane fills
+  // with flushes that wait only for their turn at the completion port. The stream runs longer than
+  // FLUSH_BOUND, so that a flush held back for the whole stream is reported.
+  task automatic progress_completions(int slice, int cycles);
+    bit stall;
+    wait_quiet();
+    flush_bound = FLUSH_BOUND;
+    progress_on = 1;
+    repeat (cycles) begin
+      @(posedge clk);
+      while (m.req_queue.size() < 2) begin
+        void'(push_flush(new_line(slice)));
+      end
+      stall = random.chance(50);
+      ndr_stall <= stall;
+    end
+    progress_on = 0;
+    @(posedge clk);
+    ndr_stall <= 1'b0;
+    wait_quiet();
+    progress_figures($sformatf("flushes_slice%0d", slice));
+    flush_bound = 0;
+  endtask
+
   task automatic run_progress();
     int slice;
     slice = seed % 4;
@@ -3962,6 +4046,9 @@ module merc_tb;
     progress_writes((slice + 3) % 4, 5000, 40, 0, 2);
     progress_flushes((slice + 3) % 4, 6000);
     progress_flushes(slice, 6000);
+    progress_hits((slice + 1) % 4, 1000);
+    progress_returns(150, 1500);
+    progress_completions((slice + 3) % 4, 3000);
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
