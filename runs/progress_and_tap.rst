@@ -106,6 +106,20 @@ snoop completes at its retirement, but retirements pile up only under the retire
 case drives that with a snoop. The ordering run grows from 57,026 to 62,948 cycles and takes about
 5 s before and after (4.8 to 5.7 s over two runs of each).
 
+With these cases in the bench (commit 2c103ff, on 809eda4), the sign-off command's bench and mutant
+groups were run at both levels, each into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/merc_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mut_slice
+   PASS  bench        15 of 15 items passed
+   PASS  mutants      2 of 2 items passed     (27 of 30 caught, control 19 of 20)
+   signoff run signoff/merc_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mut_top
+   PASS  bench        16 of 16 items passed
+   PASS  mutants      2 of 2 items passed     (30 of 30 caught, control 19 of 20)
+
+The draws and their survivors are those of release-8: the new cases kill no further mutant.
+
 The TAP's BIST request
 ----------------------
 
