@@ -106,7 +106,7 @@ snoop completes at its retirement, but retirements pile up only under the retire
 case drives that with a snoop. The ordering run grows from 57,026 to 62,948 cycles and takes about
 5 s before and after (4.8 to 5.7 s over two runs of each).
 
-With these cases in the bench (commit 2c103ff, on 809eda4), the sign-off command's bench and mutant
+With these cases in the bench (the testbench of commit c9e5d20 over 809eda4), the sign-off command's bench and mutant
 groups were run at both levels, each into a folder of its own:
 
 .. code-block:: text
