@@ -54,7 +54,7 @@ sign-off command's recorded figures equal those already in ``signoff.csv``.
        74,954 clock pins of the flat layout; ``excerpts/clock_slew_r1.txt``
    * - four-state reset check
      - pass
-     - 27 control outputs known for 400 cycles after reset on the routed netlists
+     - 27 control outputs known for 400 cycles after reset on the synthesized netlists
    * - hand-off views and their checks
      - 12 of 12 pass, and the pin order
      - both levels' GDS, DEF, netlist, LEF, SPEF and SDC; Liberty at SS, TT and FF (func for the

@@ -57,7 +57,7 @@ came out byte for byte equal to those of trial layouts s32 and t39 (``cell_growt
        ``excerpts/clock_slew_r2.txt``
    * - four-state reset check
      - pass
-     - 27 control outputs known for 400 cycles after reset on the routed netlists
+     - 27 control outputs known for 400 cycles after reset on the synthesized netlists
    * - hand-off views and their checks
      - 12 of 12 pass, and the pin order
      - both levels' GDS, DEF, netlist, LEF, SPEF and SDC; Liberty at SS, TT and FF (func for the

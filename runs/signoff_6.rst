@@ -47,7 +47,7 @@ figures equal those of the experiment s28 that preceded it, and the top's those 
        74,954 clock pins of the flat layout
    * - four-state reset check
      - pass
-     - 27 control outputs known for 400 cycles after reset on the routed netlists
+     - 27 control outputs known for 400 cycles after reset on the synthesized netlists
    * - hand-off views and their checks
      - 12 of 12 pass
      - both levels' GDS, DEF, netlist, LEF, SPEF and SDC; Liberty at SS, TT and FF (func for the
