@@ -523,3 +523,21 @@ using the machine's memory.
 
 The top's floorplan check reads the same 39 passes and one miss as on release-7
 (``runs/excerpts/floorplan_top_r8.txt``). Excerpts of the run: ``runs/excerpts/*_r8.txt``.
+
+The slice's views from sign-off's parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's layout and sign-off time the slices by views written from the router's own extraction
+(``signoff/pending``, row slice_views). On release-8's layouts the sign-off command's slack group was
+run once more with the slice's hand-off views in their place, which ``make handoff`` writes from the
+slice sign-off's parasitics. Only the configuration's slice ``lib`` entry was changed, in a scratch
+checkout:
+
+.. code-block:: text
+
+   signoff run signoff/merc_top.toml --only slack -j 6 --out build/signoff/t59_handoff_views
+   PASS  slack        63 of 63 items passed
+   figures: period_ns=1.111 setup_slack_ns=0.043445 hold_slack_ns=0.00362
+
+The worst setup and hold are those of run t59 to the femtosecond, since both worst paths lie inside
+the top. The change is not in the flow, and the top's layout still reads the router's views.
