@@ -2995,13 +2995,51 @@ module merc_tb;
     wait_quiet(2000);
   endtask
 
+  // Reads that the engine takes while host_drs_ready is held low, offered one at a time to new lines of the
+  // four slices in turn and counted up to the first read that waits 200 cycles at host_req. Each read holds a
+  // read-return buffer line from its steering until its data leaves the buffer, so the count is the buffer's
+  // lines plus what the request path and the DRS register hold. The read that waited stays queued and is
+  // answered once the hold ends.
+  task automatic return_buffer_depth(output int depth);
+    host_request request;
+    int waited;
+
+    wait_quiet();
+    @(posedge clk);
+    drs_stall <= 1'b1;
+    depth = 0;
+    for (int i = 0; i < 2 * RRB_LINES; i++) begin
+      request = push_read(fresh_address(i % 4));
+      waited = 0;
+      while (request.accepted < 0 && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (request.accepted < 0) begin
+        break;
+      end
+      depth++;
+    end
+    @(posedge clk);
+    drs_stall <= 1'b0;
+    wait_quiet(4000);
+  endtask
+
   // rst_n while every slice has a full read lane of reads waiting for fills. The reset drops them, so each
-  // slice must take as many reads afterwards as it did before.
+  // slice must take as many reads afterwards as it did before, and the read-return buffer, where each of
+  // them held a line, must take as many reads with DRS held as before.
   task automatic reset_with_read_lanes_full();
     int depth_before[4];
     int depth_after[4];
+    int buffer_before;
+    int buffer_after;
     host_request reads[$];
 
+    return_buffer_depth(buffer_before);
+    if (buffer_before < RRB_LINES) begin
+      fail($sformatf("cycle %0d: %0d reads taken with host_drs_ready held low, fewer than the read-return buffer's %0d lines",
+                     cycle, buffer_before, RRB_LINES));
+    end
     for (int s = 0; s < 4; s++) begin
       read_lane_depth(s, depth_before[s]);
       if (depth_before[s] < RD_ENTRIES) begin
@@ -3039,6 +3077,15 @@ module merc_tb;
     end
     note($sformatf("read-lane depth at host_req per slice: %0d %0d %0d %0d, the same after a reset with every lane full",
                    depth_before[0], depth_before[1], depth_before[2], depth_before[3]));
+
+    return_buffer_depth(buffer_after);
+    if (buffer_after != buffer_before) begin
+      fail($sformatf("cycle %0d: after a core reset that dropped %0d reads holding read-return lines, %0d reads taken with host_drs_ready held low, %0d before the reset",
+                     cycle, 4 * RD_ENTRIES, buffer_after, buffer_before));
+    end else begin
+      note($sformatf("reads taken with host_drs_ready held low: %0d, the same after a reset with every read lane full",
+                     buffer_before));
+    end
   endtask
 
   task automatic run_resets();
